@@ -20,3 +20,60 @@ name = "corr_tile"
 lef = "build/corr_tile/views/corr_tile.lef"
 gds = "build/corr_tile/final.gds"
 lib = { slow = "build/corr_tile/views/corr_tile_slow.lib", fast = "build/corr_tile/views/corr_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hakone_corr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hakone_corr.shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+# Register-port handshake. Registers go by their names in the netlist, which
+# keeps each flip-flop's output net as the start of its instance name.
+[[crossing]]
+scheme = "synchroniser"
+from = ["front_request*"]
+to = ["u_reg_core.u_req_sync.stage1*"]
+reason = "the register-port request enters clk through the two-flop synchronizer u_reg_core.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ack*"]
+to = ["u_reg_front.u_ack_sync.stage1*"]
+reason = "the acknowledge returns to reg_clk through the two-flop synchronizer u_reg_front.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["front_write*", "front_address*", "front_wdata*"]
+reason = "write flag, address and data are held by the four-phase handshake and taken only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata*"]
+reason = "read data are held while the acknowledge is up and taken only after the synchronized acknowledge"
+
+# Resets are asserted asynchronously and released through u_rst_core,
+# u_rst_reg and u_rst_reg_core.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is released through its own two-flop reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes both reset pins around their synchronizers, and the tester holds them inactive while it shifts"
+
+# The flow replaces the flip-flops with scan flip-flops and stitches the
+# twelve chains after synthesis, so the netlists agree with the RTL only with scan off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flip-flops and the top level's chains are inserted by the flow after synthesis"
