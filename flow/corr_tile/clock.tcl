@@ -1,0 +1,12 @@
+# corr_tile clock tree
+
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
+# take 8 sinks at most.
+set_cts_config -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 100
+set_wire_rc -clock -layer Metal4
+
+clock_tree_synthesis -sink_clustering_enable -balance_levels

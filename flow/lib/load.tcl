@@ -1,0 +1,86 @@
+# Stage setup
+
+source flow/lib/kit.tcl
+source flow/lib/scan.tcl
+set block $::env(FLOW_BLOCK)
+source flow/$block/setup.tcl
+set out $::env(FLOW_OUT)
+file mkdir $out/reports
+
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach macro $::macros {
+    read_lef [sram_lef $macro]
+  }
+  foreach hard_block $::hard_blocks {
+    read_lef build/$hard_block/views/$hard_block.lef
+  }
+}
+
+# Load one corner only when writing timing views, because a view written with
+# both corners loaded takes the slow clock-to-output at the fast corner too.
+proc read_timing_views {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::cell_lib($corner)
+    foreach macro $::macros {
+      read_liberty -corner $corner [sram_lib $macro $corner]
+    }
+    foreach hard_block $::hard_blocks {
+      read_liberty -corner $corner build/$hard_block/views/${hard_block}_$corner.lib
+    }
+  }
+}
+
+# Fail on any SDC name that matches nothing, as sign-off does.
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
+  tee -variable messages [list read_sdc $sdc]
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)} $messages]
+  if {$unmatched > 0} {
+    error "constraints: $sdc names objects that do not exist ($unmatched warnings)"
+  }
+
+  # Leave the scan enable free in the flow, because a net under case analysis
+  # is never buffered, and its slew then spoils every cell that it reaches.
+  # Sign-off holds it by case analysis in each mode.
+  unset_case_analysis [get_ports $::scan_enable_port]
+  source $::rc_script
+}
+
+proc load_stage {stage} {
+  read_db $::out/$stage.odb
+  read_timing_views
+  read_constraints
+  set_routing_layers -signal $::signal_bottom_layer-$::signal_top_layer
+}
+
+# Spread the cells at the block's density, steered by timing.
+proc place_globally {} {
+  set_dont_use $::dont_use_cells
+  buffer_ports
+  global_placement -density $::place_density -timing_driven -routability_driven
+  global_connect
+  estimate_parasitics -placement
+}
+
+# Tracks on the cell grid: 0.48 um across and 0.42 um up on Metal1 to
+# Metal5, in place of the platform's tracks, which miss the cells' pins.
+proc make_signal_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
