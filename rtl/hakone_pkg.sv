@@ -3,7 +3,7 @@
 package hakone_pkg;
 
   // equalizer size, the one sizing parameter
-  localparam int EQ_TAPS = 3;
+  localparam int EQ_TAPS = 2;
 
   // sample and coefficient formats
   localparam int SMP_W = 4;
