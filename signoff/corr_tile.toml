@@ -6,6 +6,17 @@ synth = "build/corr_tile/synth.v"
 odb = "build/corr_tile/final.odb"
 gds = "build/corr_tile/final.gds"
 
+# The bench tests the tile where it stands, through the top level, whose
+# memories need their models.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_tile.func.sdc"]
