@@ -172,7 +172,7 @@ The register port is a four-phase handshake on ``reg_clk``.
 
 An access takes about 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. It takes longer while the memory it needs is busy, by up to 160 ``clk`` cycles behind a fold or about 40 behind a coefficient load.
 
-While the core is in reset, a request is held and not acknowledged until the core has left reset. While ``reg_rst_n`` is 0, ``reg_ack`` is 0 and requests are ignored. After ``reg_rst_n`` rises, a request is taken only once ``reg_req`` has been seen low, so that a request raised before the reset is never answered. An access that was under way in the core when ``reg_rst_n`` fell is either completed or has no effect. It is never done in part.
+While the core is in reset, a request is held and not acknowledged until the core has left reset. A memory access (``CORR_DATA``, ``EQ_DATA_HI``, or a read of ``EQ_DATA_LO``) that was taken before a core reset and still waits for its memory is completed after the reset, at the ``COEF_ADDR`` it had when it was taken, and is then acknowledged. Its write therefore lands in the word that you addressed, although ``COEF_ADDR`` itself reads 0 after the reset. While ``reg_rst_n`` is 0, ``reg_ack`` is 0 and requests are ignored. After ``reg_rst_n`` rises, a request is taken only once ``reg_req`` has been seen low, so that a request raised before the reset is never answered. An access that was under way in the core when ``reg_rst_n`` fell is either completed or has no effect. It is never done in part.
 
 Registers
 ---------

@@ -64,6 +64,8 @@ module hk_reg_core
   logic        mem_active;
   logic        mem_done;
   logic [31:0] mem_rdata;
+  logic [7:0]  mem_address;
+  logic [31:0] mem_stage;
 
   // core out of reset, one cycle after the core reset ends
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -191,12 +193,22 @@ module hk_reg_core
 
   assign mem_active = cr_req | eq_req;
 
+  // Capture the word address and the staged low half when the access is
+  // taken. A core reset clears COEF_ADDR and the staging register, and an
+  // access that waits through it must still land in the word addressed.
+  always_ff @(posedge clk) begin
+    if (state == DECODE && core_ready && memory) begin
+      mem_address <= coef_address;
+      mem_stage   <= eq_stage;
+    end
+  end
+
   // memory access fields
   assign cr_wr    = rf_access_write;
-  assign cr_addr  = coef_address;
+  assign cr_addr  = mem_address;
   assign cr_wdata = rf_wdata & CORR_FIELDS;
   assign eq_wr    = rf_access_write;
-  assign eq_addr  = coef_address;
-  assign eq_wdata = {rf_wdata[15:0], eq_stage};
+  assign eq_addr  = mem_address;
+  assign eq_wdata = {rf_wdata[15:0], mem_stage};
 
 endmodule
