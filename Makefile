@@ -26,11 +26,12 @@ SDC_$(TILE) ?= constraints/$(TILE).func.sdc
 SDC_$(TOP) ?= constraints/$(TOP).func.sdc
 sdc_files = $(SDC_$(1)) $(filter-out $(SDC_$(1)),$(wildcard constraints/$(1).*.sdc))
 
-# the tile's views, which the top is placed against
-TILE_VIEWS := $(BUILD)/$(TILE)/views/$(TILE).lef \
+# the tile's views; the top is placed against the abstract and the slow and
+# fast models, and sign-off also reads the typical one
+VIEWS_$(TOP) := $(BUILD)/$(TILE)/views/$(TILE).lef \
   $(BUILD)/$(TILE)/views/$(TILE)_slow.lib \
   $(BUILD)/$(TILE)/views/$(TILE)_fast.lib
-VIEWS_$(TOP) := $(TILE_VIEWS)
+TILE_VIEWS := $(VIEWS_$(TOP)) $(BUILD)/$(TILE)/views/$(TILE)_typ.lib
 
 LIBRARY := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/scan.tcl
 stage_env = FLOW_BLOCK=$* FLOW_OUT=$(BUILD)/$* FLOW_SDC=$(SDC_$*)
@@ -102,7 +103,7 @@ $(BUILD)/%/gpl.odb: $(BUILD)/%/gpl.inputs.sha
 $(TILE_VIEWS) &: $(BUILD)/$(TILE)/views.inputs.sha
 	@echo "views: $(TILE)"
 	@mkdir -p $(BUILD)/$(TILE)/views
-	@for view in lef slow fast; do \
+	@for view in lef slow typ fast; do \
 	  log=$(BUILD)/$(TILE)/logs/views_$$view.log; \
 	  FLOW_BLOCK=$(TILE) FLOW_OUT=$(BUILD)/$(TILE) FLOW_SDC=$(SDC_$(TILE)) FLOW_VIEW=$$view \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/views.tcl > $$log 2>&1 || { tail -n 4 $$log; exit 1; }; \

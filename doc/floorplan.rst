@@ -27,10 +27,18 @@ The outline is built from the south edge up. You can follow each step with the f
      - tile height plus one row (3.78 um) of clearance, rounded up to a whole row
    * - corridor height ``h``
      - solved for the starting utilization of the top-level logic (below), at least 80 um, rounded up to a whole row
+   * - rail margin ``m``
+     - 0.84 um between the top row and the die edge, under the notch and along the north edge
+   * - notch's south edge
+     - ``y0 + h + m``, so the notch lies on top of the corridor
+   * - core top
+     - ``(y0 + h + m) / 0.6``, rounded up to a whole row
    * - die height ``H``
-     - ``(y0 + h) / 0.6``, rounded up to a whole row, so the notch's south edge lies on top of the corridor
+     - core top plus ``m``
    * - notch
-     - ``0.3 W`` (rounded down to a site width) by ``H - y0 - h``
+     - ``0.3 W`` (rounded down to a site width) by ``H - y0 - h - m``
+
+The rail margin keeps the Metal1 rails of the top rows inside the die. A rail is centred on its row's edge, and ``pdngen`` drops the part of the corridor's top rail that lies under the notch when the gap to the notch is too small (0.42 um is). The cells of that row then reach ``VSS`` by net but not by metal, and the place stage fails its supply check. At 0.84 um the rail runs over the full width.
 
 The free row area of the top level is the corridor over the full width plus the arm west of the notch, less the SRAMs and their halos ``S``. With ``a = 0.7 x 0.4 / 0.6`` the arm grows with the corridor too, and
 
@@ -141,9 +149,9 @@ The Metal1 rails drop to TopMetal1 through the kit's via stack. The tiles' grid 
 Tile size
 ---------
 
-The tile's width sets the die width, and its height sets the corridor's floor. Its area is fixed by its own logic at 54%, so only its aspect ratio is free. The north edge of the arm must hold the equalizer memory, the correction memory and bank 0 with their gaps and the west halo, 1,898 um, plus at least 100 um of logic at the west end, so ``0.7 W`` must be at least 2,000 um and the tile at least 693 um wide. Beyond that, a narrower tile gives a taller corridor for the same top-level utilization, and a wider one a lower corridor.
+The tile's width sets the die width, and its height sets the corridor's floor. Its area is fixed by its own logic at 54%, so only its aspect ratio is free. The north edge of the arm must hold the equalizer memory, the correction memory and bank 0 with their gaps and the west halo, 1,898 um, plus at least 100 um of logic at the west end, so the arm west of the notch must be at least 2,000 um wide and the tile about 693 um. Beyond that, a narrower tile gives a taller corridor for the same top-level utilization, and a wider one a lower corridor.
 
-With the current tile netlist the tile should keep the aspect ratio of 1.02 (height over width) that its settings give, but be sized from the area of its scan netlist. That gives a die of about 721 by 733 um. At that size the top needs a corridor of 181 um, which leaves ample room for the tile wires and the clock trunk.
+The tile keeps the aspect ratio of 1.02 (height over width) that its settings give and is sized from the area of its scan netlist. With ``EQ_TAPS`` of 2 that gives a die of 692.64 by 706.86 um, and the arm comes to 2,000.16 um because the notch width is rounded down to a site. At that size the top needs a corridor of 189 um, which leaves ample room for the tile wires and the clock trunk, so no other aspect ratio is needed.
 
 Checking the floorplan
 ----------------------
@@ -194,12 +202,12 @@ Checking the floorplan
      - both
      - chains are counted from the scan outputs back through buffers; none may end on a synchronizer's first stage (``stage1``, ``async1``, ``sync1``). Unstitched chains count 0 and pass
 
-The utilization tolerance of 2 points covers the steps in which the outline moves and the cells that placement adds. One corridor row changes the top's free area by about 1.2%, or 0.6 points, and rounding the die height to a row adds up to 0.3 points more. On the tile, the port buffers and timing repair of the flow's global placement added 1.8 points.
+The utilization tolerance of 2 points covers the steps in which the outline moves and the cells that placement adds. One corridor row changes the top's free area by about 1.2%, or 0.6 points, and rounding the die height to a row adds up to 0.3 points more. Placement adds 1.3 points on the top and 2.6 points on the tile (see "Measured figures").
 
 Measured figures
 ----------------
 
-The top figures below come from a synthesis of the current RTL with the flow's synthesis script, floorplanned by these scripts with a tile abstract of 721.44 by 733.32 um. That abstract stands in for the tile's own, so the outline is an estimate until the tile's views are built.
+The figures below come from the flow with ``EQ_TAPS`` of 2. The top level is floorplanned and placed against the tile's own abstract and timing views.
 
 .. list-table::
    :header-rows: 1
@@ -209,33 +217,64 @@ The top figures below come from a synthesis of the current RTL with the flow's s
      - Measured
    * - top-level standard cells
      - about 0.5 mm2
-     - 0.636 mm2, 0.736 mm2 with scan flip-flops
+     - 0.560 mm2, 0.696 mm2 with scan flip-flops and tie cells
    * - tile standard cells
      - about 0.27 mm2
-     - 0.253 mm2, 0.279 mm2 with scan flip-flops
+     - 0.231 mm2, 0.257 mm2 with scan flip-flops
    * - tile die
      - about 700 x 714 um
-     - 721.44 x 733.32 um at 54%
+     - 692.64 x 706.86 um at 54%
    * - SRAM macros, with halos
      - 0.31 mm2, 0.39 mm2
      - 0.307 mm2, 0.391 mm2
    * - die
      - about 2.9 x 1.36 mm
-     - 2.972 x 1.531 mm, 4.00 mm2 inside the L
+     - 2.857 x 1.505 mm, 3.78 mm2 inside the L
    * - notch
      - 30% x 40%
-     - 891.36 x 612.36 um (30.0% x 40.0%)
+     - 856.80 x 604.80 um (30.0% x 40.2%)
    * - corridor
      - about 100 um
-     - 181.44 um, from 737.10 um up
+     - 189.00 um, from 710.64 um up
    * - channel between the banks
-     - 
-     - 314.8 um of rows
+     -
+     - 307.2 um of rows
    * - top-level free rows
      - about 1.0 mm2
-     - 1.417 mm2
+     - 1.354 mm2
    * - top-level starting utilization
      - 52%
-     - 51.9%
+     - 51.4%
 
-The corridor is taller than planned because the top-level logic came out at 1.3 times the planned area. The tile's own floorplan, sized from its netlist before scan replacement, started at 59.5% and reached 61.3% after global placement, which the check reports as a FAIL.
+The corridor is taller than planned because the top-level logic came out at 1.4 times the planned area.
+
+After placement at the slow corner, with ideal clocks, 5% OCV and 0.21 ns of setup uncertainty, both levels meet setup. Hold is not repaired yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - worst setup slack
+     - +0.089 ns
+     - +0.116 ns
+   * - total negative setup slack
+     - 0
+     - 0
+   * - worst hold slack
+     - -0.413 ns
+     - -0.747 ns
+   * - standard cells
+     - 18,117
+     - 40,780
+   * - standard-cell area
+     - 0.269 mm2
+     - 0.714 mm2
+   * - utilization, floorplanned and placed
+     - 53.8%, 56.4%
+     - 51.4%, 52.7%
+
+The tile's worst path runs from the swap marker ``row_in[16]`` (2.0 ns input budget) through its buffer tree and the coefficient select into the equalizers' tap-term registers. The top's runs in the fold engine, from ``u_fold.raw_word`` into the correction multiplier. The worst hold paths end at the equalizer memory's write-data pins.
+
+Placement adds 2.6 points of utilization on the tile: the port buffers and, for the most part, the buffer trees that the fanout limit of 8 needs on ``scan_en`` and ``rst_n`` (647 buffers). The placed tile therefore reads 56.4% and fails the check's utilization item, while its floorplan passes.

@@ -45,8 +45,8 @@ Every stage reads what the one before it wrote and saves a database of its own. 
      - the CI check: global placement and the checks listed below
      - ``gpl.odb``
    * - views
-     - writes the tile's abstract and one timing model per corner
-     - ``views/corr_tile.lef``, ``views/corr_tile_slow.lib``, ``views/corr_tile_fast.lib``
+     - writes the tile's abstract and one timing model per corner, each in a session of its own
+     - ``views/corr_tile.lef``, ``views/corr_tile_slow.lib``, ``views/corr_tile_typ.lib``, ``views/corr_tile_fast.lib``
    * - image
      - draws the placed level off screen, with the register groups of ``image_groups`` highlighted
      - ``reports/place.png``
@@ -134,11 +134,13 @@ Scan flops are swapped in at the floorplan, before the grid, because ``scan_repl
 Tile floorplan
 --------------
 
-The core is sized from the synthesized cell area after the synthesis buffers are removed, at 54% utilization and a height 1.02 times the width. The width is rounded up to whole sites (0.48 um) and the height to whole rows (3.78 um). With the current RTL that is 251,059 um2 of cells, a core of 675.36 by 691.74 um and a die of 684.96 by 699.30 um, with 4.80 um on each side and 3.78 um at the north and south edges. The scan flops then raise the utilization to 60%.
+The core is sized from the synthesized cell area after the synthesis buffers are removed, with every flip-flop counted at the area of its scan twin, at 54% utilization and a height 1.02 times the width. The width is rounded up to whole sites (0.48 um) and the height to whole rows (3.78 um). With ``EQ_TAPS`` of 2 that is 256,772 um2 of cells, a core of 683.04 by 699.30 um and a die of 692.64 by 706.86 um, with 4.80 um on each side and 3.78 um at the north and south edges.
 
-Bit ``i`` of ``col_in`` (west edge) and of ``col_out`` (east edge) sits at the same height on Metal3, 1.68 um apart, from 20 um below the north-east and north-west corners downward. A tile placed east of another therefore meets it with straight wires. Every other pin is on Metal2 along the north edge, 1.92 um apart, from 10.08 um east of the north-west corner. In order they are ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``row_in``, ``eqc_valid``, ``eqc_sel``, ``eqc_data``, ``dmp_shift`` and ``dmp_data``. The group ends 190.6 um from the corner. The die's width and height are multiples of the track pitches, so every pin stays on a track of the top level.
+Bit ``i`` of ``col_in`` (west edge) and of ``col_out`` (east edge) sits at the same height on Metal3, 1.68 um apart, from 20 um below the north-east and north-west corners downward. A tile placed east of another therefore meets it with straight wires. Every other pin is on Metal2 along the north edge, 1.92 um apart, from 10.08 um east of the north-west corner. In order they are ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``row_in``, ``eqc_valid``, ``eqc_sel``, ``eqc_data``, ``dmp_shift`` and ``dmp_data``. The group ends 171.4 um from the corner. The die's width and height are multiples of the track pitches, so every pin stays on a track of the top level.
 
 The grid has Metal1 rails, Metal4 straps 1.6 um wide and Metal5 straps 2.2 um wide, both at a pitch of 50.4 um. The Metal5 straps are the tile's supply pins, which the top level joins from TopMetal1.
+
+The placer arranges the slices on its own, and no region is drawn. Regions found by instance name were tried: the column register at the west end of a north band that also held the equalizers and the row copies, and each slice's registers with their fan-in cones in one of eight strips from west to east, released after global placement. The placement then followed the architecture's tile floorplan, but the worst setup slack after placement fell from +0.089 ns to +0.060 ns, and to -0.897 ns with the equalizers in a region of their own. The worst path was the same in every run, from the swap marker ``row_in[16]`` through the coefficient select into the equalizers' tap-term registers.
 
 CI check
 --------

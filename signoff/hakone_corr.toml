@@ -19,7 +19,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "corr_tile"
 lef = "build/corr_tile/views/corr_tile.lef"
 gds = "build/corr_tile/final.gds"
-lib = { slow = "build/corr_tile/views/corr_tile_slow.lib", fast = "build/corr_tile/views/corr_tile_fast.lib" }
+lib = { slow = "build/corr_tile/views/corr_tile_slow.lib", typical = "build/corr_tile/views/corr_tile_typ.lib", fast = "build/corr_tile/views/corr_tile_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -38,7 +38,7 @@ step xprop tests/xprop/run.sh
 step tile_flow make THREADS=$threads build/corr_tile/gpl.odb
 
 # floorplan and scan targets on the placed tile
-step tile_floorplan env FP_BLOCK=corr_tile FP_ODB=build/corr_tile/gpl.odb \
+step tile_floorplan env FP_BLOCK=corr_tile FP_ODB=build/corr_tile/gpl.odb FP_START_ODB=build/corr_tile/floorplan.odb \
   openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
 
 # constraints and taps, on the tile's placement and the top's netlist

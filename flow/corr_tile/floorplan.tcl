@@ -4,10 +4,17 @@ set db_block [ord::get_db_block]
 set site_width 0.48
 set row_height 3.78
 
-# size the core from the synthesized cell area
+# Size the core from the cell area with every flip-flop counted at the area
+# of its scan twin, because scan replacement runs after this script and the
+# starting utilization is that of the scan netlist.
+set database [ord::get_db]
 set cell_area 0.0
 foreach inst [$db_block getInsts] {
   set master [$inst getMaster]
+  set twin [$database findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+  if {$twin ne "NULL"} {
+    set master $twin
+  }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core_width [expr {sqrt($cell_area / $core_utilization / $aspect_ratio)}]
@@ -15,7 +22,7 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_space_x}]
 set die_height [expr {$core_height + 2 * $core_space_y}]
-puts [format "floorplan: %.0f um2 of cells, core %.2f x %.2f um, die %.2f x %.2f um" \
+puts [format "floorplan: %.0f um2 of cells with scan flip-flops, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \

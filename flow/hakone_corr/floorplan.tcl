@@ -114,14 +114,21 @@ if {$corridor_solved < $corridor_min} {
   puts "floorplan: WARNING the corridor solves to [format %.1f $corridor_solved] um, below $corridor_min um, so the top-level logic starts below [expr {round(100 * $core_utilization)}]%"
 }
 set corridor_top [expr {$corridor_bottom + $corridor_height}]
-set die_height [snap_up [expr {$corridor_top / (1.0 - $notch_height_share)}] $row_height]
-set notch_height [expr {$die_height - $corridor_top}]
+
+# Leave 0.84 um between the top row and the die edge, under the notch and
+# along the north edge. The rails are centred on the row edges, and pdngen
+# drops the rail under the notch when the gap is smaller (0.42 um too).
+set rail_margin 0.84
+set notch_y [expr {$corridor_top + $rail_margin}]
+set core_top [snap_up [expr {$notch_y / (1.0 - $notch_height_share)}] $row_height]
+set die_height [expr {$core_top + $rail_margin}]
+set notch_height [expr {$die_height - $notch_y}]
 
 puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um, corridor %.2f um from y %.2f" \
   $die_width $die_height $notch_width $notch_height $corridor_height $corridor_bottom]
 
 # L-shaped die and core
-set outline [list 0 0 $die_width 0 $die_width $corridor_top $notch_x $corridor_top $notch_x $die_height 0 $die_height]
+set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 initialize_floorplan -die_area $outline -core_area $outline -site $site
 
 make_signal_tracks
@@ -145,10 +152,10 @@ foreach row [$top_block getRows] {
 # The SRAM pins are on the bottom edge, so the north bank is R0 facing south
 # and the lower bank MX facing north, with the fold logic between them.
 set bank_x [expr {$notch_x - $bank_width}]
-place_macro -macro_name [$bank_north getName] -location [list $bank_x [expr {$die_height - $bank_height}]] -orientation R0 -exact
+place_macro -macro_name [$bank_north getName] -location [list $bank_x [expr {$core_top - $bank_height}]] -orientation R0 -exact
 place_macro -macro_name [$bank_south getName] -location [list $bank_x [expr {$corridor_top + $sram_halo}]] -orientation MX -exact
 
-set bank_channel [expr {$die_height - 2 * $bank_height - $corridor_top - $sram_halo - 2 * $sram_halo}]
+set bank_channel [expr {$core_top - 2 * $bank_height - $corridor_top - $sram_halo - 2 * $sram_halo}]
 if {$bank_channel < 10 * $row_height} {
   error "the channel between the visibility banks is only $bank_channel um"
 }
@@ -159,8 +166,8 @@ set eq_x [expr {$corr_x - $sram_gap - $eq_mem_width}]
 if {$eq_x - $sram_halo < 0} {
   error "the coefficient memories do not fit west of the north bank"
 }
-place_macro -macro_name [$corr_mem getName] -location [list $corr_x [expr {$die_height - $corr_mem_height}]] -orientation R0 -exact
-place_macro -macro_name [$eq_mem getName] -location [list $eq_x [expr {$die_height - $eq_mem_height}]] -orientation R0 -exact
+place_macro -macro_name [$corr_mem getName] -location [list $corr_x [expr {$core_top - $corr_mem_height}]] -orientation R0 -exact
+place_macro -macro_name [$eq_mem getName] -location [list $eq_x [expr {$core_top - $eq_mem_height}]] -orientation R0 -exact
 
 # Draw the SRAM halos as hard blockages, not as instance halos. With instance
 # halos pdngen left one of two memories side by side without its Metal5
@@ -169,7 +176,7 @@ foreach inst $memories {
   set box [$inst getBBox]
   set halo [dbu $sram_halo]
   odb::dbBlockage_create $top_block [expr {max(0, [$box xMin] - $halo)}] [expr {max(0, [$box yMin] - $halo)}] \
-    [expr {min([dbu $notch_x], [$box xMax] + $halo)}] [expr {min([dbu $die_height], [$box yMax] + $halo)}]
+    [expr {min([dbu $notch_x], [$box xMax] + $halo)}] [expr {min([dbu $core_top], [$box yMax] + $halo)}]
   $inst setPlacementStatus FIRM
 }
 foreach inst $tiles {
@@ -219,7 +226,7 @@ place_pin_column $tim_ports Metal3 0 1 [snap_up [expr {$corridor_bottom + $corri
 # readout on the notch's west edge, between the banks
 set ro_ports [concat [port_bits ro_data*] [port_bits ro_valid] [port_bits ro_last] [port_bits ro_ready]]
 set ro_low [expr {$corridor_top + $sram_halo + $bank_height}]
-set ro_high [expr {$die_height - $bank_height}]
+set ro_high [expr {$core_top - $bank_height}]
 set ro_step [expr {2 * 0.42}]
 set ro_start [snap_up [expr {($ro_low + $ro_high - [llength $ro_ports] * $ro_step) / 2}] 0.42]
 place_pin_column $ro_ports Metal3 $notch_x -1 $ro_start $ro_step
@@ -234,7 +241,7 @@ set house_start [snap_up [expr {max($notch_x, [microns [[[lindex $tiles end] get
 if {$house_start + [llength $house_ports] * $house_step > $die_width} {
   error "the register and scan pins do not fit on the notch's south edge"
 }
-place_pin_row $house_ports Metal4 $house_start $house_step $corridor_top -1
+place_pin_row $house_ports Metal4 $house_start $house_step $notch_y -1
 
 # Clock on the north edge in the gap between the correction memory and the
 # north bank. The gap lies close to the middle of the four tile clock pins, so

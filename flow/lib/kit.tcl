@@ -7,11 +7,13 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_script $platform_dir/setRC.tcl
 
 # SRAM corners are named by their own temperatures
 set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 
 # Cells kept out of mapping and repair. The clock gates are instantiated by

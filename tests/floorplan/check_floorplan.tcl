@@ -161,27 +161,52 @@ foreach inst $macros {
 }
 
 # starting utilization over the free row area
-check utilization {
+proc starting_utilization {start_block} {
+  set blocked {}
+  foreach blockage [$start_block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blocked [box_list [$blockage getBBox]]
+    }
+  }
+  set area 0.0
+  foreach inst [$start_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend blocked [box_list [$inst getBBox]]
+    } elseif {[$master isCore] && ![is_filler $master]} {
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
   set free 0.0
-  foreach row [$block getRows] {
+  foreach row [$start_block getRows] {
     set height [um [[$row getBBox] dy]]
     foreach span [free_spans $row $blocked] {
       set free [expr {$free + [um [expr {[lindex $span 1] - [lindex $span 0]}]] * $height}]
     }
   }
-  set area 0.0
-  foreach inst $cells {
-    set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
   if {$free <= 0} {
     error "no free rows"
   }
+  return [list $area $free]
+}
+
+# Take the start figure from the floorplan database when one is named,
+# because placement adds repair and fanout buffers to the placed one.
+set start_file [expr {[info exists ::env(FP_START_ODB)] ? $::env(FP_START_ODB) : $odb_file}]
+check utilization {
+  if {$start_file eq $odb_file} {
+    set start_block $block
+  } else {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $start_file
+    set start_block [[$start_db getChip] getBlock]
+  }
+  lassign [starting_utilization $start_block] area free
   set measured [expr {$area / $free}]
   set goal $target_utilization($block_name)
   set ok [expr {abs($measured - $goal) <= $utilization_tolerance + 1e-9 && abs($setting(core_utilization) - $goal) < 1e-9}]
-  result utilization $ok [format "%.1f%% (%.0f of %.0f um2), setting %s, target %.0f%% +-%.0f" \
-    [expr {100 * $measured}] $area $free $setting(core_utilization) [expr {100 * $goal}] [expr {100 * $utilization_tolerance}]]
+  result utilization $ok [format "%.1f%% (%.0f of %.0f um2) in %s, setting %s, target %.0f%% +-%.0f" \
+    [expr {100 * $measured}] $area $free [file tail $start_file] $setting(core_utilization) [expr {100 * $goal}] [expr {100 * $utilization_tolerance}]]
 }
 
 # top level: notch, tiles and memories
