@@ -22,12 +22,9 @@ module hk_equalizer
   logic                     active_clk;
   logic [EQC_W-1:0]         pending;
   logic [EQC_W-1:0]         active;
-  logic [EQC_W-1:0]         coef;
-  logic [ELEM_W-1:0]        history [EQ_TAPS-1];
+  logic [ELEM_W-1:0]        window [EQ_TAPS];
   logic signed [TERM_W-1:0] term_re [EQ_TAPS];
   logic signed [TERM_W-1:0] term_im [EQ_TAPS];
-  logic signed [TERM_W-1:0] term_re_q [EQ_TAPS];
-  logic signed [TERM_W-1:0] term_im_q [EQ_TAPS];
   logic signed [SUM_W-1:0]  sum_re;
   logic signed [SUM_W-1:0]  sum_im;
 
@@ -78,60 +75,35 @@ module hk_equalizer
     end
   end
 
-  // The output of the swap instant must already use the new taps on every
-  // sample it reads, so that instant takes them from the pending register.
-  assign coef = swap ? pending : active;
-
-  // shift the delay line
+  // Register the samples and the swapped taps first, so that the swap marker,
+  // which can come straight from a tile's input pin, only enables a clock gate.
+  // After the edge of a swap instant the active taps are already the new ones.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int t = 0; t < EQ_TAPS - 1; t++) begin
-        history[t] <= '0;
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        window[t] <= '0;
       end
     end else begin
-      history[0] <= sample;
-      for (int t = 1; t < EQ_TAPS - 1; t++) begin
-        history[t] <= history[t-1];
+      window[0] <= sample;
+      for (int t = 1; t < EQ_TAPS; t++) begin
+        window[t] <= window[t-1];
       end
     end
   end
 
   // form the complex tap terms
   for (genvar t = 0; t < EQ_TAPS; t++) begin : g_tap
-    logic [ELEM_W-1:0]       x;
     logic signed [TAP_W-1:0] h_re;
     logic signed [TAP_W-1:0] h_im;
     logic signed [SMP_W-1:0] x_re;
     logic signed [SMP_W-1:0] x_im;
 
-    if (t == 0) begin : g_newest
-      assign x = sample;
-    end else begin : g_older
-      assign x = history[t-1];
-    end
-
-    assign h_re = coef[2*TAP_W*t+TAP_W +: TAP_W];
-    assign h_im = coef[2*TAP_W*t +: TAP_W];
-    assign x_re = x[SMP_W +: SMP_W];
-    assign x_im = x[0 +: SMP_W];
+    assign h_re = active[2*TAP_W*t+TAP_W +: TAP_W];
+    assign h_im = active[2*TAP_W*t +: TAP_W];
+    assign x_re = window[t][SMP_W +: SMP_W];
+    assign x_im = window[t][0 +: SMP_W];
     assign term_re[t] = TERM_W'(h_re) * TERM_W'(x_re) - TERM_W'(h_im) * TERM_W'(x_im);
     assign term_im[t] = TERM_W'(h_re) * TERM_W'(x_im) + TERM_W'(h_im) * TERM_W'(x_re);
-  end
-
-  // Register the tap terms before the sum. The sample and the swap marker
-  // can come straight from a tile's input pins, so that path is kept short.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int t = 0; t < EQ_TAPS; t++) begin
-        term_re_q[t] <= '0;
-        term_im_q[t] <= '0;
-      end
-    end else begin
-      for (int t = 0; t < EQ_TAPS; t++) begin
-        term_re_q[t] <= term_re[t];
-        term_im_q[t] <= term_im[t];
-      end
-    end
   end
 
   // add the terms
@@ -139,8 +111,8 @@ module hk_equalizer
     sum_re = '0;
     sum_im = '0;
     for (int t = 0; t < EQ_TAPS; t++) begin
-      sum_re = sum_re + SUM_W'(term_re_q[t]);
-      sum_im = sum_im + SUM_W'(term_im_q[t]);
+      sum_re = sum_re + SUM_W'(term_re[t]);
+      sum_im = sum_im + SUM_W'(term_im[t]);
     end
   end
 
