@@ -111,51 +111,7 @@ The scan ports take a quarter of the period of the clock that runs their chain. 
 Tile
 ~~~~
 
-The tile's budgets are the project's own. They stand as ``[[timing.port]]`` entries in ``signoff/corr_tile.toml``, and the top level must meet the same figures on its side of each port.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Direction
-     - ``func``
-     - ``shift``
-   * - ``col_in``
-     - in
-     - 3.8 ns, ``-min`` -0.5 ns
-     - 14 ns, ``-min`` -0.5 ns
-   * - ``col_out``
-     - out
-     - 3.8 ns
-     - 14 ns
-   * - ``row_in``, ``eqc_valid``, ``eqc_sel``, ``eqc_data``, ``dmp_shift``
-     - in
-     - 2.0 ns
-     - 14 ns
-   * - ``dmp_data``
-     - out
-     - 2.0 ns
-     - 14 ns
-   * - ``rst_n``
-     - in
-     - 3.5 ns
-     - 14 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - in, out
-     - 1.786 ns
-     - 14 ns
-
-The usable part of the period is 7.142 - 0.21 = 6.932 ns. The skew between any two registers of the macro, tile to tile included, may reach 0.6 ns, and the tile's own timing cannot see the part that lies between tiles, so every tile budget carries it.
-
-**Column bus.** The path runs from the column register at the west edge of one tile, along its north side to the east pins, across a channel of 19.2 um and into the column register of the next tile. Call the launching tile's share ``A`` (clock to output and the run across the tile) and the capturing tile's share ``B`` (pin to register, setup and the hold delay described below). With 0.1 ns for the channel and 0.6 ns of skew, ``A + B`` may be 6.932 - 0.7 = 6.23 ns, and each tile gets half of it, 3.1 ns. The input delay of ``col_in`` is then ``A`` + 0.1 + 0.6 = 3.8 ns, and the output delay of ``col_out`` is 0.1 + 0.6 + ``B`` = 3.8 ns. Each side leaves 6.932 - 3.8 = 3.13 ns inside the tile.
-
-**Column bus hold.** At the fast corner the west neighbour's column register changes its output about 0.14 ns after its clock (``sg13g2_dfrbpq_1`` at 20 fF in the synthesized netlist). Take 0.1 ns to allow for the early derate and a lighter load. Its clock can lead this tile's by 0.6 ns, so the new column value can reach ``col_in`` 0.1 - 0.6 = -0.5 ns from this tile's mean clock arrival. That is the ``-min`` input delay of ``col_in``. It makes the tile's own hold repair put about 0.5 ns of delay, plus the register's hold time and the 0.05 ns uncertainty, between the ``col_in`` pins and the column register. On the synthesized netlist before repair this hold slack is -0.53 ns. At the slow corner the same delay cells take roughly twice as long, which still fits in ``B``. The output delay of ``col_out`` keeps a ``-min`` of 0, because the receiving tile's ``col_in`` path already covers the skew and must not be counted twice.
-
-**Corridor ports.** ``row_in``, ``eqc_*`` and ``dmp_shift`` come from registers that the top level places in the corridor above the tile's north-west pin group, and ``dmp_data`` goes to one. The top level's share is about 0.8 ns of clock to output (0.78 ns for ``sg13g2_dfrbpq_1`` at the slow corner), about 0.6 ns of wire and buffering over at most 300 um, and 0.6 ns of skew, so each budget is 2.0 ns. The 4.9 ns left inside the tile covers the row equalizer's first complex product and the swap marker's tap select, and the fanout of ``dmp_shift`` to the eight shadow clock gates.
-
-**Reset.** ``rst_n`` of a tile is the core reset after ``u_rst_core``. It runs from the synchronizer in the north-west arm along the corridor, up to about 2.5 mm to ``u_tile3``. With 0.8 ns of clock to output, about 2.1 ns of buffered wire and 0.6 ns of skew, the budget is 3.5 ns, and 3.4 ns are left for the tile's own reset tree.
-
-**Scan shift.** Every tile port gets the top level's quarter period (10 ns) plus 4 ns for the route from the top's scan pins to the tile, so 14 ns or 35% of the period. ``col_in`` keeps its ``-min`` of -0.5 ns, because hold does not depend on the period.
+The tile's budgets are the project's own. They are derived and tabled in the Hakone-CORR plan, section Port budgets of the tile, and stand as ``[[timing.port]]`` entries in ``signoff/corr_tile.toml``. The top level must meet the same figures on its side of each port.
 
 Exceptions
 ----------

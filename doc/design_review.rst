@@ -1,7 +1,7 @@
 Hakone-CORR design review
 =========================
 
-The plan was reviewed before design work by reading and arithmetic only: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case as it stood in the plan, its severity, the fix that the Hakone-CORR plan now carries, and the testbench run or flow run that shows the fix. Testbench runs are named by their plusargs (see the Hakone-CORR verification plan). A second reading of the plan against the requirements added the cases R1 to R6.
+The plan was reviewed before design work by reading and arithmetic only: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case as it stood in the plan, its severity, the fix that the Hakone-CORR plan now carries, and the testbench run or flow run that shows the fix. Testbench runs are named by their plusargs (see the Hakone-CORR verification). A second reading of the plan against the requirements added the cases R1 to R6.
 
 Findings
 --------

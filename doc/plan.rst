@@ -221,10 +221,224 @@ Memories
 
 Each macro sits behind a wrapper that ties the BIST inputs off and ``A_DLY`` to 1. Its read data go straight into a register at its pins, because the slow-corner clock-to-output is 5.1 to 5.4 ns of the 7.142 ns period. The flops that drive its inputs have no reset.
 
+Floorplan
+---------
+
+The top level is an L-shaped hard macro. The chip's readout-and-housekeeping block fills the north-east notch, 30% of the width by 40% of the height, and the notch holds no cell, wire or grid of this block. The four tiles sit in one row along the south edge, ``u_tile0`` in the west to ``u_tile3`` in the east, all in orientation R0. A corridor of top-level rows runs over the full width on top of the tile row and on under the notch. The north-west arm above the corridor holds the rest of the top-level logic and the four SRAMs.
+
+The scripts are ``flow/hakone_corr/floorplan.tcl`` and ``flow/hakone_corr/pdn.tcl``. They find every object by query: the tiles by master and name, the SRAMs by master and instance pattern, the tile's size from its LEF, and the ports by pattern. Every size below follows from those queries and from the measured cell area, so you get a new outline whenever the tile or the netlist changes.
+
+The die is drawn as the L itself. ``initialize_floorplan`` in the installed OpenROAD takes a polygon for ``-die_area`` and ``-core_area`` and cuts the rows to it. ``write_def`` then writes a six-corner ``DIEAREA``, and ``pdngen`` keeps the grid inside it. The notch is therefore outside the die, and no blockage is needed there.
+
+Areas
+~~~~~
+
+The first estimates follow from the cell counts of the Hakone-CORR requirements. A tile of about 15,500 cells is roughly 0.27 mm2 of cells, or about 0.5 mm2 at its starting utilization of 54%. The top-level logic, about 17,000 cells plus the 2,304-bit hold store, is roughly 0.5 mm2 of cells, or about 1.0 mm2 of rows at 52%. The SRAMs take 0.31 mm2 of macros and 0.39 mm2 with their 20 um halos. These estimates gave an outline of about 2.9 by 1.36 mm with a corridor of about 100 um.
+
+The first synthesis replaces the estimates. The flow sizes both levels from the cell area of their synthesized netlists, and the outline follows from the rules below.
+
+Outline
+~~~~~~~
+
+The outline is built from the south edge up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Rule
+   * - die width ``W``
+     - west channel + 4 tile widths + 3 tile channels, so the tile row fills the width and leaves no pocket east of ``u_tile3``
+   * - west channel
+     - 28.8 um (60 Metal2 tracks), room for the 66 column-bus wires on Metal2 and Metal4 down to ``u_tile0``'s west pins
+   * - tile channel
+     - 19.2 um (40 site widths), under the 20 um limit for a plain channel
+   * - corridor bottom ``y0``
+     - tile height plus one row (3.78 um) of clearance, rounded up to a whole row
+   * - corridor height ``h``
+     - solved for the starting utilization of the top-level logic (below), at least 80 um, rounded up to a whole row
+   * - rail margin ``m``
+     - 0.84 um between the top row and the die edge, under the notch and along the north edge
+   * - notch's south edge
+     - ``y0 + h + m``, so the notch lies on top of the corridor
+   * - core top
+     - ``(y0 + h + m) / 0.6``, rounded up to a whole row
+   * - die height ``H``
+     - core top plus ``m``
+   * - notch
+     - ``0.3 W`` (rounded down to a site width) by ``H - y0 - h - m``
+
+The rail margin keeps the Metal1 rails of the top rows inside the die. A rail is centred on its row's edge, and ``pdngen`` drops the part of the corridor's top rail that lies under the notch when the gap to the notch is too small (0.42 um is). The cells of that row then reach ``VSS`` by net but not by metal, and the place stage fails its supply check. At 0.84 um the rail runs over the full width.
+
+The free row area of the top level is the corridor over the full width plus the arm west of the notch, less the SRAMs and their halos ``S``. With ``a = 0.7 x 0.4 / 0.6`` the arm grows with the corridor too, and
+
+``free = (1 + a) W h + a W y0 - S``
+
+The script sets ``free`` to the cell area divided by ``core_utilization`` (0.52) and solves for ``h``. The cell area is that of the netlist after buffer removal, with every flip-flop counted at the area of its scan twin (``sg13g2_dfrbp_1`` as ``sg13g2_sdfrbp_1``), because scan replacement runs after the floorplan script and the starting utilization is that of the scan netlist. If ``h`` comes out below 80 um, the script warns and keeps 80 um. The top-level logic then starts below 52%, and the tile must become narrower and taller (see "Tile size").
+
+The rules give the following sizes (flow run of ``EQ_TAPS`` 2, with the top level floorplanned against the tile's own abstract).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - tile standard cells
+     - 0.231 mm2, 0.257 mm2 with scan flip-flops
+   * - top-level standard cells
+     - 0.560 mm2, 0.696 mm2 with scan flip-flops and tie cells
+   * - SRAM macros
+     - 0.307 mm2, 0.391 mm2 with halos
+   * - tile die
+     - 692.64 x 706.86 um at 54%
+   * - die
+     - 2.857 x 1.505 mm, 3.78 mm2 inside the L
+   * - notch
+     - 856.80 x 604.80 um (30.0% x 40.2%)
+   * - corridor
+     - 189.00 um, from 710.64 um up
+   * - channel between the banks
+     - 307.2 um of rows
+   * - top-level free rows
+     - 1.354 mm2
+   * - top-level starting utilization
+     - 51.4%
+
+The corridor is much higher than the first estimate because the top-level logic came out at 1.4 times its estimated area.
+
+Tile row
+~~~~~~~~
+
+The tiles are placed at ``y = 0`` from the west channel eastward with ``place_macro -exact``, so every tile lies on the same row of the site grid. All four are R0, so ``col_in`` stays on the west edge and ``col_out`` on the east edge, and the column bus crosses each channel straight on Metal3. The top level has no rows in the tile band at all. The script removes every row below the corridor, so the channels and the west channel stay plain routing channels.
+
+Corridor
+~~~~~~~~
+
+The corridor carries the wires of ``u_tile2`` and ``u_tile3`` west to the fold engine, their pipeline registers and the clock trunk to the four tile clock pins. No SRAM halo reaches into it, because the lower visibility bank starts one halo above its top edge. It runs on under the notch, where ``u_tile3`` has its pin group. The pin group of ``u_tile2`` lies under the lower bank, which blocks Metal1 to Metal4, so its wires too leave through the corridor.
+
+North-west arm and memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Place
+     - Orientation
+   * - visibility bank 0
+     - ``u_fold.u_bank0.u_macro``
+     - against the north edge and the notch's west edge
+     - R0, pins facing south
+   * - visibility bank 1
+     - ``u_fold.u_bank1.u_macro``
+     - against the notch's west edge, one halo above the corridor
+     - MX, pins facing north
+   * - correction coefficients
+     - ``u_fold.u_corr_mem.u_macro``
+     - north edge, 40 um west of bank 0
+     - R0, pins facing south
+   * - equalizer coefficients
+     - ``u_eq_mem.u_macro``
+     - north edge, 40 um west of the correction memory
+     - R0, pins facing south
+
+The SRAM pins are all on the bottom edge, so the two banks face each other across a channel of rows, which is meant for the fold, correction, hold store and readout logic next to the readout pins. The two coefficient memories face south into the middle of the arm, towards the loader and the register file. Sample capture, the column equalizers and the row feeders belong at the west end of the arm above ``u_tile0``, next to the ``smp_data`` pins. No fences are drawn, because the pins and the memory pins pull each group to its place.
+
+The script stops with an error if the coefficient memories do not fit west of bank 0, or if fewer than 10 rows are left between the banks.
+
+Halos
+~~~~~
+
+Every SRAM has a 20 um halo on each side that faces rows. The side against the north edge or the notch has none, since no row lies there. Neighbouring memories stand 40 um apart, so their halos meet and no sliver of rows is left between them. The halos are drawn as hard placement blockages rather than instance halos, because with instance halos ``pdngen`` left one of two memories side by side without its Metal5 straps (PDN-0232).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Reason
+   * - ``smp_data``
+     - west, centred on the arm, element 15 at the north end
+     - Metal3
+     - the input capture block is adjacent on the west, and the capture registers are at the arm's west end
+   * - ``tim_dump``, ``tim_state``
+     - west, in the corridor's span
+     - Metal3
+     - the strobe comes from the far side of the die and its 3.9 ns budget covers that wire, so the pin sits next to the dump timer at the marker stage
+   * - ``ro_*``
+     - the notch's west edge, between the banks
+     - Metal3
+     - the link block is in the notch, and the readout logic is in the channel between the banks
+   * - ``reg_*``, ``rst_n``, ``test_mode``, ``scan_*``
+     - the notch's south edge, east of ``u_tile3``'s pin group
+     - Metal4
+     - the register master, the resets and test control belong to the housekeeping block, and the corridor below reaches every tile's pin group, which holds 8 of the 12 scan chains
+   * - ``clk``
+     - north, in the gap between the correction memory and bank 0
+     - Metal4
+     - this gap is within about 0.13 mm of the middle of the four tile clock pins, so the trunk down to the corridor splits into nearly equal halves
+
+Pins on the west edge and the notch's west edge are 4 and 2 Metal3 tracks apart, those on the notch's south edge 4 Metal4 tracks apart. Every signal pin is on Metal3 or Metal4, below the top signal layer Metal5.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch
+   * - Metal1
+     - rails in the top's rows
+     - 0.44 um, every row
+   * - Metal5
+     - straps across the SRAMs' upright Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, in a macro grid
+     - 2.2 um, 19.6 um
+   * - TopMetal1
+     - upright straps over the whole L, crossing the tiles' Metal5 supply pins and the SRAM straps
+     - 2.2 um, 37.8 um
+   * - TopMetal2
+     - straps over the whole L, the top's supply pins
+     - 2.2 um, 37.8 um
+
+The Metal1 rails drop to TopMetal1 through the kit's via stack. The tiles' grid ends in Metal5 straps, which are their supply pins, so the tile macro grid only adds the Metal5 to TopMetal1 vias. ``VDDARRAY!`` joins ``VDD``. ``pdngen`` also pins the Metal1 rails where they reach the die edge, and the script keeps only the TopMetal2 pins, so that the abstract shows the supply on TopMetal2 alone. The pitch of TopMetal1 and TopMetal2 is half the kit's, because the tiles' current also passes through them. The static drop is judged at sign-off, with 1.5% per rail for this level.
+
+Tile size
+~~~~~~~~~
+
+The tile's width sets the die width, and its height sets the corridor's floor. Its area is fixed by its own logic at 54%, so only its aspect ratio is free. The north edge of the arm must hold the equalizer memory, the correction memory and bank 0 with their gaps and the west halo, 1,898 um, plus at least 100 um of logic at the west end. The arm west of the notch must therefore be at least 2,000 um wide and the tile about 693 um. Beyond that, a narrower tile gives a taller corridor for the same top-level utilization, and a wider one a lower corridor.
+
+The tile keeps the aspect ratio of 1.02 (height over width) that its settings give and is sized from the area of its scan netlist. With ``EQ_TAPS`` of 2 the arm comes to 2,000.16 um, because the notch width is rounded down to a site. The corridor that the top then needs (see "Outline") leaves ample room for the tile wires and the clock trunk, so no other aspect ratio is needed.
+
+Clocking
+--------
+
+``clk`` enters at the north edge, in the gap between the correction memory and bank 0 (see "Pins"). A balanced trunk runs from there down to the corridor and along it to the four tile clock pins, so every tile gets its clock with the same delay. Each tile has its own tree behind its clock pin. The top level's own tree is balanced to the insertion delay inside the tiles, so the top's registers and the tiles' registers see one clock arrival. The SRAM clock pins may be clocked earlier than the registers that take their read data, to help the read path (see "Memories").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+   * - insertion delay, from ``clk`` to any register
+     - at most 4.6 ns
+   * - skew across the whole macro, tile to tile included
+     - at most 0.6 ns
+
+The tile's port budgets carry the full 0.6 ns of skew (see "Port budgets of the tile").
+
+The clock tree is not built yet. Its settings stand in ``flow/corr_tile/clock.tcl`` and ``flow/hakone_corr/clock.tcl``, which have not been run, so every timing figure so far uses ideal clocks, and insertion delay and skew have not been measured.
+
 The tile
 --------
 
-The tile's ports are listed below. Its port budgets are derived in "Floorplan".
+The tile's ports are listed below. Its port budgets are derived in "Port budgets of the tile".
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +481,52 @@ The tile's ports are listed below. Its port budgets are derived in "Floorplan".
      - scan
 
 A dump marker carries both marker bits, a discard only the restart bit. At a capture the shadow register takes the 16 sums in baseline order, row ``2k`` against columns 0 to 7 first, and ``dmp_data`` shows the first of them. Each ``dmp_shift`` moves the next word to ``dmp_data``. A capture takes precedence over a shift in the same cycle.
+
+Port budgets of the tile
+------------------------
+
+The tile is timed alone, so each of its ports carries a budget for the part of the path that lies in the top level. The budgets are the project's own, and the top level must meet the same figures on its side of each port. Every budget counts from the mean clock arrival at the registers, and a ``-min`` delay is 0 unless the table gives one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - ``func``
+     - ``shift``
+   * - ``col_in``
+     - in
+     - 3.8 ns, ``-min`` -0.5 ns
+     - 14 ns, ``-min`` -0.5 ns
+   * - ``col_out``
+     - out
+     - 3.8 ns
+     - 14 ns
+   * - ``row_in``, ``eqc_valid``, ``eqc_sel``, ``eqc_data``, ``dmp_shift``
+     - in
+     - 2.0 ns
+     - 14 ns
+   * - ``dmp_data``
+     - out
+     - 2.0 ns
+     - 14 ns
+   * - ``rst_n``
+     - in
+     - 3.5 ns
+     - 14 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - 1.786 ns
+     - 14 ns
+
+The usable part of the period is 7.142 - 0.21 = 6.932 ns. The skew between any two registers of the macro, tile to tile included, may reach 0.6 ns, and the tile's own timing cannot see the part that lies between tiles, so every tile budget carries it.
+
+**Column bus.** The path runs from the column register at the west edge of one tile, along its north side to the east pins, across a channel of 19.2 um and into the column register of the next tile. Call the launching tile's share ``A`` (clock to output and the run across the tile) and the capturing tile's share ``B`` (pin to register, setup and the hold delay described below). With 0.1 ns for the channel and 0.6 ns of skew, ``A + B`` may be 6.932 - 0.7 = 6.23 ns, and each tile gets half of it, 3.1 ns. The input delay of ``col_in`` is then ``A`` + 0.1 + 0.6 = 3.8 ns, and the output delay of ``col_out`` is 0.1 + 0.6 + ``B`` = 3.8 ns. Each side leaves 6.932 - 3.8 = 3.13 ns inside the tile.
+
+**Column bus hold.** At the fast corner the west neighbour's column register changes its output about 0.14 ns after its clock (``sg13g2_dfrbpq_1`` at 20 fF in the synthesized netlist). Take 0.1 ns to allow for the early derate and a lighter load. Its clock can lead this tile's by 0.6 ns, so the new column value can reach ``col_in`` 0.1 - 0.6 = -0.5 ns from this tile's mean clock arrival. That is the ``-min`` input delay of ``col_in``. It makes the tile's own hold repair put about 0.5 ns of delay, plus the register's hold time and the 0.05 ns uncertainty, between the ``col_in`` pins and the column register. On the synthesized netlist before repair this hold slack is -0.53 ns. At the slow corner the same delay cells take roughly twice as long, which still fits in ``B``. The output delay of ``col_out`` keeps a ``-min`` of 0, because the receiving tile's ``col_in`` path already covers the skew and must not be counted twice.
+
+**Corridor ports.** ``row_in``, ``eqc_*`` and ``dmp_shift`` come from registers that the top level places in the corridor above the tile's north-west pin group, and ``dmp_data`` goes to one. The top level's share is about 0.8 ns of clock to output (0.78 ns for ``sg13g2_dfrbpq_1`` at the slow corner), about 0.6 ns of wire and buffering over at most 300 um, and 0.6 ns of skew, so each budget is 2.0 ns. The 4.9 ns left inside the tile covers the row equalizer's first complex product and the swap marker's tap select, and the fanout of ``dmp_shift`` to the eight shadow clock gates.
+
+**Reset.** ``rst_n`` of a tile is the core reset after ``u_rst_core``. It runs from the synchronizer in the north-west arm along the corridor, up to about 2.5 mm to ``u_tile3``. With 0.8 ns of clock to output, about 2.1 ns of buffered wire and 0.6 ns of skew, the budget is 3.5 ns, and 3.4 ns are left for the tile's own reset tree.
+
+**Scan shift.** Every tile port gets the top level's quarter period (10 ns) plus 4 ns for the route from the top's scan pins to the tile, so 14 ns or 35% of the period. ``col_in`` keeps its ``-min`` of -0.5 ns, because hold does not depend on the period.

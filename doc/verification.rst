@@ -23,7 +23,7 @@ How the bench checks
 
 Every frame word is compared with the model's frame, ``ro_last`` must be 1 exactly on word 257, and a word that waits for ``ro_ready`` must not change or be withdrawn. ``ro_valid`` must be 0 while ``rst_n`` is 0, and it is checked right after ``rst_n`` falls. Register reads are compared with the model, bit by bit, except where a bit depends on a crossing's latency.
 
-Samples and pulses are driven on the falling edge of ``clk`` and the register port on the falling edge of ``reg_clk``. The register clock runs at 50 ns with its first edge at 17.3 ns, so its phase drifts against the 7.142 ns core clock through a run. Because the synchronizers add an uncertain delay, every register access starts at least 200 cycles after the last boundary and at least 180 cycles before the next. Three accesses in the runs below are placed deliberately near a boundary, and for each the bench accepts exactly the outcomes that the specification allows:
+Samples and pulses are driven on the falling edge of ``clk`` and the register port on the falling edge of ``reg_clk``. The register clock runs at 50 ns with its first edge at 17.3 ns, so its phase drifts against the 7.142 ns core clock through a run. Because the synchronizers add an uncertain delay, every register access starts at least 200 cycles after the last boundary and at least 180 cycles before the next. The accesses below are placed deliberately near a boundary or a reset, and for each the bench accepts exactly the outcomes that the specification allows:
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,14 @@ Samples and pulses are driven on the falling edge of ``clk`` and the register po
      - the set is swapped in at that boundary or at the next swap boundary, never a mix. ``EQ_LOAD`` is read back, and the model that matches it is kept.
    * - ``CAL_T`` write cut by a register-port reset (``resets``)
      - ``CAL_T`` holds either the old or the new value
+   * - ``CORR_DATA`` write to word 37 waiting behind a calibration fold when a core reset comes (``resets``)
+     - the write is acknowledged after the reset and word 37 holds it. Word 0 holds its old or its calibrated value, and ``COEF_ADDR`` reads 0.
+   * - ``EQ_DATA_HI`` write with a core reset 0 to 30 cycles after ``reg_req`` rises, one trial per cycle (``resets``)
+     - the word lands whole at the ``COEF_ADDR`` of its issue, or, if the core took the request only after the reset, at word 0 with a low half of 0. At least one trial must land at its own address.
+   * - ``CAL_T`` write raised during a core reset and dropped by a register-port reset (``resets``)
+     - ``reg_ack`` stays 0, and ``CAL_T`` holds either the old or the new value
 
-A run prints one ``PHASE`` line per step and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run at 3 ms of simulated time.
+A run prints one ``PHASE`` line per step and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run at 3 ms of simulated time, or at 9 ms in ``frames``.
 
 Runs
 ----
@@ -52,9 +58,9 @@ Each run resets both domains, writes the coefficient memories through the regist
      - Checks
      - Covers
    * - ``+test=workload``
-     - random samples, correlated noise in noise-on intervals, calibration on, 16 dumps in 4 integrations of states 0, 1, 2, 3, ``ro_ready`` always 1
-     - every frame word, counters, ``FOLD_MAX``. It prints ``FIGURE products_per_cycle`` and ``FIGURE fold_cycles``
-     - throughput and fold window, design review finding 5
+     - random samples, correlated noise in noise-on intervals, calibration on, 16 dumps in 4 integrations of states 0, 1, 2, 3, ``ro_ready`` always 1. Temperature set 3 first, then an ``EQ_LOAD`` of set 4 in the second integration
+     - every frame word, counters, ``FOLD_MAX``, the swap to set 4 when the second integration ends. It prints ``FIGURE products_per_cycle`` and ``FIGURE fold_cycles``
+     - throughput and fold window, design review findings 5 and R4
    * - ``+test=impulse``
      - unit taps and zero samples, with one impulse on row ``2k`` and column ``2k+1`` of each tile ``k``, then complex impulses, then a row one instant after its column
      - only baselines ``18k+1`` are non-zero in the first two dumps (49 and ``14-22j``) and the lagged pair gives 0
@@ -62,15 +68,15 @@ Each run resets both domains, writes the coefficient memories through the regist
    * - ``+test=pairs``
      - unit taps, noise-on intervals with 40 instants of ``5+0j`` so that ``m`` is 1000, ``c = 900`` on baseline 0, ``T`` = 1,024,000, ``s`` = 12. Integrations of 4, 3, 5 and 1 dumps with 2, 1, 2 and 0 pairs, a pair across an integration boundary and a lone noise-on dump
      - coefficient 0 reads 930 and then 953, coefficients read back against the model, ``BROKEN``. A ``CORR_DATA`` write before a noise-off fold is used by it, and one inside the fold window wins
-     - design review findings 1 and 4
+     - design review findings 1, 4 and R4
    * - ``+test=pulses``
      - unit taps and every element at ``-8-8j``, INT_LEN 2. First pulse 777 cycles after set-up, a missing pulse, a pulse one cycle late, a pulse held for two cycles, a ``STATUS`` clear
      - full-scale dumps of exactly 1,024 products, ``MISSED``, ``STATUS`` [0] and the header fields
      - design review finding 2
    * - ``+test=resets``
-     - a core reset 60 cycles into a calibration fold while a ``CORR_DATA`` write waits for it, a core reset at word 100 of a frame, a register-port reset during a read that waits for a fold, and one during a write with ``reg_req`` held across it. Traffic runs throughout
-     - the waiting write lands whole, the cut fold updated a prefix of the baselines, equalizer words survive, ``reg_ack`` is 0 during a register-port reset, a request raised before it is never answered, and an access in the first ``reg_clk`` cycle after each reset returns the right data
-     - design review findings 3 and 8, the plan's core reset rule
+     - A core reset 60 cycles into a calibration fold while a ``CORR_DATA`` write to word 37 waits for it. An ``EQ_DATA_HI`` write to word 0x9B, after a staged ``EQ_DATA_LO``, issued in a fold and followed by a core reset, then the same write under a core reset swept over its first 30 cycles. A core reset at word 100 of a frame. A register-port reset during a read that waits for a fold, during a write with ``reg_req`` held across it, and while ``reg_ack`` is high. An ``INT_LEN`` write raised during a core reset, and a ``CAL_T`` write raised during a core reset and dropped by a register-port reset. Then ``test_mode`` at 1 with ``scan_en`` at 0: both resets, two frames, a 15 ns ``reg_rst_n`` pulse between two ``reg_clk`` edges while ``reg_ack`` is high, and a core reset followed by one more frame. Traffic runs throughout.
+     - A memory write taken before a core reset lands whole at its own address and is acknowledged, and word 0 is untouched. The cut fold updated a prefix of the baselines, equalizer words survive, ``reg_ack`` is 0 during a register-port reset, and a request raised before it is never answered. A request raised during a core reset is acknowledged only after the reset ends and then takes effect. An access in the first ``reg_clk`` cycle after each reset returns the right data. In test mode the macro works with each reset pin acting directly, and a held request stays unanswered after a reset pulse that no ``reg_clk`` edge sees.
+     - design review findings 3 and 8, R1, R2 and R3, the plan's core reset rule and its section Modes, the interface's rule for memory accesses that wait through a core reset
    * - ``+test=obsonly``
      - INT_LEN 2 with states 1, 2, then 0, 3 twice, then 3, 3
      - absent states are sent as 0 although the reused bank holds older noise states
@@ -78,11 +84,11 @@ Each run resets both domains, writes the coefficient memories through the regist
    * - ``+test=swap``
      - temperature sets 1 and 2, correction sets 0 and 1. A load and a set change in mid-integration, a refused load, a noise-on dump as the last dump before the swap, a load 10 cycles before an integration ends, a core reset with the taps loaded after it
      - bit-exact frames on both sides of each swap, ``EQ_LOAD``, ``CORR_SET``, ``STATUS`` [1], ``BROKEN`` and the unchanged coefficient after the split pair
-     - design review finding 7
+     - design review findings 7, R1 and R5
    * - ``+test=backpressure``
      - INT_LEN 2 with a pair in every integration, ``ro_ready`` low for about 7,000 cycles, then high, then random
      - two skipped integrations, ``SKIPPED`` and its header field, whole frames, coefficients updated in the skipped integrations
-     - the plan's skip rule
+     - the plan's skip rule, design review finding R6
    * - ``+test=saturation``
      - random full-scale samples through taps of 0.5 and of plus or minus 2, correction words of 0.5, 2047 and -2048, and three pairs. The first has ``m = 1`` on four baselines with ``s`` = 4, the next two have ``T`` at its largest and smallest with ``s`` = 0
      - equalizer and correction ties and clipping through the frames, calibration ties of plus and minus 0.5 and 1.5, calibration saturation at 2047 and -2048 in both parts
@@ -91,15 +97,107 @@ Each run resets both domains, writes the coefficient memories through the regist
      - every address, patterns of ones, unlisted addresses, staged equalizer words, a pulse off the boundary and three loads
      - reset values, field masks, read-only registers, write-1-to-clear, unlisted addresses read 0 and alias nothing, ``EQ_DATA_LO`` changes no word alone, the refused load
      - the Hakone-CORR interface, section Registers
+   * - ``+test=frames``
+     - unit taps, zero samples with an impulse on row 0 and columns 0 and 1 every 64 dumps, ``INT_LEN`` 1, 1,025 dumps of states 0 and 3
+     - 1,025 frames word by word, so frame numbers up to 1,024 in header word 0, and ``FRAMES`` every 256 frames
+     - the frame count above bit 9
 
-The ten runs simulate about 266,000 ``clk`` cycles and take 3 to 4 s of Verilator time together at RTL. About half of each run is the set-up through the register port, which takes up to 352 register accesses of about 75 ``clk`` cycles each.
+The first ten runs simulate about 300,000 ``clk`` cycles and take about 4 s of Verilator time together at RTL. About half of each of them is the set-up through the register port, which takes up to 352 register accesses of about 75 ``clk`` cycles each. ``frames`` simulates 1,055,000 cycles on its own and takes about 9 s, because 1,025 frames need 1,025 dump periods. While every element reads only zero samples, the model skips the equalizer and product arithmetic, whose results are then 0.
 
 Four-state check
 ----------------
 
 ``tests/xprop/run.sh`` simulates the RTL in Icarus Verilog with the kit's memory models (``FUNCTIONAL``) and a model of ``sg13g2_slgcp_1``. It holds every input at 0, applies both resets and fails if any output is X or Z during the 64 ``clk`` cycles after the synchronizers have released. ``+skip_core_reset`` or ``+skip_reg_reset`` leaves one reset unknown, which must make the check fail. Icarus does not parse concurrent assertions, so the script simulates a copy of the RTL without them.
 
+Floorplan check
+---------------
+
+``tests/floorplan/check_floorplan.tcl`` holds a floorplanned or placed database of either level and the flow's settings to the floorplan targets of the Hakone-CORR plan. Run it from the repository's root:
+
+.. code-block:: sh
+
+   FP_BLOCK=hakone_corr FP_ODB=build/hakone_corr/floorplan.odb \
+     openroad -exit -no_init tests/floorplan/check_floorplan.tcl
+
+``FP_BLOCK`` is ``corr_tile`` or ``hakone_corr``. ``FP_ODB`` defaults to ``build/FP_BLOCK/floorplan.odb`` and ``FP_SETUP`` to ``flow/FP_BLOCK/setup.tcl``, from which the check reads ``core_utilization``, ``signal_top_layer`` and ``supply_top_layer``. It prints one line per item with the measured value and PASS or FAIL, and exits with 1 on any FAIL. An item that cannot be read (a missing file, setting, pin or database) fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level
+     - Rule
+   * - utilization
+     - both
+     - standard-cell area over the free row area (rows less hard blockages and macros) within 2 points of 54% (tile) or 52% (top), and the setting equal to the target
+   * - notch outline, notch keep-out
+     - top
+     - notch 30% by 40% of the die within 1 point, and no instance, row, grid shape, wire or pin inside it
+   * - tile row, tile orientation, tile channels
+     - top
+     - ``u_tile0`` to ``u_tile3`` west to east on the south edge, one orientation, channels and the strip east of ``u_tile3`` at most 20 um
+   * - halo
+     - top
+     - no placed cell and no unblocked row within 20 um of each SRAM
+   * - bank pin edges
+     - top
+     - the upper bank's pins face south and the lower bank's face north
+   * - pin sides
+     - both
+     - tile: ``col_in[i]`` on the west edge and ``col_out[i]`` on the east edge with the same layer and exactly the same offsets, within 200 um of the north edge, every other signal pin on the north edge within 200 um of the north-west corner. Top: ``smp_data`` on the west edge, ``ro_*`` on the notch's west edge, ``clk`` on the north edge
+   * - supply pins
+     - both
+     - tile: ``VDD`` and ``VSS`` on Metal5 only. Top: on TopMetal2 only, and the tile abstract's supply pins on Metal5
+   * - signal layers
+     - both
+     - setting and database top signal layer Metal4 (tile) or Metal5 (top), and no signal pin or wire above it
+   * - scan flip-flops
+     - both
+     - every flip-flop is a scan flip-flop
+   * - scan chain ends
+     - both
+     - chains are counted from the scan outputs back through buffers, and none may end on a synchronizer's first stage (``stage1``, ``async1``, ``sync1``). Unstitched chains count 0 and pass
+
+The utilization tolerance of 2 points covers the steps in which the outline moves and the cells that placement adds. One corridor row changes the top's free area by about 1.2%, or 0.6 points, and rounding the die height to a row adds up to 0.3 points more. Placement adds 1.3 points on the top and 2.6 points on the tile (flow run of ``EQ_TAPS`` 2), mostly port buffers and the buffer trees that the fanout limit of 8 needs on ``scan_en`` and ``rst_n``. The placed tile then reads 56.4%, while its floorplan passes.
+
+The utilization item is a starting figure, so on a placed database you should name the floorplan database of the same level in ``FP_START_ODB``. The item then reads the cell area and the free rows from that database, and every other item reads ``FP_ODB``:
+
+.. code-block:: sh
+
+   FP_BLOCK=corr_tile FP_ODB=build/corr_tile/place.odb \
+     FP_START_ODB=build/corr_tile/floorplan.odb \
+     openroad -exit -no_init tests/floorplan/check_floorplan.tcl
+
+Coverage and mutants
+--------------------
+
+The runs reach every line and branch of the RTL except those in the table below. The mutant check catches every mutant that can change a port, except the frame count above bit 9 when ``frames`` is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Not reached
+     - Why
+   * - 32-bit saturation in ``hk_fold_accumulate``, both parts and both limits
+     - No input reaches it (see below).
+   * - ``WAIT_LOW`` of the register core with the request still seen
+     - No input reaches it. The front end is reset by the same pin at once, so its request is low before the core half leaves reset, and it cannot raise a new one until at least two ``reg_clk`` edges later.
+   * - the ``default`` arm of the register core's state machine
+     - Only the three unused state codes lead there, and no input produces them.
+   * - ``DECODE`` of the register core with the request withdrawn
+     - Reachable by a core reset in the one cycle in which the core half decodes a request, followed by a register-port reset. No run times that cycle yet.
+   * - the carry into ``FRAMES`` [31:16]
+     - Reachable after 65,535 frames, about 67 million cycles.
+
+Two mutants survive that no input can show at the ports of ``hakone_corr``.
+
+With the load condition of the fold's correction-set register inverted (``u_fold.set_q`` in ``hk_fold.sv``), the register holds its old set in the first cycle of a fold and then takes the set of the dump, which stays fixed until the next dump. To be seen, a correction memory access would have to use that register in the first cycle of a fold, or a dump would have to start while a fold runs. The first correction read is issued two cycles after the start, and dumps are at least 1,024 cycles apart while a fold ends within 160. The only difference is on the memory's address pins in a cycle in which the memory is not enabled. ``swap`` still runs the nearest case, two consecutive dumps with different correction sets, and checks both frames bit by bit.
+
+With the reset of a tile slice's product register removed (``prod_re_q`` in ``hk_tile_slice.sv``), the register keeps its value into a reset. The clock runs for at least 4 cycles during a core reset, and the row and column registers that feed it are cleared, so it loads 0 before the reset ends. A reset pulse shorter than a clock cycle, possible only with ``test_mode`` at 1, could leave an old product in the short sums, but the first pulse after a reset restarts them and nothing is folded before it. The tile's own ports would show the old product after such a pulse and a capture marker, but the tile is tested only where it stands.
+
+The register-port front end's acknowledge synchronizer (``u_reg_front.u_ack_sync``) needs its reset only in test mode. In functional mode the front end stays in reset for at least two ``reg_clk`` edges, which clear the synchronizer anyway, so ``resets`` checks it with a ``reg_rst_n`` pulse that no ``reg_clk`` edge sees.
+
 What is not checked
 -------------------
 
-The 32-bit saturation of the visibility words cannot be reached. A corrected dump is at most 401,408 in each part and an integration holds at most 255 dumps, which is 102,359,040, below 2^31. The saturation of ``MISSED``, ``BROKEN`` and ``SKIPPED`` at 65,535 needs more dumps than a short run holds. A ``STATUS`` clear in the cycle in which the core sets the same bit is not timed by the bench. Scan shift and ``test_mode`` are covered by the scan simulation, not here. The runs use the package's ``EQ_TAPS`` only.
+The 32-bit saturation of the visibility words cannot be reached. A corrected dump is at most 401,408 in each part and an integration holds at most 255 dumps, which is 102,359,040, below 2^31. The saturation of ``MISSED``, ``BROKEN`` and ``SKIPPED`` at 65,535, and the carry into the upper half of ``FRAMES``, need more dumps than a short run holds. A ``STATUS`` clear in the cycle in which the core sets the same bit is not timed by the bench. Scan shift is covered by the scan simulation, not here, and ``test_mode`` is set to 1 only with ``scan_en`` at 0. A core reset shorter than 4 ``clk`` cycles is outside the plan and is not run. An ``EQ_DATA_HI`` write cannot be made to wait behind a coefficient load from the port, because the handshake of the ``EQ_LOAD`` write takes longer than the load. The runs use the package's ``EQ_TAPS`` only.
