@@ -1,0 +1,79 @@
+# Hakone-CORR
+
+Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It correlates 8 row elements against 8 column elements (4-bit I and Q samples at 140 MHz), equalizes each element with a 2-tap complex FIR, forms 64 complex cross-products every cycle in four identical tiles, corrects each 1,024-cycle dump by a per-baseline calibration coefficient, integrates it into 32-bit words of two ping-pong SRAM banks, updates the calibration after every noise-on/noise-off pair, and sends each integration as a 258-word frame on a valid/ready readout port. It is built as a hard macro on IHP SG13G2: the tile `corr_tile` is hardened once and placed four times in the L-shaped top level `hakone_corr` with four SRAMs.
+
+![hakone_corr placed at commit 350a561](runs/hakone_corr_place_small.png)
+
+The design is **not signed off**. Both levels are placed at full size on their designed floorplans. No clock tree, routing, GDS or full `signoff` run exists yet.
+
+## Targets and results
+
+Figures come from the flow run at commit 350a561 (`make all`, see `runs/index.rst`), the testbench run of the CI at that RTL, and the floorplan check of that run, unless the row names another run.
+
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| Core clock at the slow corner, with OCV | 7.142 ns | placed WNS: tile +0.232 ns, top -0.047 ns (TNS -0.073 ns), ideal clocks | flow run 350a561 | open: no tree or routing yet |
+| Hold at the fast corner | 0 ns | not repaired yet (placed: tile -0.411 ns, top -0.749 ns) | flow run 350a561 | open |
+| Throughput | 64 products per cycle | 64 | bench `+test=workload` | closed at RTL |
+| Fold window | at most 160 cycles | 145 | bench `+test=workload` (`FOLD_MAX`) | closed at RTL |
+| Starting utilization | tile 54%, top-level logic 52% | tile 53.9%, top 51.5% | floorplan check, flow run 350a561 | closed at placement |
+| Plain channel between tiles | at most 20 um | 19.2 um | floorplan check | closed at placement |
+| Tile column pins | west and east at identical offsets | 66 pairs at identical offsets | floorplan check | closed at placement |
+| Clock skew, tile to tile included | at most 0.6 ns | not measured | | open: no tree yet |
+| Insertion delay | at most 4.6 ns | not measured | | open: no tree yet |
+| Static IR drop | 3% per rail (1.5% tile, 1.5% top) | not measured | | open |
+| Size | about 15,500 cells a tile, 17,000 top-level | 16,282 a tile, 31,202 top-level (synthesis, buffers aside) | flow run 350a561 | top 1.8 times the estimate, within the locked 34,000 |
+| Outline | L, notch 30% x 40% | 2833.92 x 1486.38 um, notch 850.08 x 597.24 um, corridor 185 um | flow run 350a561 | placed |
+| DRC, LVS, antennas | clean | not run | | open |
+
+`EQ_TAPS` is 2, the nearest to the planned cell counts at both levels (`runs/01_first_synthesis.rst`).
+
+## What is closed and what is open
+
+Closed at this commit:
+- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the bit-exact reference model (`tb/hakone_model.sv`).
+- The RTL of every unit at full size, and the self-checking testbench with ten runs, one for the sustained workload and at least one for each design-review finding. `signoff run --only lock,design,bench` passes at both levels, and coverage and mutants pass their bars at the top (mutants at both levels).
+- The constraints by mode (`constraints/`), which pass `signoff run --early` at both levels.
+- The flow through placement at both levels on the designed floorplans, with placed slow-corner timing within 5% of the period.
+
+Open:
+- Clock trees, routing, GDS, hand-off views from the routed tile, and the full `signoff` runs of both levels.
+- Scan chains stitched by location and the scan shift simulation. The tile's chains are stitched in name order; the top's own flops are scan flops but not yet on chains.
+- Flat timing across the hierarchy, and the own checks for skew, insertion delay and the outline against the notch.
+- Mutant survivors within the bars: `frame_count[10]` stuck at 0, the reset of the acknowledge synchronizer's second stage, the `test_mode` arm of the core reset synchronizer, and the fold's correction-set load condition (top); the reset of one slice's product register (tile).
+- The top-level logic is 1.8 times the planned cell count. The corridor is therefore 185 um instead of about 100 um, and the fold engine's cells spread along it.
+- The tile's column slices are placed as a ring around the equalizers, not as west-to-east strips: strip regions cost 30 ps of slack and were not kept (`runs/04_tile_placement.rst`).
+- RTL freeze has not been declared.
+
+## Tools
+
+The project needs these tools on `PATH`: `signoff` (the sign-off command of this machine, which judges every result), `yosys` (with `read_slang`), `openroad`, `verilator`, `iverilog`, `klayout` and `make`, with `PDK_ROOT` pointing at the IHP SG13G2 kit and `FLOW_HOME` at the OpenROAD flow scripts, whose `ihp-sg13g2` platform files the flow reads where they lie. Only a `SIGNOFF PASS` verdict of `signoff` counts as signed off.
+
+## Test command
+
+```sh
+tests/ci.sh
+```
+
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. It prints one line per step and ends with `N passed, N failed`. It takes about 17 minutes with 4 threads.
+
+## Building
+
+```sh
+make all                  # synthesis, floorplan, placement, views and pictures of both levels
+make build/corr_tile/place.odb THREADS=4
+```
+
+`build/` holds every result. A stage reruns only when the content of its inputs changes. The flow is described in `doc/flow.rst`.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | the specification: arithmetic, cycle table, dump timing, fold, calibration, integrations, resets, memories, floorplan, clocking, the tile and its port budgets |
+| `doc/interface.rst` | ports, register map, frame format, and the outcome wherever requests meet |
+| `doc/design_review.rst` | the review table, with the test or run that covers each finding |
+| `doc/verification.rst` | the reference model, the testbench runs and the floorplan check |
+| `doc/constraints.rst` | clocks, modes, port budgets and exceptions |
+| `doc/flow.rst` | the flow library, stages and make targets |
+| `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
