@@ -52,7 +52,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=swap"
     ]
   },
   "spec": "doc/plan.rst",

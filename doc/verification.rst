@@ -42,6 +42,8 @@ Samples and pulses are driven on the falling edge of ``clk`` and the register po
      - the word lands whole at the ``COEF_ADDR`` of its issue, or, if the core took the request only after the reset, at word 0 with a low half of 0. At least one trial must land at its own address.
    * - ``CAL_T`` write raised during a core reset and dropped by a register-port reset (``resets``)
      - ``reg_ack`` stays 0, and ``CAL_T`` holds either the old or the new value
+   * - ``INT_LEN`` write with a core reset 0 to 24 cycles after ``reg_req`` rises and a register-port reset inside the core reset (``resets``)
+     - ``reg_ack`` stays 0, and ``INT_LEN`` reads 4 or the written value
 
 A run prints one ``PHASE`` line per step and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run at 3 ms of simulated time, or at 9 ms in ``frames``.
 
@@ -74,7 +76,7 @@ Each run resets both domains, writes the coefficient memories through the regist
      - full-scale dumps of exactly 1,024 products, ``MISSED``, ``STATUS`` [0] and the header fields
      - design review finding 2
    * - ``+test=resets``
-     - A core reset 60 cycles into a calibration fold while a ``CORR_DATA`` write to word 37 waits for it. An ``EQ_DATA_HI`` write to word 0x9B, after a staged ``EQ_DATA_LO``, issued in a fold and followed by a core reset, then the same write under a core reset swept over its first 30 cycles. A core reset at word 100 of a frame. A register-port reset during a read that waits for a fold, during a write with ``reg_req`` held across it, and while ``reg_ack`` is high. An ``INT_LEN`` write raised during a core reset, and a ``CAL_T`` write raised during a core reset and dropped by a register-port reset. Then ``test_mode`` at 1 with ``scan_en`` at 0: both resets, two frames, a 15 ns ``reg_rst_n`` pulse between two ``reg_clk`` edges while ``reg_ack`` is high, and a core reset followed by one more frame. Traffic runs throughout.
+     - A core reset 60 cycles into a calibration fold while a ``CORR_DATA`` write to word 37 waits for it. An ``EQ_DATA_HI`` write to word 0x9B, after a staged ``EQ_DATA_LO``, issued in a fold and followed by a core reset, then the same write under a core reset swept over its first 30 cycles. A core reset at word 100 of a frame. A register-port reset during a read that waits for a fold, during a write with ``reg_req`` held across it, and while ``reg_ack`` is high. An ``INT_LEN`` write raised during a core reset, and a ``CAL_T`` write raised during a core reset and dropped by a register-port reset. A core reset swept over the first 24 cycles of an ``INT_LEN`` write, one trial per cycle, with a register-port reset during each core reset. Then ``test_mode`` at 1 with ``scan_en`` at 0: both resets, two frames, a 15 ns ``reg_rst_n`` pulse between two ``reg_clk`` edges while ``reg_ack`` is high, and a core reset followed by one more frame. Traffic runs throughout.
      - A memory write taken before a core reset lands whole at its own address and is acknowledged, and word 0 is untouched. The cut fold updated a prefix of the baselines, equalizer words survive, ``reg_ack`` is 0 during a register-port reset, and a request raised before it is never answered. A request raised during a core reset is acknowledged only after the reset ends and then takes effect. An access in the first ``reg_clk`` cycle after each reset returns the right data. In test mode the macro works with each reset pin acting directly, and a held request stays unanswered after a reset pulse that no ``reg_clk`` edge sees.
      - design review findings 3 and 8, R1, R2 and R3, the plan's core reset rule and its section Modes, the interface's rule for memory accesses that wait through a core reset
    * - ``+test=obsonly``
@@ -102,7 +104,7 @@ Each run resets both domains, writes the coefficient memories through the regist
      - 1,025 frames word by word, so frame numbers up to 1,024 in header word 0, and ``FRAMES`` every 256 frames
      - the frame count above bit 9
 
-The first ten runs simulate about 300,000 ``clk`` cycles and take about 4 s of Verilator time together at RTL. About half of each of them is the set-up through the register port, which takes up to 352 register accesses of about 75 ``clk`` cycles each. ``frames`` simulates 1,055,000 cycles on its own and takes about 9 s, because 1,025 frames need 1,025 dump periods. While every element reads only zero samples, the model skips the equalizer and product arithmetic, whose results are then 0.
+The first ten runs simulate about 300,000 ``clk`` cycles and take about 4 s of Verilator time together at RTL. About half of each of them is the set-up through the register port, which takes up to 352 register accesses of about 75 ``clk`` cycles each. ``frames`` simulates 1,055,000 cycles on its own and takes 9 to 12 s, because 1,025 frames need 1,025 dump periods. It is therefore listed as an extra bench in ``signoff/hakone_corr.toml``, which counts for coverage and mutants, and not among the main runs, which the netlist simulations repeat. While every element reads only zero samples, the model skips the equalizer and product arithmetic, whose results are then 0.
 
 Four-state check
 ----------------
@@ -171,7 +173,7 @@ The utilization item is a starting figure, so on a placed database you should na
 Coverage and mutants
 --------------------
 
-The runs reach every line and branch of the RTL except those in the table below. The mutant check catches every mutant that can change a port, except the frame count above bit 9 when ``frames`` is left out.
+The first ten runs reach every line and branch of the RTL except those in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +186,10 @@ The runs reach every line and branch of the RTL except those in the table below.
      - No input reaches it. The front end is reset by the same pin at once, so its request is low before the core half leaves reset, and it cannot raise a new one until at least two ``reg_clk`` edges later.
    * - the ``default`` arm of the register core's state machine
      - Only the three unused state codes lead there, and no input produces them.
-   * - ``DECODE`` of the register core with the request withdrawn
-     - Reachable by a core reset in the one cycle in which the core half decodes a request, followed by a register-port reset. No run times that cycle yet.
    * - the carry into ``FRAMES`` [31:16]
      - Reachable after 65,535 frames, about 67 million cycles.
 
-Two mutants survive that no input can show at the ports of ``hakone_corr``.
+With the ``frames`` extra bench, the only mutants of the drawn sets that survive are the two below, and no input can show them at the ports of ``hakone_corr``. Without ``frames``, bit 10 of the frame count stuck at 0 survives too.
 
 With the load condition of the fold's correction-set register inverted (``u_fold.set_q`` in ``hk_fold.sv``), the register holds its old set in the first cycle of a fold and then takes the set of the dump, which stays fixed until the next dump. To be seen, a correction memory access would have to use that register in the first cycle of a fold, or a dump would have to start while a fold runs. The first correction read is issued two cycles after the start, and dumps are at least 1,024 cycles apart while a fold ends within 160. The only difference is on the memory's address pins in a cycle in which the memory is not enabled. ``swap`` still runs the nearest case, two consecutive dumps with different correction sets, and checks both frames bit by bit.
 

@@ -77,3 +77,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops and the top level's chains are inserted by the flow after synthesis"
+
+# The frame counter's upper bits need over 1,024 frames, about a million
+# cycles, which is too long for the netlist simulations of the main bench.
+[[extra_bench]]
+top = "hakone_tb"
+files = ["tb/hakone_model.sv", "tb/hakone_tb.sv"]
+plusargs = ["+test=frames"]
+
+[[coverage.exclude]]
+module = "hk_fold_accumulate"
+text = ["if (sum_re > SUM_MAX)", "else if (sum_re < SUM_MIN)", "if (sum_im > SUM_MAX)", "else if (sum_im < SUM_MIN)"]
+reason = "a corrected dump is at most 401,408 in each part and an integration holds at most 255 dumps, 102,359,040 in all, so no visibility word can pass 32 bits"
+
+[[coverage.exclude]]
+module = "hk_reg_core"
+text = ["default: begin"]
+reason = "only the three unused codes of the handshake state lead to the default arm, and no input produces them"

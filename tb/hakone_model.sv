@@ -110,6 +110,7 @@ package hakone_model_pkg;
     int hist_im [ELEMENTS][EQ_TAPS];
     int eq_out_re [ELEMENTS];
     int eq_out_im [ELEMENTS];
+    int quiet_instants;
 
     // short sums
     int acc_re [BASELINES];
@@ -197,6 +198,7 @@ package hakone_model_pkg;
           hist_im[e][t] = 0;
         end
       end
+      quiet_instants = EQ_TAPS;
       foreach (acc_re[b]) begin
         acc_re[b] = 0;
         acc_im[b] = 0;
@@ -527,6 +529,20 @@ package hakone_model_pkg;
         last_state = st;
         swap_at_last = change;
       end
+
+      // Skip the arithmetic while every equalizer reads only zero samples. Its
+      // outputs and all products are then 0, which keeps long idle runs fast.
+      if (smp == 0 && quiet_instants >= EQ_TAPS) begin
+        if (kind != MARK_NONE) begin
+          foreach (acc_re[b]) begin
+            acc_re[b] = 0;
+            acc_im[b] = 0;
+          end
+        end
+        instant++;
+        return kind;
+      end
+      quiet_instants = (smp == 0) ? quiet_instants + 1 : 0;
 
       // equalizers
       for (int e = 0; e < ELEMENTS; e++) begin

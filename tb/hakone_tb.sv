@@ -535,6 +535,7 @@ module hakone_tb;
     longint products;
     state_mode = '{M_RANDOM, M_CORRELATED, M_RANDOM, M_RANDOM};
     set_up(0, 3, 4);
+    write_random_eq_set(4);
     reg_write(A_CAL_T, 32'd36_000_000);
     reg_write(A_CAL_CTRL, 32'h0000_1001);
     first = model.instant + 301;
@@ -543,6 +544,13 @@ module hakone_tb;
       states.push_back(i % 4);
     plan_regular(first + DUMP_PERIOD, states);
     $display("PHASE workload: first pulse at instant %0d, 16 dumps in 4 integrations", first);
+
+    // change the temperature set in the second integration
+    wait_instant(first + 5 * DUMP_PERIOD + FAR_AFTER);
+    $display("PHASE workload: EQ_LOAD of set 4, swapped in when the second integration ends");
+    reg_write(A_EQ_LOAD, 4);
+    reg_check(A_EQ_LOAD);
+    require_before(first + 8 * DUMP_PERIOD - FAR_BEFORE, "EQ_LOAD of set 4");
     wait_instant(last_planned() + 1);
     $display("PHASE workload: draining the readout");
     finish_run();
@@ -776,6 +784,10 @@ module hakone_tb;
     bit broken_order;
     int written_re;
     int written_im;
+    int target;
+    logic [47:0] eq_value;
+    int landed_own;
+    int landed_zero;
     $display("PHASE resets: random taps, calibration on");
     set_up(0, 0, 2);
     reg_write(A_CAL_T, 32'd36_000_000);
@@ -784,7 +796,8 @@ module hakone_tb;
     first = model.instant + 200;
     plan_pulse(first, 0);
     plan_regular(first + DUMP_PERIOD, '{0, 3, 1, 2});
-    reg_write(A_COEF_ADDR, 0);
+    target = 37;
+    reg_write(A_COEF_ADDR, 32'(target));
 
     // core reset in a calibration fold, with a register write to the correction memory waiting for it
     at = first + 4 * DUMP_PERIOD;
@@ -799,19 +812,26 @@ module hakone_tb;
       end
     join_none
     wait_instant(at + 60);
-    $display("PHASE resets: core reset inside the calibration fold of instant %0d", at);
+    $display("PHASE resets: core reset inside the calibration fold of instant %0d, CORR_DATA write to word %0d waiting",
+             at, target);
     core_reset(6);
     while (!held_done)
       @(negedge reg_clk);
-    expect_corr(0, written_re, written_im, "resets: write held over the core reset");
+    $display("PHASE resets: the waiting CORR_DATA write was acknowledged %0d instants after the reset", model.instant);
+    reg_check(A_COEF_ADDR, 1);
+    expect_corr(target, written_re, written_im, "resets: write held over the core reset, at its own address");
 
-    // the calibration writes of the cut fold must form a prefix of the baselines
+    // the calibration writes of the cut fold must form a prefix of the baselines, and word 0 keeps its own value
     cut = -1;
     broken_order = 0;
-    for (int b = 1; b < BASELINES; b++) begin
+    for (int b = 0; b < BASELINES; b++) begin
+      if (b == target)
+        continue;
       reg_write(A_COEF_ADDR, 32'(b));
       reg_read(A_CORR_DATA, value);
-      if (value === {4'b0, 12'(model.cal_new_re[b]), 4'b0, 12'(model.cal_new_im[b])}) begin
+      if (value === {4'b0, 12'(written_re), 4'b0, 12'(written_im)})
+        fail($sformatf("resets: the held CORR_DATA write also landed in word %0d", b));
+      else if (value === {4'b0, 12'(model.cal_new_re[b]), 4'b0, 12'(model.cal_new_im[b])}) begin
         if (cut >= 0 && (model.cal_new_re[b] != model.cal_old_re[b] || model.cal_new_im[b] != model.cal_old_im[b]))
           broken_order = 1;
       end else if (value === {4'b0, 12'(model.cal_old_re[b]), 4'b0, 12'(model.cal_old_im[b])}) begin
@@ -830,6 +850,94 @@ module hakone_tb;
       reg_check(A_EQ_DATA_LO);
       reg_check(A_EQ_DATA_HI);
     end
+
+    // equalizer word written behind a fold, with a core reset while it may still wait
+    reg_write(A_INT_LEN, 2);
+    reg_write(A_EQ_LOAD, 0);
+    first = model.instant + 300;
+    plan_pulse(first, 0);
+    plan_pulse(first + DUMP_PERIOD, 3);
+    target = 8'h9B;
+    eq_value = 48'h5A5A_C3C3_1E1E;
+    reg_write(A_COEF_ADDR, 32'(target));
+    reg_write(A_EQ_DATA_LO, eq_value[31:0]);
+    at = first + DUMP_PERIOD;
+    require_before(at - FAR_BEFORE, "equalizer word staged");
+    wait_instant(at + 5);
+    held_done = 0;
+    fork
+      begin
+        reg_write(A_EQ_DATA_HI, {16'b0, eq_value[47:32]}, 1);
+        held_done = 1;
+      end
+    join_none
+    wait_instant(at + 40);
+    $display("PHASE resets: core reset in the fold of instant %0d, EQ_DATA_HI write to word 0x%02x issued", at, target);
+    core_reset(6);
+    while (!held_done)
+      @(negedge reg_clk);
+    $display("PHASE resets: the EQ_DATA_HI write was acknowledged %0d instants after the reset", model.instant);
+    reg_check(A_COEF_ADDR, 1);
+    reg_check(A_EQ_DATA_LO, 1);
+    reg_write(A_COEF_ADDR, 32'(target));
+    reg_check(A_EQ_DATA_LO);
+    reg_check(A_EQ_DATA_HI);
+    reg_write(A_COEF_ADDR, 0);
+    reg_check(A_EQ_DATA_LO);
+    reg_check(A_EQ_DATA_HI);
+
+    // Sweep a core reset over the first 30 cycles of an EQ_DATA_HI write. An
+    // access taken before the reset lands whole at its own address, and one
+    // taken after it lands at COEF_ADDR 0 with the cleared staging register.
+    landed_own = 0;
+    landed_zero = 0;
+    for (int offset = 0; offset <= 30; offset++) begin
+      logic [47:0] word_zero;
+      logic [31:0] low;
+      logic [31:0] high;
+      target = 8'hA0 + offset;
+      eq_value = {16'(16'h1000 + offset), 32'(32'hC0DE_0000 + offset)};
+      word_zero = model.eq_mem[0];
+      reg_write(A_COEF_ADDR, 32'(target));
+      reg_write(A_EQ_DATA_LO, eq_value[31:0]);
+      held_done = 0;
+      fork
+        begin
+          reg_write(A_EQ_DATA_HI, {16'b0, eq_value[47:32]}, 1);
+          held_done = 1;
+        end
+      join_none
+      while (reg_req !== 1'b1)
+        @(negedge clk);
+      wait_cycles(offset);
+      core_reset(5);
+      while (!held_done)
+        @(negedge reg_clk);
+      reg_write(A_COEF_ADDR, 32'(target));
+      reg_read(A_EQ_DATA_LO, low);
+      reg_read(A_EQ_DATA_HI, high);
+      if (low == eq_value[31:0] && high == {16'b0, eq_value[47:32]}) begin
+        landed_own++;
+        reg_write(A_COEF_ADDR, 0);
+        reg_check(A_EQ_DATA_LO);
+        reg_check(A_EQ_DATA_HI);
+      end else begin
+        model.eq_known[target] = 0;
+        model.set_eq(0, {eq_value[47:32], 32'b0});
+        reg_write(A_COEF_ADDR, 0);
+        reg_read(A_EQ_DATA_LO, low);
+        reg_read(A_EQ_DATA_HI, high);
+        if (low == 32'b0 && high == {16'b0, eq_value[47:32]})
+          landed_zero++;
+        else
+          fail($sformatf("resets: EQ_DATA_HI cut by a core reset %0d cycles in landed in neither word 0x%02x nor word 0",
+                         offset, target));
+      end
+    end
+    $display("PHASE resets: reset sweep over EQ_DATA_HI, %0d writes landed at their own address, %0d were taken after the reset",
+             landed_own, landed_zero);
+    if (landed_own == 0)
+      fail("resets: no EQ_DATA_HI write was taken before its core reset");
 
     // core reset while a frame is sent, then an access in the first reg_clk cycle after it
     reg_write(A_INT_LEN, 2);
@@ -937,9 +1045,173 @@ module hakone_tb;
     @(negedge reg_clk);
     reg_req = 0;
     reg_check(A_INT_LEN, 1);
+    wait_instant(last_planned() + FAR_AFTER);
+    while (model.queue.size() > 0 || word_index != 0)
+      @(negedge clk);
 
+    // write raised during a core reset, held until the reset ends
+    $display("PHASE resets: INT_LEN write raised during a core reset");
+    fork
+      core_reset(150);
+    join_none
+    #2;
+    wait_cycles(5);
+    held_done = 0;
+    fork
+      begin
+        reg_write(A_INT_LEN, 7, 1);
+        held_done = 1;
+      end
+    join_none
+    while (rst_n !== 1'b1)
+      @(negedge clk);
+    if (held_done)
+      fail("resets: a request raised during a core reset was acknowledged before the reset ended");
+    while (!held_done)
+      @(negedge reg_clk);
+    reg_check(A_INT_LEN, 1);
+
+    // register-port reset while a write waits for the core reset to end
+    $display("PHASE resets: register-port reset while a CAL_T write waits for a core reset to end");
+    fork
+      core_reset(150);
+    join_none
+    #2;
+    wait_cycles(5);
+    @(negedge reg_clk);
+    reg_addr = A_CAL_T;
+    reg_wr = 1;
+    reg_wdata = 32'h1357_9BDF;
+    reg_req = 1;
+    repeat (4) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("resets: a write was acknowledged during a core reset");
+    end
+    reg_rst_n = 0;
+    reg_req = 0;
+    repeat (2) @(negedge reg_clk);
+    reg_rst_n = 1;
+    while (rst_n !== 1'b1) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("resets: reg_ack rose for a write dropped by a register-port reset");
+    end
+    reg_read(A_CAL_T, value, 1);
+    if (value == 32'h1357_9BDF) begin
+      model.reg_write(A_CAL_T, value);
+      $display("PHASE resets: the dropped CAL_T write was completed");
+    end else if (value == 32'(model.cal_t)) begin
+      $display("PHASE resets: the dropped CAL_T write had no effect");
+    end else begin
+      fail($sformatf("resets: CAL_T is %08x after a dropped write, neither old nor new", value));
+    end
+
+    // Sweep a core reset over the first 24 cycles of an INT_LEN write and drop
+    // the write with a register-port reset while the core is still in reset.
+    for (int offset = 0; offset <= 24; offset++) begin
+      @(negedge reg_clk);
+      reg_addr = A_INT_LEN;
+      reg_wr = 1;
+      reg_wdata = 32'(8'h40 + offset);
+      reg_req = 1;
+      wait_cycles(offset);
+      fork
+        core_reset(60);
+      join_none
+      #2;
+      repeat (2) @(negedge reg_clk);
+      reg_rst_n = 0;
+      reg_req = 0;
+      repeat (2) @(negedge reg_clk);
+      reg_rst_n = 1;
+      while (rst_n !== 1'b1) begin
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0)
+          fail($sformatf("resets: reg_ack rose during the core reset for an INT_LEN write dropped %0d cycles in", offset));
+      end
+      repeat (20) begin
+        @(posedge reg_clk);
+        if (reg_ack !== 1'b0)
+          fail($sformatf("resets: reg_ack rose for an INT_LEN write dropped %0d cycles in", offset));
+      end
+      reg_read(A_INT_LEN, value, 1);
+      if (value != 32'd4 && value != 32'(8'h40 + offset))
+        fail($sformatf("resets: INT_LEN is %08x after a write dropped %0d cycles in", value, offset));
+      else if (value != 32'd4)
+        model.reg_write(A_INT_LEN, value);
+    end
+    $display("PHASE resets: core and register-port resets swept over an INT_LEN write");
+
+    // scan test mode with scan_en low, in which every reset pin acts without its synchronizer
+    $display("PHASE resets: test_mode 1 with scan_en 0, both resets");
+    @(negedge clk);
+    #1;
+    rst_n = 0;
+    reg_rst_n = 0;
+    test_mode = 1;
+    model.reset();
+    clear_plan();
+    word_index = 0;
+    wait_cycles(6);
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    @(negedge clk);
+    #1;
+    rst_n = 1;
+    reg_check(A_INT_LEN, 1);
+    reg_write(A_INT_LEN, 1);
+    reg_write(A_EQ_LOAD, 0);
+    first = model.instant + 300;
+    plan_pulse(first, 0);
+    plan_regular(first + DUMP_PERIOD, '{0, 3});
+    wait_instant(last_planned() + FAR_AFTER);
+    reg_check(A_FRAMES);
+
+    // Pulse reg_rst_n between two reg_clk edges while reg_ack is high. In test
+    // mode no reg_clk edge then sees the front end in reset, and the held
+    // request must still stay unanswered.
+    while (!far_from_boundaries())
+      @(negedge reg_clk);
+    @(negedge reg_clk);
+    reg_addr = A_INT_LEN;
+    reg_wr = 0;
+    reg_req = 1;
+    while (reg_ack !== 1'b1)
+      @(negedge reg_clk);
+    $display("PHASE resets: 15 ns pulse on reg_rst_n in test mode while reg_ack is high");
+    #4;
+    reg_rst_n = 0;
+    #1;
+    if (reg_ack !== 1'b0)
+      fail("test mode: reg_ack did not fall with reg_rst_n");
+    #14;
+    reg_rst_n = 1;
+    repeat (30) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("test mode: a request held across a short register-port reset was answered");
+    end
+    @(negedge reg_clk);
+    reg_req = 0;
+    reg_check(A_INT_LEN, 1);
+    reg_check(A_FRAMES);
+
+    // core reset in test mode between boundaries, then one more frame
+    while (!far_from_boundaries() || model.queue.size() > 0 || word_index != 0)
+      @(negedge clk);
+    $display("PHASE resets: core reset in test mode");
+    core_reset(5);
+    reg_check(A_INT_LEN, 1);
+    reg_check(A_FRAMES, 1);
+    reg_write(A_INT_LEN, 1);
+    reg_write(A_EQ_LOAD, 0);
+    first = model.instant + 300;
+    plan_pulse(first, 0);
+    plan_pulse(first + DUMP_PERIOD, 3);
     wait_instant(last_planned() + FAR_AFTER);
     finish_run();
+    test_mode = 0;
   endtask
 
   // an integration of observation states only, in a bank that held noise states
@@ -1246,9 +1518,51 @@ module hakone_tb;
     finish_run();
   endtask
 
-  // watchdog
+  // frame counter past bit 10
+  task automatic run_frames();
+    longint first;
+    int states [$];
+    $display("PHASE frames: INT_LEN 1, zero samples with an impulse every 64 dumps, 1,025 frames");
+    write_unit_eq_set(0);
+    write_corr(1, 1024, 0);
+    write_corr(0, -512, 256);
+    reg_write(A_INT_LEN, 1);
+    reg_write(A_EQ_LOAD, 0);
+    state_mode = '{M_ZERO, M_ZERO, M_ZERO, M_ZERO};
+    idle_mode = M_ZERO;
+    first = model.instant + 300;
+    plan_pulse(first, 0);
+    for (int i = 0; i < 1025; i++)
+      states.push_back((i % 2 == 0) ? 0 : 3);
+    plan_regular(first + DUMP_PERIOD, states);
+
+    // row 0 against columns 0 and 1 in every 64th interval
+    for (int i = 0; i < 1025; i += 64) begin
+      logic [127:0] sample;
+      sample = 0;
+      sample[0 +: 8] = {4'(3), 4'(-2)};
+      sample[8*ROWS +: 8] = {4'(-5), 4'(1)};
+      sample[8*(ROWS+1) +: 8] = 8'h70;
+      pattern[first + longint'(i) * DUMP_PERIOD + 400] = sample;
+    end
+
+    for (int i = 256; i <= 1024; i += 256) begin
+      wait_instant(first + longint'(i) * DUMP_PERIOD + FAR_AFTER);
+      reg_check(A_FRAMES);
+      $display("PHASE frames: %0d frames queued, %0d checked", model.frames, frames_seen);
+    end
+    wait_instant(last_planned() + FAR_AFTER);
+    finish_run();
+    $display("PHASE frames: last frame number %0d", frames_seen - 1);
+  endtask
+
+  // watchdog, longer for the run that counts past 1,024 frames
   initial begin
-    #(3_000_000.0);
+    #1;
+    if (test_name == "frames")
+      #(9_000_000.0);
+    else
+      #(3_000_000.0);
     $display("BENCH FAIL: watchdog at %0t", $realtime);
     $finish;
   end
@@ -1273,6 +1587,7 @@ module hakone_tb;
       "backpressure": run_backpressure();
       "saturation": run_saturation();
       "regmap": run_regmap();
+      "frames": run_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("PHASE end: %0d clk cycles, %0d frames checked", cycle, frames_seen);
