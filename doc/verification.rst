@@ -111,6 +111,20 @@ Four-state check
 
 ``tests/xprop/run.sh`` simulates the RTL in Icarus Verilog with the kit's memory models (``FUNCTIONAL``) and a model of ``sg13g2_slgcp_1``. It holds every input at 0, applies both resets and fails if any output is X or Z during the 64 ``clk`` cycles after the synchronizers have released. ``+skip_core_reset`` or ``+skip_reg_reset`` leaves one reset unknown, which must make the check fail. Icarus does not parse concurrent assertions, so the script simulates a copy of the RTL without them.
 
+Scan shift simulation
+---------------------
+
+``signoff`` does not trace scan chains, so ``tests/scan/run.sh`` flushes them. Run it from the repository's root:
+
+.. code-block:: sh
+
+   tests/scan/run.sh corr_tile [NETLIST]
+   tests/scan/run.sh hakone_corr [NETLIST] [TILE_NETLIST]
+
+The netlists default to ``build/LEVEL/final.v`` and the tile's ``build/corr_tile/final.v``, which is linked into the four tile instances of the top. The script first traces every chain from ``scan_in[i]`` to ``scan_out[i]`` through buffers and delay cells and takes that length as the expected one. The trace also fails a chain that ends on a synchronizer's first stage (``stage1``, ``async1``, ``sync1``), a scan flip-flop whose enable does not come from ``scan_en``, and any scan flip-flop that is on no chain. Then it simulates the netlist in Verilator with cell models from the kit's typical Liberty and its own models of the two clock-gate cells, which ``read_liberty`` leaves out. ``scan_en`` and ``test_mode`` are 1, both resets are inactive and both clocks run at 25 MHz. Each chain's length is measured with a single marker, and a 256-bit pattern (0011 repeated, a chain number byte and a walking marker) must come out exactly one chain length later. The script prints one line per chain and exits with 1 on any failure, and also when the netlist is missing, the trace fails, the build fails or a chain has no result.
+
+It was seen to fail on a netlist with one scan data pin cut, on two swapped scan data pins (through the flip-flops that are left on no chain), on a flip-flop whose clock is tied low, on a chain ending on a synchronizer's first stage and on a scan enable taken from another net. The simulation has no delays, so it does not judge hold or the clock tree, and it does not check that ``A_MEN`` is low while shifting.
+
 Floorplan check
 ---------------
 

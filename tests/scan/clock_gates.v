@@ -1,0 +1,31 @@
+// Clock gate cells for simulation
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+
+  reg enable;
+
+  // open the latch while the clock is low
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable <= GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+  output GCLK;
+  input GATE;
+  input CLK;
+
+  reg enable;
+
+  always @(CLK or GATE)
+    if (!CLK)
+      enable <= GATE;
+
+  assign GCLK = CLK & enable;
+endmodule
