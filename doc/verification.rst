@@ -125,6 +125,13 @@ The netlists default to ``build/LEVEL/final.v`` and the tile's ``build/corr_tile
 
 It was seen to fail on a netlist with one scan data pin cut, on two swapped scan data pins (through the flip-flops that are left on no chain), on a flip-flop whose clock is tied low, on a chain ending on a synchronizer's first stage and on a scan enable taken from another net. The simulation has no delays, so it does not judge hold or the clock tree, and it does not check that ``A_MEN`` is low while shifting.
 
+Flat timing and clock targets
+-----------------------------
+
+``signoff`` times the top level against the tile's Liberty view and does not judge timing across the hierarchy, so two short scripts of the project's own read both levels flat. ``tests/flat_timing/run.sh`` links the top's final netlist with the tile's netlist in all four instances, reads the top's parasitics and the tile's once per instance, and times ``func`` and ``shift`` at the slow and fast corners, one corner per session. It reports setup and hold on the column paths from each tile's column register to its east neighbour's (66 startpoints and 66 endpoints each), on the paths between the top and each tile in both directions, and the worst paths anywhere. The table it writes, ``flat_timing.txt``, is the flat timing result between neighbouring tiles. ``tests/clock/run.sh`` measures, on the same flat netlist, the insertion delay from ``clk`` to every register (at most 4.6 ns at the slow corner) and the skew across the whole macro with the tiles' registers included (at most 0.6 ns at every corner), with the worst pair between neighbouring tiles. Both exit with 1 on a miss, an empty group, or a netlist, parasitics file or corner that they cannot read. By default they read the netlists and parasitics that a whole ``signoff`` run writes under ``build/signoff``.
+
+Neither has run on routed data yet. On placed databases with estimated parasitics, the flat script was seen to fail on a tile whose clock was delayed by six delay cells (column hold -0.561 ns) and on a missing parasitics file, and the clock script on a run without the slow corner.
+
 Floorplan check
 ---------------
 
