@@ -4,48 +4,62 @@
 cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 out=build/ci
-mkdir -p $out
-passed=0
-failed=0
-failures=""
+rm -rf $out
+mkdir -p $out/status
 
-# run one step, keep its log, and count it
+# run one step, keep its log and its verdict
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "ci: $name"
+  echo "ci: $name started"
   if "$@" > $out/$name.log 2>&1; then
-    passed=$((passed + 1))
+    echo "passed $((SECONDS - start))" > $out/status/$name
     echo "ci: $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "failed $((SECONDS - start))" > $out/status/$name
     echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
     tail -n 25 $out/$name.log | sed 's/^/    /'
+    return 1
   fi
 }
 
-# function checks of both levels
-step top_function signoff run -j $threads signoff/hakone_corr.toml --only lock,design,bench,coverage,mutants --out $out/top_function
-step tile_function signoff run -j $threads signoff/corr_tile.toml --only lock,design,bench,mutants --out $out/tile_function
-
-# four-state simulation after reset
-step xprop tests/xprop/run.sh
-
 # tile flow through global placement, which stops on unconstrained endpoints,
-# unmatched constraints, illegal macros and unconnected supplies
-step tile_flow make THREADS=$threads build/corr_tile/gpl.odb
+# unmatched constraints, illegal macros and unconnected supplies, then the
+# floorplan and scan targets and the early sign-off run on its placement
+tile_lane() {
+  step tile_flow make THREADS=$threads build/corr_tile/gpl.odb || return
+  step tile_floorplan env FP_BLOCK=corr_tile FP_ODB=build/corr_tile/gpl.odb FP_START_ODB=build/corr_tile/floorplan.odb \
+    openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
+  step tile_early signoff run -j $threads signoff/corr_tile.toml --early build/corr_tile/gpl.odb --out $out/tile_early
+}
 
-# floorplan and scan targets on the placed tile
-step tile_floorplan env FP_BLOCK=corr_tile FP_ODB=build/corr_tile/gpl.odb FP_START_ODB=build/corr_tile/floorplan.odb \
-  openroad -no_init -no_splash -exit tests/floorplan/check_floorplan.tcl
+# constraints of the top on its synthesized netlist
+top_lane() {
+  step top_synth make THREADS=$threads build/hakone_corr/synth.v || return
+  step top_early signoff run -j $threads signoff/hakone_corr.toml --early build/hakone_corr/synth.v --out $out/top_early
+}
 
-# constraints and taps, on the tile's placement and the top's netlist
-step tile_early signoff run -j $threads signoff/corr_tile.toml --early build/corr_tile/gpl.odb --out $out/tile_early
-step top_synth make THREADS=$threads build/hakone_corr/synth.v
-step top_early signoff run -j $threads signoff/hakone_corr.toml --early build/hakone_corr/synth.v --out $out/top_early
+# Run the lanes side by side, each with its own threads.
+step top_function signoff run -j $threads signoff/hakone_corr.toml --only lock,design,bench,coverage,mutants --out $out/top_function &
+step tile_function signoff run -j $threads signoff/corr_tile.toml --only lock,design,bench,mutants --out $out/tile_function &
+step xprop tests/xprop/run.sh &
+tile_lane &
+top_lane &
+wait
 
+# count the verdicts, and fail any step that never reported one
+passed=0
+failed=0
+failures=""
+for name in top_function tile_function xprop tile_flow tile_floorplan tile_early top_synth top_early; do
+  if [ -f $out/status/$name ] && grep -q '^passed' $out/status/$name; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
