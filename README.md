@@ -32,15 +32,15 @@ Figures come from the flow run at commit 350a561 (`make all`, see `runs/index.rs
 
 Closed at this commit:
 - The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the bit-exact reference model (`tb/hakone_model.sv`).
-- The RTL of every unit at full size, and the self-checking testbench with ten runs, one for the sustained workload and at least one for each design-review finding. `signoff run --only lock,design,bench` passes at both levels, and coverage and mutants pass their bars at the top (mutants at both levels).
+- The RTL of every unit at full size, and the self-checking testbench with ten runs, one for the sustained workload and at least one for each design-review finding, plus a long `frames` run for coverage and mutants. `signoff run --only lock,design,bench` passes at both levels, coverage passes at the top, and mutants pass their bars at both levels (CI at commit 6b8b625).
 - The constraints by mode (`constraints/`), which pass `signoff run --early` at both levels.
 - The flow through placement at both levels on the designed floorplans, with placed slow-corner timing within 5% of the period.
 
 Open:
 - Clock trees, routing, GDS, hand-off views from the routed tile, and the full `signoff` runs of both levels.
-- Scan chains stitched by location and the scan shift simulation. The tile's chains are stitched in name order; the top's own flops are scan flops but not yet on chains.
-- Flat timing across the hierarchy, and the own checks for skew, insertion delay and the outline against the notch.
-- Mutant survivors within the bars: `frame_count[10]` stuck at 0, the reset of the acknowledge synchronizer's second stage, the `test_mode` arm of the core reset synchronizer, and the fold's correction-set load condition (top); the reset of one slice's product register (tile).
+- Scan chains stitched by location. The tile's chains are stitched in name order and pass the scan shift simulation (`tests/scan/run.sh`, two chains of 841 flops on the placed tile); the top's own flops are scan flops but not yet on chains, so its chains 8 to 11 fail that simulation as missing.
+- The flat timing script (`tests/flat_timing/run.sh`) and the clock target script (`tests/clock/run.sh`) exist but have not run on routed data. On placed databases with a scratch top tree, the column bus met setup and hold in every mode and corner, and the stock top tree missed both clock targets (6.2 ns insertion, 3.75 ns skew), so the top needs its own balanced tree.
+- Two mutants survive, within the bars, and are argued unobservable at the ports in `doc/verification.rst`: the fold's correction-set load condition at the top, and the reset of one slice's product register in the tile.
 - The top-level logic is 1.8 times the planned cell count. The corridor is therefore 185 um instead of about 100 um, and the fold engine's cells spread along it.
 - The tile's column slices are placed as a ring around the equalizers, not as west-to-east strips: strip regions cost 30 ps of slack and were not kept (`runs/04_tile_placement.rst`).
 - RTL freeze has not been declared.
@@ -55,7 +55,7 @@ The project needs these tools on `PATH`: `signoff` (the sign-off command of this
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. It prints one line per step and ends with `N passed, N failed`. It takes about 17 minutes with 4 threads.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It took 13 minutes at commit 6b8b625 in a fresh clone.
 
 ## Building
 
