@@ -32,7 +32,7 @@ Figures come from the flow run at commit 350a561 (`make all`, see `runs/index.rs
 
 Closed at this commit:
 - The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the bit-exact reference model (`tb/hakone_model.sv`).
-- The RTL of every unit at full size, and the self-checking testbench with ten runs, one for the sustained workload and at least one for each design-review finding, plus a long `frames` run for coverage and mutants. `signoff run --only lock,design,bench` passes at both levels, coverage passes at the top, and mutants pass their bars at both levels (CI at commit 6b8b625).
+- The RTL of every unit at full size, and the self-checking testbench with ten runs, one for the sustained workload and at least one for each design-review finding, plus a long `frames` run for coverage and mutants. `signoff run --only lock,design,bench` passes at both levels, coverage passes at the top, and mutants pass their bars at both levels (CI at commit 864ea87).
 - The constraints by mode (`constraints/`), which pass `signoff run --early` at both levels.
 - The flow through placement at both levels on the designed floorplans, with placed slow-corner timing within 5% of the period.
 
@@ -55,7 +55,7 @@ The project needs these tools on `PATH`: `signoff` (the sign-off command of this
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It took 13 minutes at commit 6b8b625 in a fresh clone.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It took 13 minutes at commit 864ea87 in a fresh clone.
 
 ## Building
 
