@@ -26,25 +26,46 @@ SDC_$(TILE) ?= constraints/$(TILE).func.sdc
 SDC_$(TOP) ?= constraints/$(TOP).func.sdc
 sdc_files = $(SDC_$(1)) $(filter-out $(SDC_$(1)),$(wildcard constraints/$(1).*.sdc))
 
-# the tile's views; the top is placed against the abstract and the slow and
-# fast models, and sign-off also reads the typical one
-VIEWS_$(TOP) := $(BUILD)/$(TILE)/views/$(TILE).lef \
-  $(BUILD)/$(TILE)/views/$(TILE)_slow.lib \
-  $(BUILD)/$(TILE)/views/$(TILE)_fast.lib
-TILE_VIEWS := $(VIEWS_$(TOP)) $(BUILD)/$(TILE)/views/$(TILE)_typ.lib
+# views of a routed level: its abstract and one timing model per corner
+CORNERS := slow typ fast
+level_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+TILE_VIEWS := $(call level_views,$(TILE))
+TOP_VIEWS := $(call level_views,$(TOP))
 
-LIBRARY := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/scan.tcl
+# The top is placed and routed against the routed tile's views, and its GDS
+# takes in the tile's.
+VIEWS_$(TOP) := $(TILE_VIEWS)
+GDS_$(TOP) := $(BUILD)/$(TILE)/final.gds
+
+# hand-off: GDS, abstract, Liberty and SPEF by corner, netlist, SDC by mode
+MODES := func shift
+handoff_files = $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .lef .v \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),.$(mode).sdc))
+
+LIBRARY := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/scan.tcl flow/lib/report.tcl
 stage_env = FLOW_BLOCK=$* FLOW_OUT=$(BUILD)/$* FLOW_SDC=$(SDC_$*)
 openroad_run = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/$(1).tcl \
   > $(BUILD)/$*/logs/$(1).log 2>&1 || { tail -n 4 $(BUILD)/$*/logs/$(1).log; exit 1; }
 
-.PHONY: all ci ci-$(TILE) ci-$(TOP) synth floorplan place views images FORCE
+.PHONY: all ci ci-$(TILE) ci-$(TOP) synth floorplan place cts grt route final gds views images images-routed handoff signoff FORCE
 all: place views images
 synth: $(BUILD)/$(TILE)/synth.v $(BUILD)/$(TOP)/synth.v
 floorplan: $(BUILD)/$(TILE)/floorplan.odb $(BUILD)/$(TOP)/floorplan.odb
 place: $(BUILD)/$(TILE)/place.odb $(BUILD)/$(TOP)/place.odb
+cts: $(BUILD)/$(TILE)/cts.odb $(BUILD)/$(TOP)/cts.odb
+grt: $(BUILD)/$(TILE)/grt.odb $(BUILD)/$(TOP)/grt.odb
+route: $(BUILD)/$(TILE)/route.odb $(BUILD)/$(TOP)/route.odb
+final: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
+gds: $(BUILD)/$(TILE)/final.gds $(BUILD)/$(TOP)/final.gds
 views: $(TILE_VIEWS)
 images: $(BUILD)/$(TILE)/reports/place.png $(BUILD)/$(TOP)/reports/place.png
+images-routed: $(BUILD)/$(TILE)/reports/final.png $(BUILD)/$(TOP)/reports/final.png
+handoff: $(call handoff_files,$(TILE)) $(call handoff_files,$(TOP))
+
+# every level to GDS and its hand-off, then sign-off of the tile and the top
+signoff: handoff images-routed
+	signoff run signoff/$(TILE).toml --out $(BUILD)/signoff/$(TILE)
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 
 # CI stops after global placement of the tile, the main partition
 ci: ci-$(TILE)
@@ -66,10 +87,34 @@ $(BUILD)/%/place.inputs.sha: $(BUILD)/%/floorplan.odb $$(call sdc_files,$$*) $$(
 $(BUILD)/%/gpl.inputs.sha: $(BUILD)/%/floorplan.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/gpl.tcl $(LIBRARY) flow/%/setup.tcl FORCE
 	@STAMP_SETTINGS="$(SDC_$*) threads $(THREADS)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/views.inputs.sha: $(BUILD)/%/place.odb $$(call sdc_files,$$*) flow/lib/views.tcl $(LIBRARY) flow/%/setup.tcl FORCE
+$(BUILD)/%/cts.inputs.sha: $(BUILD)/%/place.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/cts.tcl $(LIBRARY) flow/%/setup.tcl flow/%/clock.tcl FORCE
+	@STAMP_SETTINGS="$(SDC_$*) threads $(THREADS)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/grt.inputs.sha: $(BUILD)/%/cts.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/grt.tcl $(LIBRARY) flow/%/setup.tcl FORCE
+	@STAMP_SETTINGS="$(SDC_$*) threads $(THREADS)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/route.inputs.sha: $(BUILD)/%/grt.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/route.tcl $(LIBRARY) flow/%/setup.tcl FORCE
 	@STAMP_SETTINGS="$(SDC_$*)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
 
+$(BUILD)/%/eco.inputs.sha: $(BUILD)/%/route.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/eco.tcl $(LIBRARY) flow/%/setup.tcl flow/%/eco.tcl FORCE
+	@STAMP_SETTINGS="$(SDC_$*)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/final.inputs.sha: $(BUILD)/%/eco.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/final.tcl $(LIBRARY) flow/%/setup.tcl FORCE
+	@STAMP_SETTINGS="$(SDC_$*)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/gds.inputs.sha: $(BUILD)/%/final.odb $$(VIEWS_$$*) $$(GDS_$$*) flow/lib/gds.tcl flow/lib/gds.py flow/lib/kit.tcl flow/%/setup.tcl FORCE
+	@flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/views.inputs.sha: $(BUILD)/%/final.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/views.tcl $(LIBRARY) flow/%/setup.tcl FORCE
+	@STAMP_SETTINGS="$(SDC_$*)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/sdc.inputs.sha: $(BUILD)/%/final.odb $$(wildcard constraints/$$*.*.sdc) $$(VIEWS_$$*) flow/lib/sdc.tcl $(LIBRARY) flow/%/setup.tcl FORCE
+	@flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
+
 $(BUILD)/%/image.inputs.sha: $(BUILD)/%/place.odb flow/lib/image.tcl $(LIBRARY) flow/%/setup.tcl FORCE
+	@flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/final_image.inputs.sha: $(BUILD)/%/final.odb flow/lib/image.tcl $(LIBRARY) flow/%/setup.tcl FORCE
 	@flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
 
 # synthesis
@@ -99,16 +144,78 @@ $(BUILD)/%/gpl.odb: $(BUILD)/%/gpl.inputs.sha
 	$(stage_env) $(call openroad_run,gpl)
 	@grep -E '^gpl:' $(BUILD)/$*/logs/gpl.log
 
-# abstract and timing views of the tile, one session each
-$(TILE_VIEWS) &: $(BUILD)/$(TILE)/views.inputs.sha
-	@echo "views: $(TILE)"
-	@mkdir -p $(BUILD)/$(TILE)/views
-	@for view in lef slow typ fast; do \
-	  log=$(BUILD)/$(TILE)/logs/views_$$view.log; \
-	  FLOW_BLOCK=$(TILE) FLOW_OUT=$(BUILD)/$(TILE) FLOW_SDC=$(SDC_$(TILE)) FLOW_VIEW=$$view \
-	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/views.tcl > $$log 2>&1 || { tail -n 4 $$log; exit 1; }; \
-	  grep -E '^views:' $$log; \
+# clock tree, with setup and hold repair against the built tree
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs.sha
+	@echo "cts: $*"
+	$(stage_env) $(call openroad_run,cts)
+	@grep -E '^cts: (setup|hold|cells|clock_clk_slow)' $(BUILD)/$*/logs/cts.log
+
+# global route with repair on its parasitics
+$(BUILD)/%/grt.odb: $(BUILD)/%/grt.inputs.sha
+	@echo "grt: $*"
+	$(stage_env) $(call openroad_run,grt)
+	@grep -E '^grt: (setup|hold|cells|block)|^\[INFO GRT-0096\]|Total ' $(BUILD)/$*/logs/grt.log | tail -n 12
+
+# detailed route, antennas and fill
+$(BUILD)/%/route.odb: $(BUILD)/%/route.inputs.sha
+	@echo "route: $*"
+	$(stage_env) $(call openroad_run,route)
+	@grep -E '^route: (setup|hold|router|antenna|cells)' $(BUILD)/$*/logs/route.log
+
+# scripted edits on the routed database
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs.sha
+	@echo "eco: $*"
+	$(stage_env) $(call openroad_run,eco)
+	@grep -E '^eco:' $(BUILD)/$*/logs/eco.log
+
+# final database, DEF, netlist and parasitics
+$(BUILD)/%/final.odb: $(BUILD)/%/final.inputs.sha
+	@echo "final: $*"
+	$(stage_env) $(call openroad_run,final)
+	@grep -E '^final: (setup|hold|cells|clock_clk_slow)' $(BUILD)/$*/logs/final.log
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -f $@
+
+# GDS with the cells', SRAMs' and tiles' layouts merged
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.inputs.sha
+	@echo "gds: $*"
+	FLOW_BLOCK=$* FLOW_OUT=$(BUILD)/$* tclsh flow/lib/gds.tcl > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -n 4 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@grep -E 'written' $(BUILD)/$*/logs/gds.log
+
+# abstract and timing views of a routed level, one session each
+define views_rule
+.PHONY: handoff-$(1)
+handoff-$(1): $(call handoff_files,$(1))
+
+$(call level_views,$(1)) &: $(BUILD)/$(1)/views.inputs.sha
+	@echo "views: $(1)"
+	@mkdir -p $(BUILD)/$(1)/views
+	@for view in lef $(CORNERS); do \
+	  log=$(BUILD)/$(1)/logs/views_$$$$view.log; \
+	  FLOW_BLOCK=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) FLOW_VIEW=$$$$view \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/views.tcl > $$$$log 2>&1 || { tail -n 4 $$$$log; exit 1; }; \
+	  grep -E '^views:' $$$$log; \
 	done
+
+$(BUILD)/$(1)/handoff/$(1).%.sdc: $(BUILD)/$(1)/sdc.inputs.sha
+	@mkdir -p $(BUILD)/$(1)/handoff
+	FLOW_BLOCK=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_MODE=$$* \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/sdc.tcl > $(BUILD)/$(1)/logs/sdc_$$*.log 2>&1 \
+	  || { tail -n 4 $(BUILD)/$(1)/logs/sdc_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D) && cp $$< $$@
+$(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D) && cp $$< $$@
+$(BUILD)/$(1)/handoff/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+	@mkdir -p $$(@D) && cp $$< $$@
+$(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D) && cp $$< $$@
+$(BUILD)/$(1)/handoff/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach level,$(TILE) $(TOP),$(eval $(call views_rule,$(level))))
 
 # layout picture, from a GUI session drawn off screen
 $(BUILD)/%/reports/place.png: $(BUILD)/%/image.inputs.sha
@@ -117,6 +224,13 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/image.inputs.sha
 	  $(OPENROAD) -no_init -no_splash -gui -threads $(THREADS) flow/lib/image.tcl \
 	  > $(BUILD)/$*/logs/image.log 2>&1 || { tail -n 4 $(BUILD)/$*/logs/image.log; exit 1; }
 	@grep -E '^image:' $(BUILD)/$*/logs/image.log
+
+$(BUILD)/%/reports/final.png: $(BUILD)/%/final_image.inputs.sha
+	@echo "image: $* routed"
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$* FLOW_OUT=$(BUILD)/$* FLOW_STAGE=final \
+	  $(OPENROAD) -no_init -no_splash -gui -threads $(THREADS) flow/lib/image.tcl \
+	  > $(BUILD)/$*/logs/final_image.log 2>&1 || { tail -n 4 $(BUILD)/$*/logs/final_image.log; exit 1; }
+	@grep -E '^image:' $(BUILD)/$*/logs/final_image.log
 
 clean-%:
 	rm -rf $(BUILD)/$*

@@ -1,9 +1,9 @@
 Hakone-CORR flow
 ================
 
-The flow takes each level of Hakone-CORR from RTL to a placed database with Yosys and OpenROAD, called directly from make. It is built once for the tile (``corr_tile``) and once for the top level (``hakone_corr``). The top is placed against the tile's abstract and timing views, so the tile always runs first. Kit files are read where the PDK and the OpenROAD flow install them, and nothing from the kit is copied into the repository.
+The flow takes each level of Hakone-CORR from RTL to a routed GDS with Yosys, OpenROAD and KLayout, called directly from make. It is built once for the tile (``corr_tile``) and once for the top level (``hakone_corr``). The top is placed and routed against the routed tile's abstract and timing views, and its GDS takes in the tile's, so the tile always runs first. Kit files are read where the PDK and the OpenROAD flow install them, and nothing from the kit is copied into the repository.
 
-Each level has its own folder under ``flow/`` with four scripts. The stage scripts in ``flow/lib/`` source them at fixed points.
+Each level has its own folder under ``flow/`` with five scripts. The stage scripts in ``flow/lib/`` source them at fixed points.
 
 .. list-table::
    :header-rows: 1
@@ -17,14 +17,14 @@ Each level has its own folder under ``flow/`` with four scripts. The stage scrip
    * - ``pdn.tcl``
      - the power grid
    * - ``clock.tcl``
-     - the clock tree settings and the tree command
+     - the clock tree
    * - ``eco.tcl``
-     - edits on the routed database of a frozen design
+     - scripted edits on the routed database
 
 Stages
 ------
 
-Every stage reads what the one before it wrote and saves a database of its own. All outputs land under ``build/<level>/``, logs in ``logs/`` and reports in ``reports/``.
+Every stage reads what the one before it wrote and saves a database of its own. All outputs land under ``build/<level>/``, logs in ``logs/`` and reports in ``reports/``. Each stage that times the design writes ``reports/<stage>_summary.txt`` with the worst setup and hold slack at each corner, the total negative slack, the cell count and area, and the clock insertion and skew at each corner once the tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -36,24 +36,40 @@ Every stage reads what the one before it wrote and saves a database of its own. 
      - reads the RTL with ``read_slang``, flattens it, maps flops and logic on the slow corner, ties constants
      - ``synth.v``, ``reports/synth_stat*.txt``
    * - floorplan
-     - removes the synthesis buffers, spreads the tie cells, sources ``floorplan.tcl``, swaps in scan flops and stitches the chains, sources ``pdn.tcl`` and checks the grid
+     - removes the synthesis buffers, spreads the tie cells, sources ``floorplan.tcl``, swaps in scan flops and links the chains in name order, sources ``pdn.tcl`` and checks the grid
      - ``floorplan.odb``
    * - place
-     - buffers the ports, places timing-driven, repairs the design, legalizes, repairs setup, legalizes again and reports
-     - ``place.odb``, ``reports/place_*``
+     - buffers the ports, places timing-driven, relinks the chains by location, repairs the design, legalizes, repairs setup, legalizes again and reports
+     - ``place.odb``
    * - gpl
-     - the CI check: global placement and the checks listed below
+     - the CI check: global placement, the chains relinked by location, and the checks listed below
      - ``gpl.odb``
+   * - cts
+     - sources ``clock.tcl``, reads the constraints again against the built tree, repairs setup and hold with both corners loaded, legalizes
+     - ``cts.odb``
+   * - grt
+     - protects the pins of hardened blocks with diodes, routes globally, repairs the design and then setup and hold on global-route parasitics
+     - ``grt.odb``
+   * - route
+     - routes in detail, repairs antennas with diodes, fills the rows, writes the database and then extracts parasitics
+     - ``route.odb``, ``route.spef``
+   * - eco
+     - sources ``eco.tcl`` on the routed database with the route stage's parasitics
+     - ``eco.odb``
+   * - final
+     - writes the database, DEF and netlist, then extracts parasitics and reports
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+   * - gds
+     - streams the DEF with KLayout and merges the layouts of the cells, the SRAMs and the tiles
+     - ``final.gds``
    * - views
-     - writes the tile's abstract and one timing model per corner, each in a session of its own
-     - ``views/corr_tile.lef``, ``views/corr_tile_slow.lib``, ``views/corr_tile_typ.lib``, ``views/corr_tile_fast.lib``
+     - writes the level's abstract and one timing model per corner, each in a session of its own
+     - ``views/<level>.lef``, ``views/<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
    * - image
-     - draws the placed level off screen, with the register groups of ``image_groups`` highlighted
-     - ``reports/place.png``
+     - draws the placed level with its register groups highlighted, and the routed level with its wires
+     - ``reports/place.png``, ``reports/final.png``
 
-When a supply misses a cell after legalization, the place stage still writes its reports, saves ``place_failed.odb`` in place of ``place.odb`` and then fails.
-
-Clock tree, routing and the final stage are not built yet. ``clock.tcl`` and ``eco.tcl`` are the hooks that those stages will source, and neither has been run.
+When a supply misses a cell after legalization, the place stage still writes its reports, saves ``place_failed.odb`` in place of ``place.odb`` and then fails. A global route with overflow saves ``grt_failed.odb``, and a detailed route that leaves a net open saves ``route_failed.odb``.
 
 Running the flow
 ----------------
@@ -66,13 +82,17 @@ You run every target from the repository's root.
    * - Target
      - Builds
    * - ``make all``
-     - both levels placed, the tile's views and both pictures
-   * - ``make synth``, ``make floorplan``, ``make place``
+     - both levels placed, the tile's views and the pictures of the placed levels. The tile's views come from its routed database, so this routes the tile.
+   * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final``, ``gds``
      - one stage of both levels
    * - ``make views``
      - the tile's views
-   * - ``make images``
-     - both pictures
+   * - ``make images``, ``make images-routed``
+     - the pictures of both levels, placed or routed
+   * - ``make handoff``
+     - the hand-off views of both levels (see "Hand-off")
+   * - ``make signoff``
+     - everything above, then ``signoff run`` on the tile and then on the top
    * - ``make ci``
      - global placement of the tile with the CI checks (``make ci-hakone_corr`` for the top)
    * - ``make build/<level>/<stage>.odb``
@@ -80,9 +100,9 @@ You run every target from the repository's root.
    * - ``make clean-<level>``
      - removes the level's build folder
 
-``THREADS`` (default 4) fixes the thread count of every OpenROAD run, so that a run repeats exactly. ``SDC_corr_tile`` and ``SDC_hakone_corr`` name the functional constraints (default ``constraints/<level>.func.sdc``).
+``THREADS`` (default 4) fixes the thread count of every OpenROAD run, so that a run repeats exactly. Detailed routing of the top is best run alone with ``THREADS=8``, for example ``make THREADS=8 build/hakone_corr/route.odb``. ``SDC_corr_tile`` and ``SDC_hakone_corr`` name the functional constraints (default ``constraints/<level>.func.sdc``).
 
-A stage reruns when the content of its inputs changes, never because of a file date. Before each stage make writes ``build/<level>/<stage>.inputs.sha``, the SHA-256 of every input file and of the settings, and it rewrites that file only when the hashes differ. The stage depends on the hash file alone, so a fresh checkout over an old build folder rebuilds nothing. Note that ``setup.tcl`` is an input of every stage, so a change there reruns the level from synthesis.
+A stage reruns when the content of its inputs changes, never because of a file date. Before each stage make writes ``build/<level>/<stage>.inputs.sha``, the SHA-256 of every input file and of the settings, and it rewrites that file only when the hashes differ. The stage depends on the hash file alone, so a fresh checkout over an old build folder rebuilds nothing. Note that ``setup.tcl`` is an input of every stage, so a change there reruns the level from synthesis, and a new tile view reruns the top from its floorplan.
 
 The RTL file list comes from ``designs/corr_tile.json`` for the tile and ``design.json`` for the top. Without those files every file in ``rtl/`` is read.
 
@@ -116,31 +136,198 @@ Settings by stage
      - ``supply_top_layer``
      - Metal5
      - TopMetal2
-   * - floorplan
+   * - floorplan, place
      - ``scan_chains``
-     - two, on ``scan_in[1:0]`` and ``scan_out[1:0]``
-     - none yet
+     - two on ``clk``, ``scan_in[1:0]`` to ``scan_out[1:0]``
+     - three on ``clk``, ``scan_in[10:8]`` to ``scan_out[10:8]``, and one on ``reg_clk``, ``scan_in[11]`` to ``scan_out[11]``
    * - place
      - ``place_density``
      - 0.62
      - 0.60
+   * - cts
+     - ``sram_clock_lead``
+     -
+     - 0.3 ns
+   * - cts, grt
+     - ``setup_margin``, ``hold_margin``
+     - 0, 0.05 ns
+     - 0, 0.05 ns
+   * - grt
+     - ``route_adjustments``
+     - Metal2 0.65, Metal3 and Metal4 0.15
+     - Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15
 
 Synthesis maps logic with ``flow/lib/abc_delay.script``, a delay-oriented mapping without buffering or sizing, which OpenROAD does after placement. On the tile it gave 0.36 ns more slack than ``abc_area.script`` for 5% more area and 16% more cells, measured on the netlists without wires. Flops are named after their registers, so that timing reports and the picture show the unit. Hard blocks stay black boxes, and their instances lose the parameters that the front end leaves on them, because OpenSTA's netlist reader takes no parameters on a cell.
 
-Every stage fails when a name in the constraints matches nothing, which it finds from the timer's warnings while the constraints are read. The flow then lifts the case analysis on the scan enable, because ``repair_design`` left the net unbuffered while it was held. At the top level that net reached 73 ns of slew, and through the SRAM enable gates it gave the memories 29 ns of setup time. Sign-off still holds ``scan_en`` by case analysis in each mode. Signal routing starts at Metal2, because Metal1 carries the cells' pins and rails. All tracks lie on the cells' grid, 0.48 um apart across and 0.42 um apart up, on Metal1 to Metal5.
+Every stage fails when a name in the constraints matches nothing, which it finds from the timer's warnings while the constraints are read. The flow then lifts the case analysis on the scan enable, because ``repair_design`` left the net unbuffered while it was held. At the top level that net reached 73 ns of slew, and through the SRAM enable gates it gave the memories 29 ns of setup time. Sign-off holds ``scan_en`` by case analysis in each mode, so no path from it is ever timed there. The stages from placement on cut those paths with a false path of their own, because with the scan enable free the top's flops on ``reg_clk`` see it as a ``clk`` input with a 10 ps window, and repair would work on that path in vain. The CI check counts unconstrained endpoints before that cut.
 
-Scan flops are swapped in at the floorplan, before the grid, because ``scan_replace`` crashes on this kit once the grid is built. ``flow/lib/scan.tcl`` then links them into the chains that ``scan_chains`` names in ``setup.tcl``, as pairs of scan input and scan output ports. The flops are taken in name order and split into equal stretches, so that the registers of one unit follow one another and the placer can keep the chain short. Every ``SCE`` pin goes to ``scan_enable_port``, and each scan output is moved from its tie cell to the last flop of its chain. The tile has two chains of 921 flops. The top's own flops are not on chains yet, so their ``SCD`` and ``SCE`` pins are still open.
+Signal routing starts at Metal2, because Metal1 carries the cells' pins and rails. All tracks lie on the cells' grid, 0.48 um apart across and 0.42 um apart up, on Metal1 to Metal5.
 
-Tile floorplan
---------------
+Scan chains
+-----------
 
-The core is sized from the synthesized cell area after the synthesis buffers are removed, with every flip-flop counted at the area of its scan twin, at 54% utilization and a height 1.02 times the width. The width is rounded up to whole sites (0.48 um) and the height to whole rows (3.78 um). With ``EQ_TAPS`` of 2 that is 256,772 um2 of cells, a core of 683.04 by 699.30 um and a die of 692.64 by 706.86 um, with 4.80 um on each side and 3.78 um at the north and south edges.
+Scan flops are swapped in at the floorplan, before the grid, because ``scan_replace`` crashes on this kit once the grid is built. ``flow/lib/scan.tcl`` links them into the chains that ``scan_chains`` names in ``setup.tcl``, each a scan input port, a scan output port and the clock whose flops it holds. The flops of each clock are found from the constraints (``all_registers -clock``), and a flop that no chain's clock reaches stops the stage. Every ``SCE`` pin goes to ``scan_enable_port``, and each scan output is moved from its tie cell to the last flop of its chain.
 
-Bit ``i`` of ``col_in`` (west edge) and of ``col_out`` (east edge) sits at the same height on Metal3, 1.68 um apart, from 20 um below the north-east and north-west corners downward. A tile placed east of another therefore meets it with straight wires. Every other pin is on Metal2 along the north edge, 1.92 um apart, from 10.08 um east of the north-west corner. In order they are ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``row_in``, ``eqc_valid``, ``eqc_sel``, ``eqc_data``, ``dmp_shift`` and ``dmp_data``. The group ends 171.4 um from the corner. The die's width and height are multiples of the track pitches, so every pin stays on a track of the top level.
+The floorplan links the chains in name order, so that every scan pin is driven and timed from the start. Right after global placement the place and gpl stages link them again by location. The flops of one clock are sorted west to east and split into that clock's chains in equal numbers, and each chain then runs in a serpentine over horizontal bands, starting from the band nearest its scan input. For ``n`` flops over an area ``A`` the band height is ``sqrt(3 A / n)``, which makes the serpentine shortest. Port buffers that placement has already added stay in front of the chain.
 
-The grid has Metal1 rails, Metal4 straps 1.6 um wide and Metal5 straps 2.2 um wide, both at a pitch of 50.4 um. The Metal5 straps are the tile's supply pins, which the top level joins from TopMetal1.
+A chain never ends on the first stage of a synchronizer (a flop or output net named ``stage1``, ``async1`` or ``sync1``), because its scan output would then be a second destination of an asynchronous signal. Such a flop is moved back in the chain until a flop of another kind ends it. The tiles' chains 0 to 7 pass through the top unchanged. Every ``scan:`` line of the place log names a chain, its clock, its length and its last flop.
 
-The placer arranges the slices on its own, and no region is drawn. Regions found by instance name were tried: the column register at the west end of a north band that also held the equalizers and the row copies, and each slice's registers with their fan-in cones in one of eight strips from west to east, released after global placement. The placement then followed the architecture's tile floorplan, but the worst setup slack after placement fell from +0.089 ns to +0.060 ns, and to -0.897 ns with the equalizers in a region of their own. The worst path was the same in every run, from the swap marker ``row_in[16]`` through the coefficient select into the equalizers' tap-term registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops in each
+   * - tile
+     - 0 and 1 on ``clk``
+     - 841
+   * - top
+     - 8, 9 and 10 on ``clk``, 11 on ``reg_clk``
+     - about 2,050 on ``clk``, 83 on ``reg_clk``
+
+Clock trees
+-----------
+
+Both levels build their trees with the kit's fanout limit of 8 on clock nets too, so leaf clusters take 8 sinks at most, with ``sg13g2_buf_4``, ``_8`` and ``_16`` and a ``sg13g2_buf_16`` at the root. The builder's dummy loads are turned off, because it finds no layout for its dummy inverter on this kit (CTS-0118). After the tree the stage sets ``::clock_tree_built`` and reads the functional constraints again, so the clocks are propagated and the port budgets count from the mean register arrival. Setup is then repaired at the slow corner and hold at the fast corner with both corners loaded, with a hold margin of 0.05 ns.
+
+The tile's tree is the builder's own. On ``col_in`` the -0.5 ns minimum input delay makes the hold repair put about 0.5 ns of delay cells in front of the column register (two ``sg13g2_dlygate4sd3_1`` on each bit, with at least 0.05 ns of hold slack left at the fast corner).
+
+At the top the builder must not see the macros. With the tiles and SRAMs on the clock net it put the 30 clock gates on its macro tree next to them and padded every register to about 5 ns of insertion, with 2 ns of skew. ``flow/hakone_corr/clock.tcl`` therefore takes the macros' clock pins off the net, builds the tree for the registers and clock gates alone, and then gives the macros trunks of their own, all from the clock pin:
+
+* The tile trunk runs from the clock pin down to the corridor's first row above the tiles, to a buffer midway between the outer tile clock pins. From there a balanced H of ``sg13g2_buf_16`` runs along the corridor: one buffer midway between each pair of tiles, and one beside each tile's clock pin, so that all four pins see the same wire and the same stages.
+* Each SRAM gets a buffered run from the clock pin to a buffer beside its clock pin.
+* Runs have a buffer every 250 um.
+
+The tiles' registers must line up with the top's. A tile's own mean insertion is read from the clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) of its slow timing view, and each tile pin is due that much before the mean arrival at the top's registers. When the trunk is later than that, the root of the registers' tree is delayed instead, and when it is earlier the trunk is. Each SRAM clock pin is then delayed to lead the mean register arrival by ``sram_clock_lead``, which helps the read path (5.1 to 5.4 ns of clock-to-output) and leaves the address and write paths enough of their margin. The ``clock:`` lines of the cts log give the arrivals reached.
+
+Routing
+-------
+
+Global routing holds back part of each layer's tracks (``route_adjustments``) for the detailed router, with most of it on Metal2, where the cells' pins crowd the tracks. A run with overflow stops the stage. The stage repairs the design and then setup and hold on global-route parasitics, rerouting what moved each time. Note that setup reads a few tenths of a nanosecond worse at global route than after extraction.
+
+OpenROAD's abstract of a hardened block has no antenna figures, so ``check_antennas`` cannot see a long top-level wire that ends on a gate inside a tile. Before global routing the top therefore places a ``sg13g2_antennanp`` on the nearest row beside each tile input and beside each gate that a tile output drives. Nets between two tiles (the column bus) get none, because no row lies in the channels and each such net has a driver inside the tile on its west.
+
+The detailed router runs up to 64 iterations. ``check_antennas`` then runs, and while it finds a net, up to three rounds of ``repair_antennas`` with ``sg13g2_antennanp`` and a new detailed route follow. The rows are filled with ``sg13g2_fill_8`` down to ``sg13g2_fill_1``. Decap cells are left out, because they break the kit's M1.b rule. The router's markers are counted from ``reports/route_drc.rpt``.
+
+The database and the DEF are always written before ``extract_parasitics``, because extraction drops the router's patches. The kit has one set of extraction rules (``rcx_patterns.rules``), so every corner reads the same SPEF.
+
+ECO
+---
+
+``eco.tcl`` holds the scripted edits that mend the last violations on the routed database. The eco stage loads ``route.odb`` with the route stage's parasitics, sources it and writes ``eco.odb``. An edit script must reroute what it changes (``global_route -start_incremental``, the edits, ``global_route -end_incremental``, ``detailed_route``) and fill the rows again. Neither level holds an edit at present.
+
+GDS
+---
+
+``flow/lib/gds.tcl`` streams ``final.def`` with KLayout. It reads the DEF with the platform's layer map ``sg13g2.map``, which puts pins on datatype 2 and their labels on datatype 25, where the kit's decks look for them. Every LEF is named by its full path, because a technology file would look for LEFs beside the DEF and the GDS would silently lose its vias. The abstract cells are then emptied and filled from the kit's cell GDS, the SRAMs' GDS and, at the top, the tile's ``final.gds``. A cell of the same name in a later file replaces the earlier one, since the tile's GDS holds the kit's cells again. The stream fails on any cell left without a layout, except the SRAMs' empty bit-cell placeholders.
+
+Views and hand-off
+------------------
+
+The views stage writes each level's abstract and one Liberty model per corner from ``final.odb`` and ``final.spef``. The abstract's obstructions are the level's own shapes bloated by one pitch (``write_abstract_lef -bloat_factor 1``). An abstract that blocks every layer holding a shape left the global cells at the tiles' column pins without capacity, because each of them lies mostly inside a tile, and the top's global route then overflowed by 1,395 in the channels between the tiles. With the bloated shapes the same placement routes globally without overflow. Each corner is written in a session that loads that corner alone, because with several corners loaded every model takes the slow clock-to-output. The constraints are read with ``set_driving_cell`` ignored, because ``write_timing_model`` would count the clock port's driver into every arc. The models carry the clock tree arcs from which the top balances its trunk.
+
+``make handoff`` collects what chip integration takes for each level in ``build/<level>/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - the layout, with every cell and macro merged
+   * - ``<level>.lef``
+     - the abstract
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the timing models
+   * - ``<level>.v``
+     - the routed netlist without fill and diodes
+   * - ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the extracted parasitics, the same for every corner
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - each mode's constraints read against the routed tree and written out flat, with the budgets' reference pins resolved
+
+Sign-off
+--------
+
+``make signoff`` builds both levels to GDS and their hand-off, then runs ``signoff run signoff/corr_tile.toml --out build/signoff/corr_tile`` and ``signoff run signoff/hakone_corr.toml --out build/signoff/hakone_corr``. The top's run finds the tile's report under ``build/signoff``. Sign-off reads ``build/<level>/synth.v``, ``final.odb`` and ``final.gds``.
+
+Results
+-------
+
+The tile was built from synthesis to GDS with ``EQ_TAPS`` of 2. Setup is at the slow corner and hold at the fast corner. Up to placement the clocks are ideal, after it they are propagated. The place, cts and grt figures rest on estimated parasitics, the route figures on extracted ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup
+     - Total setup
+     - Worst hold
+     - Cells
+     - Cell area
+     - Other
+   * - place
+     - +0.163 ns
+     - 0
+     - -0.413 ns
+     - 18,146
+     - 266,742 um2
+     -
+   * - cts
+     - +0.110 ns
+     - 0
+     - +0.050 ns
+     - 18,802
+     - 291,400 um2
+     - insertion 1.22 to 1.39 ns, skew 0.165 ns
+   * - grt
+     - -0.152 ns
+     - -0.886 ns
+     - +0.064 ns
+     - 19,049
+     - 294,205 um2
+     - no overflow, 33.6% of the tracks used
+   * - route
+     - +0.295 ns
+     - 0
+     - +0.068 ns
+     - 19,067
+     - 294,303 um2
+     - no router marker, no antenna violation after one round (18 diodes)
+
+The top level was built against the routed tile's views up to global route, which does not yet pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup
+     - Total setup
+     - Worst hold
+     - Cells
+     - Other
+   * - place
+     - -0.012 ns
+     - -0.012 ns
+     - -0.701 ns
+     - 42,507
+     -
+   * - cts
+     - -0.203 ns
+     - -1.354 ns
+     - +0.041 ns
+     - 45,259
+     - insertion 2.45 to 3.01 ns at the top's registers and 2.49 to 2.66 ns at the tiles', skew 0.56 ns over the macro, tile clock pins within 2 ps of each other
+   * - grt
+     -
+     -
+     -
+     -
+     - overflow 35, stage stopped
+
+The remaining overflow lies at the column pins of the tiles. Each overflowing global cell holds one column-bus net between two tiles, has no capacity on the side that lies inside a tile, and is overflowed by one. Lower layer adjustments (Metal3 at 0.2 or 0.3) left 31 and 35. The worst setup path after the tree runs from a column equalizer's coefficient register, clocked behind its clock gate about 0.4 ns after the ungated registers, into ``col_bus``.
+
+``signoff run signoff/corr_tile.toml --only timing,layout,decks`` passes on the routed tile: setup +0.045 ns at the slow corner with maximum RC, hold +0.060 ns at the fast corner with minimum RC, clock skew 0.167 ns, insertion 1.26 ns, static drop 0.09%, DRC and LVS clean. The groups of function and logic were not run here.
 
 CI check
 --------
@@ -152,8 +339,17 @@ CI check
 * a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another;
 * a grid shape that is not connected (``check_power_grid -floorplanning``), or a supply pin of any cell without a net.
 
-Cells are not yet on rows after global placement, so the supply pins are checked by connection here. The place stage runs the full ``check_power_grid`` after legalization.
-
-The first three checks run before placement, so that a broken input fails within a minute. Until its chains are stitched, the top fails with an unconstrained endpoint at each open ``SCD`` and ``SCE`` pin.
+Cells are not yet on rows after global placement, so the supply pins are checked by connection here. The place stage runs the full ``check_power_grid`` after legalization. The first three checks run before placement, so that a broken input fails within a minute.
 
 Every OpenROAD run writes its whole output to ``build/<level>/logs/<stage>.log``, and make prints the last lines of the log when a run fails.
+
+Tile floorplan
+--------------
+
+The core is sized from the synthesized cell area after the synthesis buffers are removed, with every flip-flop counted at the area of its scan twin, at 54% utilization and a height 1.02 times the width. The width is rounded up to whole sites (0.48 um) and the height to whole rows (3.78 um), with 4.80 um on each side and 3.78 um at the north and south edges.
+
+Bit ``i`` of ``col_in`` (west edge) and of ``col_out`` (east edge) sits at the same height on Metal3, 1.68 um apart, from 20 um below the north-east and north-west corners downward. A tile placed east of another therefore meets it with straight wires. Every other pin is on Metal2 along the north edge, 1.92 um apart, from 10.08 um east of the north-west corner. In order they are ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``row_in``, ``eqc_valid``, ``eqc_sel``, ``eqc_data``, ``dmp_shift`` and ``dmp_data``. The group ends 171.4 um from the corner. The die's width and height are multiples of the track pitches, so every pin stays on a track of the top level.
+
+The grid has Metal1 rails, Metal4 straps 1.6 um wide and Metal5 straps 2.2 um wide, both at a pitch of 50.4 um. The Metal5 straps are the tile's supply pins, which the top level joins from TopMetal1.
+
+The placer arranges the slices on its own, and no region is drawn. Regions found by instance name were tried: the column register at the west end of a north band that also held the equalizers and the row copies, and each slice's registers with their fan-in cones in one of eight strips from west to east, released after global placement. The placement then followed the architecture's tile floorplan, but the worst setup slack after placement fell from +0.089 ns to +0.060 ns, and to -0.897 ns with the equalizers in a region of their own. The worst path was the same in every run, from the swap marker ``row_in[16]`` through the coefficient select into the equalizers' tap-term registers.

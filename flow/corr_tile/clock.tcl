@@ -9,4 +9,6 @@ set_cts_config -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -distance_between_buffers 100
 set_wire_rc -clock -layer Metal4
 
-clock_tree_synthesis -sink_clustering_enable -balance_levels
+# No dummy loads, because the builder finds no layout for its dummy
+# inverter on this kit (CTS-0118).
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load

@@ -26,10 +26,17 @@ set north_pin_inset 10.08
 
 # scan
 set scan_enable_port scan_en
-set scan_chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+set scan_chains {scan_in[0] scan_out[0] clk scan_in[1] scan_out[1] clk}
 
 # placement
 set place_density 0.62
+
+# timing repair after the clock tree
+set setup_margin 0.0
+set hold_margin 0.05
+
+# global route, share of each layer's tracks held back
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
 # picture: register groups in highlight colours
 set image_groups {

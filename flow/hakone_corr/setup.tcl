@@ -17,12 +17,27 @@ set signal_bottom_layer Metal2
 set signal_top_layer Metal5
 set supply_top_layer TopMetal2
 
-# scan, with the top's own flops not yet on chains
+# scan, three chains on clk and one on reg_clk
 set scan_enable_port scan_en
-set scan_chains {}
+set scan_chains {
+  scan_in[8] scan_out[8] clk
+  scan_in[9] scan_out[9] clk
+  scan_in[10] scan_out[10] clk
+  scan_in[11] scan_out[11] reg_clk
+}
 
 # placement
 set place_density 0.60
+
+# clock tree: the SRAM clock pins lead their read registers
+set sram_clock_lead 0.3
+
+# timing repair after the clock tree
+set setup_margin 0.0
+set hold_margin 0.05
+
+# global route, share of each layer's tracks held back
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # picture: unit groups in highlight colours
 set image_groups {

@@ -2,6 +2,7 @@
 
 source flow/lib/kit.tcl
 source flow/lib/scan.tcl
+source flow/lib/report.tcl
 set block $::env(FLOW_BLOCK)
 source flow/$block/setup.tcl
 set out $::env(FLOW_OUT)
@@ -21,6 +22,7 @@ proc read_physical_views {} {
 # Load one corner only when writing timing views, because a view written with
 # both corners loaded takes the slow clock-to-output at the fast corner too.
 proc read_timing_views {{corners {slow fast}}} {
+  set ::timing_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner $::cell_lib($corner)
@@ -51,11 +53,25 @@ proc read_constraints {{sdc ""}} {
   source $::rc_script
 }
 
+# Stages after the clock tree read the constraints against the built tree.
+# Sign-off holds the scan enable by case analysis in every mode, so no path
+# from it is ever timed. Stages that repair timing cut those paths too, or
+# they would work on paths such as scan_en into the reg_clk flops, which see
+# a 10 ps window between clk and reg_clk. The CI check counts unconstrained
+# endpoints without this cut.
+proc cut_scan_enable_paths {} {
+  set_false_path -from [get_ports $::scan_enable_port]
+}
+
 proc load_stage {stage} {
   read_db $::out/$stage.odb
   read_timing_views
+  if {$stage ni {floorplan place}} {
+    set ::clock_tree_built 1
+  }
   read_constraints
   set_routing_layers -signal $::signal_bottom_layer-$::signal_top_layer
+  set_dont_use $::dont_use_cells
 }
 
 # Spread the cells at the block's density, steered by timing.
@@ -63,6 +79,9 @@ proc place_globally {} {
   set_dont_use $::dont_use_cells
   buffer_ports
   global_placement -density $::place_density -timing_driven -routability_driven
+
+  # Relink the chains by location now that the flops have their places.
+  stitch_scan_chains location
   global_connect
   estimate_parasitics -placement
 }

@@ -2,6 +2,7 @@
 
 source flow/lib/load.tcl
 load_stage floorplan
+cut_scan_enable_paths
 place_globally
 
 # repair slew, capacitance and fanout

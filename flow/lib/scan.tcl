@@ -1,58 +1,224 @@
 # Scan chain stitching
 
-# Link the scan flops into the chains of scan_chains, each a pair of scan
-# input and scan output ports, in equal stretches. The flops go in name
-# order, so that each unit's registers follow one another and the placer can
-# keep the chain short.
-proc stitch_scan_chains {} {
-  set db_block [ord::get_db_block]
+# A chain must not end on the first stage of a synchronizer, because its
+# scan output would then sample an asynchronous signal.
+proc is_sync_first_stage {name} {
+  return [regexp {(^|[./])(stage1|async1|sync1)([^A-Za-z0-9]|$)} $name]
+}
 
-  set named {}
-  foreach inst [$db_block getInsts] {
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      lappend named [list [$inst getName] $inst]
+      lappend flops $inst
     }
   }
-  set flops [lmap item [lsort -dictionary -index 0 $named] {lindex $item 1}]
+  return $flops
+}
+
+# Follow a net forward through the port buffers to the net that feeds the chain.
+proc net_after_buffers {net} {
+  while {$net ne "NULL"} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1 || ![string match sg13g2_buf* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[[lindex $sinks 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}
+
+# Follow a scan output back through its port buffers to the pin that the last
+# flop of the chain must drive: a buffer's input or the port itself.
+proc chain_tail_term {bterm} {
+  set term $bterm
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set term [[$driver getInst] findITerm A]
+    set net [$term getNet]
+  }
+  return $term
+}
+
+proc flop_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops in a serpentine over horizontal bands, starting with the band
+# nearest start_y. The band height that minimizes the chain length is about
+# sqrt(3 A / n) for n flops spread over an area A.
+proc serpentine_order {flops start_y} {
+  set points {}
+  foreach inst $flops {
+    lappend points [list $inst {*}[flop_centre $inst]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  set area [expr {max(1.0, double($x_high - $x_low)) * max(1.0, double($y_high - $y_low))}]
+  set band [expr {max(1.0, sqrt(3.0 * $area / [llength $flops]))}]
+  set from_top [expr {abs($start_y - $y_high) < abs($start_y - $y_low)}]
+
+  set bands [dict create]
+  foreach point $points {
+    set y [lindex $point 2]
+    set index [expr {int(($from_top ? $y_high - $y : $y - $y_low) / $band)}]
+    dict lappend bands $index $point
+  }
+  set ordered {}
+  set forward 1
+  foreach index [lsort -integer [dict keys $bands]] {
+    set row [lsort -integer -index 1 [dict get $bands $index]]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    lappend ordered {*}[lmap point $row {lindex $point 0}]
+    set forward [expr {!$forward}]
+  }
+  return $ordered
+}
+
+proc ends_on_sync_first_stage {inst} {
+  set q [[$inst findITerm Q] getNet]
+  return [expr {[is_sync_first_stage [$inst getName]] || ($q ne "NULL" && [is_sync_first_stage [$q getName]])}]
+}
+
+# Link the scan flops into the chains of scan_chains, each a triple of scan
+# input port, scan output port and clock. With order "name" the flops of a
+# clock go in name order, which is used before placement. With order
+# "location" each clock's flops are split west to east into its chains, and
+# each chain runs in a serpentine from the end nearest its scan input.
+proc stitch_scan_chains {{order name}} {
+  set db_block [ord::get_db_block]
+  set flops [scan_flops]
   if {[llength $::scan_chains] == 0} {
     return
   }
 
   # scan enable to every flop
-  set enable_net [[$db_block findBTerm $::scan_enable_port] getNet]
+  set enable_net [net_after_buffers [[$db_block findBTerm $::scan_enable_port] getNet]]
   foreach inst $flops {
-    [$inst findITerm SCE] connect $enable_net
+    set enable [$inst findITerm SCE]
+    if {[$enable getNet] ne $enable_net} {
+      $enable disconnect
+      $enable connect $enable_net
+    }
   }
 
-  set chain_count [expr {[llength $::scan_chains] / 2}]
-  set flop_count [llength $flops]
-  set first 0
-  set index 0
-  foreach {in_port out_port} $::scan_chains {
-    set last [expr {($index + 1) * $flop_count / $chain_count - 1}]
-    set previous_net [[$db_block findBTerm $in_port] getNet]
-    foreach inst [lrange $flops $first $last] {
-      [$inst findITerm SCD] connect $previous_net
-      set previous_net [[$inst findITerm Q] getNet]
-    }
-
-    # Move the scan output from its tie cell to the last flop.
-    set out_term [$db_block findBTerm $out_port]
-    set tie_net [$out_term getNet]
-    $out_term disconnect
-    $out_term connect $previous_net
-    foreach iterm [$tie_net getITerms] {
-      set driver [$iterm getInst]
-      if {[string match sg13g2_tie* [[$driver getMaster] getName]] && [$tie_net getITermCount] == 1} {
-        odb::dbInst_destroy $driver
+  # flops of each clock
+  set chain_clocks [lsort -unique [lmap {in_port out_port clock} $::scan_chains {set clock}]]
+  set remaining [dict create]
+  foreach inst $flops {
+    dict set remaining [$inst getName] $inst
+  }
+  foreach clock $chain_clocks {
+    set members($clock) {}
+    foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+      set name [[sta::sta_to_db_inst $cell] getName]
+      if {[dict exists $remaining $name]} {
+        lappend members($clock) [dict get $remaining $name]
+        dict unset remaining $name
       }
     }
-    if {[$tie_net getITermCount] == 0 && [$tie_net getBTermCount] == 0} {
-      odb::dbNet_destroy $tie_net
+  }
+  if {[dict size $remaining] > 0} {
+    error "scan: [dict size $remaining] scan flops are clocked by none of $chain_clocks, for example [lindex [dict keys $remaining] 0]"
+  }
+
+  foreach clock $chain_clocks {
+    set ports {}
+    foreach {in_port out_port chain_clock} $::scan_chains {
+      if {$chain_clock eq $clock} {
+        lappend ports $in_port $out_port
+      }
+    }
+    set chain_count [expr {[llength $ports] / 2}]
+    set flop_count [llength $members($clock)]
+    if {$order eq "name"} {
+      set keyed [lmap inst $members($clock) {list [$inst getName] $inst}]
+      set pool [lmap item [lsort -dictionary -index 0 $keyed] {lindex $item 1}]
+    } else {
+      set keyed [lmap inst $members($clock) {list [lindex [flop_centre $inst] 0] $inst}]
+      set pool [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
     }
 
-    puts "scan: $in_port to $out_port holds [expr {$last - $first + 1}] flops"
-    set first [expr {$last + 1}]
-    incr index
+    set first 0
+    set index 0
+    foreach {in_port out_port} $ports {
+      set last [expr {($index + 1) * $flop_count / $chain_count - 1}]
+      set chain [lrange $pool $first $last]
+      set in_term [$db_block findBTerm $in_port]
+      set out_term [$db_block findBTerm $out_port]
+      if {$order ne "name"} {
+        set chain [serpentine_order $chain [[[lindex [$in_term getBPins] 0] getBBox] yMin]]
+      }
+
+      # Move a synchronizer's first stage away from the end of the chain.
+      set end [expr {[llength $chain] - 1}]
+      while {$end > 0 && [ends_on_sync_first_stage [lindex $chain $end]]} {
+        set moved [lindex $chain $end]
+        set chain [lreplace $chain $end $end]
+        set chain [linsert $chain [expr {$end - 1}] $moved]
+        incr end -1
+      }
+      if {[ends_on_sync_first_stage [lindex $chain end]]} {
+        error "scan: every flop of the chain to $out_port is a synchronizer's first stage"
+      }
+
+      set previous_net [net_after_buffers [$in_term getNet]]
+      foreach inst $chain {
+        set scan_data [$inst findITerm SCD]
+        if {[$scan_data getNet] ne $previous_net} {
+          $scan_data disconnect
+          $scan_data connect $previous_net
+        }
+        set q [$inst findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+          $q connect [odb::dbNet_create $db_block "[$inst getName]_scan_q"]
+        }
+        set previous_net [$q getNet]
+      }
+
+      # Move the scan output from its tie cell or its old last flop.
+      set tail [chain_tail_term $out_term]
+      set old_net [$tail getNet]
+      if {$old_net ne $previous_net} {
+        $tail disconnect
+        $tail connect $previous_net
+        if {$old_net ne "NULL"} {
+          foreach iterm [$old_net getITerms] {
+            set driver [$iterm getInst]
+            if {[string match sg13g2_tie* [[$driver getMaster] getName]] && [$old_net getITermCount] == 1} {
+              odb::dbInst_destroy $driver
+            }
+          }
+          if {[$old_net getITermCount] == 0 && [$old_net getBTermCount] == 0} {
+            odb::dbNet_destroy $old_net
+          }
+        }
+      }
+
+      puts "scan: $in_port to $out_port on $clock holds [llength $chain] flops in $order order, ending on [[lindex $chain end] getName]"
+      set first [expr {$last + 1}]
+      incr index
+    }
   }
 }
