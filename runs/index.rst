@@ -1,7 +1,7 @@
 Hakone-CORR runs
 ================
 
-Every run below is a flow run at the slow corner (1.08 V, 125 C) with ideal clocks, 5% OCV and 0.21 ns of setup uncertainty, unless a row says otherwise. Hold is not repaired before the clock tree, so the hold column shows the unrepaired figure. No run has reached global routing yet, so overflow and DRC counts are still open. The record of each run that decided something is beside this file.
+Every run below is a flow run with 5% OCV and 0.21 ns of setup uncertainty: setup at the slow corner (1.08 V, 125 C), hold at the fast corner once the clock tree is built. Placement rows have ideal clocks and unrepaired hold. DRC is the router's count. The record of each run that decided something is beside this file, and ``signoff.csv`` holds the figures of the last whole sign-off run that was recorded.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,67 @@ Every run below is a flow run at the slow corner (1.08 V, 125 C) with ideal cloc
      - not run
      - 710,450
      - excerpts/place_350a561.txt
+   * - commit 8260009 flow, clock tree
+     - corr_tile
+     - cts
+     - +0.110
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - 291,400
+     - 06_tile_route
+   * - commit 8260009 flow, global route
+     - corr_tile
+     - grt
+     - -0.152
+     - -0.886
+     - +0.064
+     - 0
+     - not run
+     - 294,205
+     - 06_tile_route
+   * - commit 8260009 flow, routed
+     - corr_tile
+     - final, GDS
+     - +0.295
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 294,303
+     - 06_tile_route
+   * - whole sign-off run (signoff extraction)
+     - corr_tile
+     - SIGNOFF PASS
+     - +0.045
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 294,303
+     - excerpts/signoff_corr_tile_2.txt
+   * - commit 8260009 flow, clock tree
+     - hakone_corr
+     - cts
+     - -0.203
+     - -1.354
+     - +0.041
+     - not run
+     - not run
+     -
+     - 07_top_clock_and_route
+   * - commit 8260009 flow, global route
+     - hakone_corr
+     - grt failed
+     -
+     -
+     -
+     - 35
+     - not run
+     -
+     - 07_top_clock_and_route
 
-Pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
+Pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``, and the routed tile is ``corr_tile_final.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 
 At commit 350a561 the top's worst paths run inside the column equalizers, from the sample window through the tap products, sum and rounding into the result register that drives ``u_tile0``'s column input. They carry a chain of six ``rebuffer`` cells of the resizer's on a side branch (about 0.6 ns), which the route stage's repair must remove. The tile's worst paths are the same equalizer stage inside the tile, at +0.23 ns.

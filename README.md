@@ -4,27 +4,27 @@ Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It
 
 ![hakone_corr placed at commit 350a561](runs/hakone_corr_place_small.png)
 
-The design is **not signed off**. Both levels are placed at full size on their designed floorplans. No clock tree, routing, GDS or full `signoff` run exists yet.
+The design is **not signed off**. The tile `corr_tile` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS. The top level `hakone_corr` is placed and has its clock tree, but its global route still overflows at the tiles' column pins, so it has no detailed route, GDS or `signoff` run yet.
 
 ## Targets and results
 
-Figures come from the flow run at commit 350a561 (`make all`, see `runs/index.rst`), the testbench run of the CI at that RTL, and the floorplan check of that run, unless the row names another run.
+Each figure names its source: the flow run at commit 350a561 (`make all` through placement, `runs/index.rst`), the tile's routed flow and its whole `signoff` run (`runs/06_tile_route.rst`), the top's clock tree run (`runs/07_top_clock_and_route.rst`), the testbench in CI, or the floorplan check.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at the slow corner, with OCV | 7.142 ns | placed WNS: tile +0.232 ns, top -0.047 ns (TNS -0.073 ns), ideal clocks | flow run 350a561 | open: no tree or routing yet |
-| Hold at the fast corner | 0 ns | not repaired yet (placed: tile -0.411 ns, top -0.749 ns) | flow run 350a561 | open |
+| Core clock at the slow corner, with OCV | 7.142 ns | tile +0.045 ns at sign-off; top -0.203 ns after its clock tree (placed -0.047 ns) | tile sign-off; top clock tree run | tile closed, top open |
+| Hold at the fast corner | 0 ns | tile +0.060 ns at sign-off; top +0.041 ns after its clock tree | tile sign-off; top clock tree run | tile closed, top open |
 | Throughput | 64 products per cycle | 64 | bench `+test=workload` | closed at RTL |
 | Fold window | at most 160 cycles | 145 | bench `+test=workload` (`FOLD_MAX`) | closed at RTL |
-| Starting utilization | tile 54%, top-level logic 52% | tile 53.9%, top 51.5% | floorplan check, flow run 350a561 | closed at placement |
-| Plain channel between tiles | at most 20 um | 19.2 um | floorplan check | closed at placement |
-| Tile column pins | west and east at identical offsets | 66 pairs at identical offsets | floorplan check | closed at placement |
-| Clock skew, tile to tile included | at most 0.6 ns | not measured | | open: no tree yet |
-| Insertion delay | at most 4.6 ns | not measured | | open: no tree yet |
-| Static IR drop | 3% per rail (1.5% tile, 1.5% top) | not measured | | open |
+| Starting utilization | tile 54%, top-level logic 52% | tile 53.9%, top 51.5% | floorplan check, flow run 350a561 | closed |
+| Plain channel between tiles | at most 20 um | 19.2 um | floorplan check | closed |
+| Tile column pins | west and east at identical offsets | 66 pairs at identical offsets | floorplan check | closed |
+| Clock skew, tile to tile included | at most 0.6 ns | tile alone 0.167 ns; macro 0.56 ns slow, 0.45 ns fast on placement parasitics | tile sign-off; top clock tree run | open: no routed top, flat clock script not yet run |
+| Insertion delay | at most 4.6 ns | tile 1.26 ns; top registers 2.45 to 3.01 ns on placement parasitics | tile sign-off; top clock tree run | open |
+| Static IR drop | 3% per rail (1.5% tile, 1.5% top) | tile 0.09% | tile sign-off | tile closed, top open |
+| DRC, LVS, antennas | clean | tile clean | tile sign-off | tile closed, top open |
 | Size | about 15,500 cells a tile, 17,000 top-level | 16,282 a tile, 31,202 top-level (synthesis, buffers aside) | flow run 350a561 | top 1.8 times the estimate, within the locked 34,000 |
 | Outline | L, notch 30% x 40% | 2833.92 x 1486.38 um, notch 850.08 x 597.24 um, corridor 185 um | flow run 350a561 | placed |
-| DRC, LVS, antennas | clean | not run | | open |
 
 `EQ_TAPS` is 2, the nearest to the planned cell counts at both levels (`runs/01_first_synthesis.rst`).
 
@@ -35,10 +35,11 @@ Closed at this commit:
 - The RTL of every unit at full size, and the self-checking testbench with ten runs, one for the sustained workload and at least one for each design-review finding, plus a long `frames` run for coverage and mutants. `signoff run --only lock,design,bench` passes at both levels, coverage passes at the top, and mutants pass their bars at both levels (CI at commit 864ea87).
 - The constraints by mode (`constraints/`), which pass `signoff run --early` at both levels.
 - The flow through placement at both levels on the designed floorplans, with placed slow-corner timing within 5% of the period.
+- The tile to GDS: clock tree, routing without overflow or router violations, antenna repair, fill, GDS, LEF abstract, slow, typical and fast Liberty, and a whole `signoff` run with SIGNOFF PASS (`runs/signoff.csv`). The route stages were committed after that run, so `make signoff` must repeat it at a commit.
 
 Open:
-- Clock trees, routing, GDS, hand-off views from the routed tile, and the full `signoff` runs of both levels.
-- Scan chains stitched by location. The tile's chains are stitched in name order and pass the scan shift simulation (`tests/scan/run.sh`, two chains of 841 flops on the placed tile); the top's own flops are scan flops but not yet on chains, so its chains 8 to 11 fail that simulation as missing.
+- The top's global route (35 overflows where the column bus enters a tile), its detailed route, GDS and whole `signoff` run, and the top's setup after its clock tree (-0.203 ns, from the column equalizers' gated coefficient registers into the column bus register).
+- The scan shift simulation (`tests/scan/run.sh`) on the final netlists. Chains are now stitched by location at both levels; the simulation passed the tile's two chains of 841 flops on the placed tile and, in a scratch run of the location stitching, all twelve chains of the top.
 - The flat timing script (`tests/flat_timing/run.sh`) and the clock target script (`tests/clock/run.sh`) exist but have not run on routed data. On placed databases with a scratch top tree, the column bus met setup and hold in every mode and corner, and the stock top tree missed both clock targets (6.2 ns insertion, 3.75 ns skew), so the top needs its own balanced tree.
 - Two mutants survive, within the bars, and are argued unobservable at the ports in `doc/verification.rst`: the fold's correction-set load condition at the top, and the reset of one slice's product register in the tile.
 - The top-level logic is 1.8 times the planned cell count. The corridor is therefore 185 um instead of about 100 um, and the fold engine's cells spread along it.
@@ -60,7 +61,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr`
 ## Building
 
 ```sh
-make all                  # synthesis, floorplan, placement, views and pictures of both levels
+make all                  # both levels through placement; the tile routed, because the top is placed against its routed views
+make signoff              # every level to GDS, then signoff on the tile and on the top
 make build/corr_tile/place.odb THREADS=4
 ```
 
