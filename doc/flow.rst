@@ -205,7 +205,7 @@ Routing
 
 Global routing holds back part of each layer's tracks (``route_adjustments``) for the detailed router, with most of it on Metal2, where the cells' pins crowd the tracks. A run with overflow stops the stage. The stage repairs the design and then setup and hold on global-route parasitics, rerouting what moved each time. Note that setup reads a few tenths of a nanosecond worse at global route than after extraction.
 
-OpenROAD's abstract of a hardened block has no antenna figures, so ``check_antennas`` cannot see a long top-level wire that ends on a gate inside a tile. Before global routing the top therefore places a ``sg13g2_antennanp`` on the nearest row beside each tile input and beside each gate that a tile output drives. Nets between two tiles (the column bus) get none, because no row lies in the channels and each such net has a driver inside the tile on its west.
+OpenROAD's abstract of a hardened block has no antenna figures, so ``check_antennas`` cannot see a long top-level wire that ends on a gate inside a tile. Before global routing the top therefore places a ``sg13g2_antennanp`` on the nearest row beside each tile input and beside each gate that a tile output drives. Nets between two tiles (the column bus) get none, because each such net has a driver inside the tile on its west. A net is taken for one of these when it joins only tile pins that lie within 40 um of each other. Note that the channels hold no rows, so a diode for a column-bus bit would land in the corridor, 25 to 160 um north of its pins. Each channel would then carry 66 vertical legs up to the corridor, more than its 48 or so vertical tracks on Metal2 and Metal4 after the adjustments.
 
 The detailed router runs up to 64 iterations. ``check_antennas`` then runs, and while it finds a net, up to three rounds of ``repair_antennas`` with ``sg13g2_antennanp`` and a new detailed route follow. The rows are filled with ``sg13g2_fill_8`` down to ``sg13g2_fill_1``. Decap cells are left out, because they break the kit's M1.b rule. The router's markers are counted from ``reports/route_drc.rpt``.
 
@@ -224,7 +224,7 @@ GDS
 Views and hand-off
 ------------------
 
-The views stage writes each level's abstract and one Liberty model per corner from ``final.odb`` and ``final.spef``. The abstract's obstructions are the level's own shapes bloated by one pitch (``write_abstract_lef -bloat_factor 1``). An abstract that blocks every layer holding a shape left the global cells at the tiles' column pins without capacity, because each of them lies mostly inside a tile, and the top's global route then overflowed by 1,395 in the channels between the tiles. With the bloated shapes the same placement routes globally without overflow. Each corner is written in a session that loads that corner alone, because with several corners loaded every model takes the slow clock-to-output. The constraints are read with ``set_driving_cell`` ignored, because ``write_timing_model`` would count the clock port's driver into every arc. The models carry the clock tree arcs from which the top balances its trunk.
+The views stage writes each level's abstract and one Liberty model per corner from ``final.odb`` and ``final.spef``. The abstract's obstructions are the level's own shapes bloated by one pitch (``write_abstract_lef -bloat_factor 1``). An abstract that blocks every layer holding a shape left the global cells at the tiles' column pins without capacity, because each of them lies mostly inside a tile, and the top's global route then overflowed by 1,395 in the channels between the tiles. With the bloated shapes, and no diodes on the column bus (see "Routing"), the top routes globally without overflow. Each corner is written in a session that loads that corner alone, because with several corners loaded every model takes the slow clock-to-output. The constraints are read with ``set_driving_cell`` ignored, because ``write_timing_model`` would count the clock port's driver into every arc. The models carry the clock tree arcs from which the top balances its trunk.
 
 ``make handoff`` collects what chip integration takes for each level in ``build/<level>/handoff/``.
 
@@ -295,7 +295,7 @@ The tile was built from synthesis to GDS with ``EQ_TAPS`` of 2. Setup is at the 
      - 294,303 um2
      - no router marker, no antenna violation after one round (18 diodes)
 
-The top level was built against the routed tile's views up to global route, which does not yet pass.
+The top level was built against the routed tile's views up to global route.
 
 .. list-table::
    :header-rows: 1
@@ -318,14 +318,44 @@ The top level was built against the routed tile's views up to global route, whic
      - +0.041 ns
      - 45,259
      - insertion 2.45 to 3.01 ns at the top's registers and 2.49 to 2.66 ns at the tiles', skew 0.56 ns over the macro, tile clock pins within 2 ps of each other
+   * - grt, before repair
+     - -1.185 ns
+     - -79.398 ns
+     - -0.495 ns
+     - 45,657
+     - no overflow, 3,307,010 um of wire, 25.2% of the tracks used
    * - grt
-     -
-     -
-     -
-     -
-     - overflow 35, stage stopped
+     - -1.029 ns
+     - -37.165 ns
+     - +0.013 ns
+     - 46,979
+     - no overflow after the repairs' reroutes, 398 block diodes
 
-The remaining overflow lies at the column pins of the tiles. Each overflowing global cell holds one column-bus net between two tiles, has no capacity on the side that lies inside a tile, and is overflowed by one. Lower layer adjustments (Metal3 at 0.2 or 0.3) left 31 and 35. The worst setup path after the tree runs from a column equalizer's coefficient register, clocked behind its clock gate about 0.4 ns after the ungated registers, into ``col_bus``.
+The first global routes of the top overflowed at the upper end of the column pins, in the global cells from y = 640 um to 684 um. Every overflowing cell held column-bus nets between two tiles, and the worst lay in the channels, with 18 vertical wires for 17 tracks. Each of those 198 nets had a diode on the corridor's first row, so its wire ran from the pins up the channel to the corridor, and the nets that found no track there detoured over the tiles. With those diodes left out, the same placement routes with no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - Wire
+   * - a diode on every tile input
+     - 3
+     - 5
+     - 23
+     - 4
+     - 3,356,215 um
+   * - no diode on the column bus between tiles
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3,307,010 um
+
+The worst setup path after the tree runs from a column equalizer's coefficient register, clocked behind its clock gate about 0.4 ns after the ungated registers, into ``col_bus``. With global-route parasitics the worst path before repair is the reset recovery from ``u_rst_core.sync2_reg`` through a chain of ``sg13g2_buf_1`` to the column equalizers. After repair it ends at ``col_bus[0]_reg/D``, and the clock skew reads 1.1 ns at the slow corner.
 
 ``signoff run signoff/corr_tile.toml --only timing,layout,decks`` passes on the routed tile: setup +0.045 ns at the slow corner with maximum RC, hold +0.060 ns at the fast corner with minimum RC, clock skew 0.167 ns, insertion 1.26 ns, static drop 0.09%, DRC and LVS clean. The groups of function and logic were not run here.
 

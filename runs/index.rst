@@ -176,6 +176,16 @@ Every run below is a flow run with 5% OCV and 0.21 ns of setup uncertainty: setu
      - not run
      -
      - 07_top_clock_and_route
+   * - block-only nets without diodes
+     - hakone_corr
+     - grt
+     - -1.029
+     - -37.165
+     - +0.013
+     - 0
+     - not run
+     -
+     - 07_top_clock_and_route
 
 Pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``, and the routed tile is ``corr_tile_final.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 

@@ -9,6 +9,8 @@ set reports $out/reports
 # figures. Each input of a block and each gate that a block drives gets a
 # diode beside it, because check_antennas cannot see the nets inside.
 set diodes 0
+set block_links 0
+set block_link_reach 40.0
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set db_block [ord::get_db_block]
 set row_boxes [lmap row [$db_block getRows] {
@@ -40,6 +42,32 @@ foreach inst [$db_block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+
+    # Skip a short net that joins only block pins, such as the column bus
+    # across a channel. The channels have no rows, so its diode went to the
+    # corridor, and the legs up to it overfilled the channel's vertical
+    # tracks. Its top-level wire is a straight Metal3 run of about 20 um, and
+    # the driving block's output buffer is its discharge path.
+    set block_only 1
+    set pin_xs {}
+    set pin_ys {}
+    foreach pin [$net getITerms] {
+      if {![[[$pin getInst] getMaster] isBlock]} {
+        set block_only 0
+      }
+      lassign [$pin getAvgXY] found x y
+      lappend pin_xs $x
+      lappend pin_ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$pin_xs] - [tcl::mathfunc::min {*}$pin_xs] +
+                    [tcl::mathfunc::max {*}$pin_ys] - [tcl::mathfunc::min {*}$pin_ys]}]
+    if {$block_only && [llength [$net getBTerms]] == 0 && $span < [dbu $block_link_reach]} {
+      if {[$iterm isInputSignal]} {
+        incr block_links
+      }
+      continue
+    }
+
     set targets {}
     if {[$iterm isInputSignal]} {
       lappend targets $iterm
@@ -69,6 +97,9 @@ if {$diodes > 0} {
   global_connect
   detailed_placement
   puts "grt: $diodes diodes beside the pins of hardened blocks"
+}
+if {$block_links > 0} {
+  puts "grt: $block_links short nets between blocks left without a diode"
 }
 
 # Hold back part of each layer's tracks for the detailed router.
