@@ -4,7 +4,7 @@ Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It
 
 ![hakone_corr placed at commit 350a561](runs/hakone_corr_place_small.png)
 
-The design is **not signed off**. The tile `corr_tile` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS. The top level `hakone_corr` is placed and has its clock tree, but its global route still overflows at the tiles' column pins, so it has no detailed route, GDS or `signoff` run yet.
+The design is **not signed off**. The tile `corr_tile` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS. The top level `hakone_corr` is placed, has its clock tree and routes globally without overflow, but reads -1.029 ns of setup there and has no detailed route, GDS or `signoff` run yet.
 
 ## Targets and results
 
@@ -12,14 +12,14 @@ Each figure names its source: the flow run at commit 350a561 (`make all` through
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at the slow corner, with OCV | 7.142 ns | tile +0.045 ns at sign-off; top -0.203 ns after its clock tree (placed -0.047 ns) | tile sign-off; top clock tree run | tile closed, top open |
-| Hold at the fast corner | 0 ns | tile +0.060 ns at sign-off; top +0.041 ns after its clock tree | tile sign-off; top clock tree run | tile closed, top open |
+| Core clock at the slow corner, with OCV | 7.142 ns | tile +0.045 ns at sign-off; top -1.029 ns at global route (-0.203 ns after its clock tree, -0.047 ns placed) | tile sign-off; top runs in `runs/07_top_clock_and_route.rst` | tile closed, top open |
+| Hold at the fast corner | 0 ns | tile +0.060 ns at sign-off; top +0.013 ns at global route | tile sign-off; top global route | tile closed, top open |
 | Throughput | 64 products per cycle | 64 | bench `+test=workload` | closed at RTL |
 | Fold window | at most 160 cycles | 145 | bench `+test=workload` (`FOLD_MAX`) | closed at RTL |
 | Starting utilization | tile 54%, top-level logic 52% | tile 53.9%, top 51.5% | floorplan check, flow run 350a561 | closed |
 | Plain channel between tiles | at most 20 um | 19.2 um | floorplan check | closed |
 | Tile column pins | west and east at identical offsets | 66 pairs at identical offsets | floorplan check | closed |
-| Clock skew, tile to tile included | at most 0.6 ns | tile alone 0.167 ns; macro 0.56 ns slow, 0.45 ns fast on placement parasitics | tile sign-off; top clock tree run | open: no routed top, flat clock script not yet run |
+| Clock skew, tile to tile included | at most 0.6 ns | tile alone 0.167 ns; macro 0.56 ns after the tree on placement parasitics, 1.11 ns with global-route parasitics (slow) | tile sign-off; top clock tree and global route | open: the trunk must be balanced with routed RC |
 | Insertion delay | at most 4.6 ns | tile 1.26 ns; top registers 2.45 to 3.01 ns on placement parasitics | tile sign-off; top clock tree run | open |
 | Static IR drop | 3% per rail (1.5% tile, 1.5% top) | tile 0.09% | tile sign-off | tile closed, top open |
 | DRC, LVS, antennas | clean | tile clean | tile sign-off | tile closed, top open |
@@ -38,7 +38,7 @@ Closed at this commit:
 - The tile to GDS: clock tree, routing without overflow or router violations, antenna repair, fill, GDS, LEF abstract, slow, typical and fast Liberty, and a whole `signoff` run with SIGNOFF PASS (`runs/signoff.csv`). The route stages were committed after that run, so `make signoff` must repeat it at a commit.
 
 Open:
-- The top's global route (35 overflows where the column bus enters a tile), its detailed route, GDS and whole `signoff` run, and the top's setup after its clock tree (-0.203 ns, from the column equalizers' gated coefficient registers into the column bus register).
+- The top's timing after global route (-1.029 ns, TNS -37.2 ns, worst endpoint the column equalizers' result register `col_bus`), its clock balance with routed RC (1.11 ns of skew at global route), its detailed route, GDS and whole `signoff` run. The antenna diodes left off the 198 short tile-to-tile nets still need the strict antenna check on the top's GDS.
 - The scan shift simulation (`tests/scan/run.sh`) on the final netlists. Chains are now stitched by location at both levels; the simulation passed the tile's two chains of 841 flops on the placed tile and, in a scratch run of the location stitching, all twelve chains of the top.
 - The flat timing script (`tests/flat_timing/run.sh`) and the clock target script (`tests/clock/run.sh`) exist but have not run on routed data. On placed databases with a scratch top tree, the column bus met setup and hold in every mode and corner, and the stock top tree missed both clock targets (6.2 ns insertion, 3.75 ns skew), so the top needs its own balanced tree.
 - Two mutants survive, within the bars, and are argued unobservable at the ports in `doc/verification.rst`: the fold's correction-set load condition at the top, and the reset of one slice's product register in the tile.
