@@ -32,7 +32,7 @@ Each figure names its source: the flow run at commit 350a561 (`make all` through
 
 Closed at this commit:
 - The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the bit-exact reference model (`tb/hakone_model.sv`).
-- The RTL of every unit at full size, and the self-checking testbench with ten runs, one for the sustained workload and at least one for each design-review finding, plus a long `frames` run for coverage and mutants. `signoff run --only lock,design,bench` passes at both levels, coverage passes at the top, and mutants pass their bars at both levels (CI at commit 864ea87).
+- The RTL of every unit at full size, and the self-checking testbench with ten runs, one for the sustained workload and at least one for each design-review finding, plus a long `frames` run for coverage and mutants. `signoff run --only lock,design,bench` passes at both levels, coverage passes at the top, and mutants pass their bars at both levels (CI at commit 6fc9a0f).
 - The constraints by mode (`constraints/`), which pass `signoff run --early` at both levels.
 - The flow through placement at both levels on the designed floorplans, with placed slow-corner timing within 5% of the period.
 - The tile to GDS: clock tree, routing without overflow or router violations, antenna repair, fill, GDS, LEF abstract, slow, typical and fast Liberty, and a whole `signoff` run with SIGNOFF PASS (`runs/signoff.csv`). The route stages were committed after that run, so `make signoff` must repeat it at a commit.
@@ -56,7 +56,7 @@ The project needs these tools on `PATH`: `signoff` (the sign-off command of this
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It took 13 minutes at commit 864ea87 in a fresh clone.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed in 13 minutes at commit 6fc9a0f in a fresh clone with an empty `HOME`.
 
 ## Building
 
