@@ -1,6 +1,10 @@
 include = "signoff/hakone_corr.limits.toml"
 design = "design.json"
 
+# The top is four times the tile, with three SRAMs of its own, so every
+# tool gets four times its usual time.
+patience = 4
+
 [files]
 synth = "build/hakone_corr/synth.v"
 odb = "build/hakone_corr/final.odb"

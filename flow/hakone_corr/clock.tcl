@@ -36,6 +36,108 @@ set_wire_rc -clock -layer Metal5
 # inverter on this kit (CTS-0118).
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# Split the builder's wide leaves and its buffers over the fanout limit. Below
+# the clock gates the builder left leaves of eight registers up to 840 um
+# apart and root buffers driving 16 loads, which broke the clock slew and
+# fanout limits. Each extra group of loads gets a copy of its buffer, driven
+# by the same net, so every register keeps its number of buffer levels.
+set leaf_span_limit 100.0
+set clock_fanout_limit 8
+
+# a span wider than the die, which still fits the database's integer units
+set no_span_limit 10000.0
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Halve a list of loads along its wider side until every group fits.
+proc load_groups {loads span_limit fanout_limit} {
+  if {[llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex [iterm_xy $load] 0}]
+  set ys [lmap load $loads {lindex [iterm_xy $load] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $fanout_limit && $width + $height <= [dbu $span_limit]} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap load $loads {list $load [lindex [iterm_xy $load] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
+  set second [lmap item [lrange $sorted $half end] {lindex $item 0}]
+  return [concat [load_groups $first $span_limit $fanout_limit] [load_groups $second $span_limit $fanout_limit]]
+}
+
+proc split_clock_net {net} {
+  set driver [$net getFirstOutput]
+  set buffer [$driver getInst]
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  set span_limit [expr {$leaf ? $::leaf_span_limit : $::no_span_limit}]
+  set groups [load_groups $loads $span_limit $::clock_fanout_limit]
+  if {[llength $groups] < 2} {
+    return 0
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$buffer getName]_split_$copy"
+    incr copy
+    set clone [odb::dbInst_create $::db_block [$buffer getMaster] $name]
+    set xs [lmap load $group {lindex [iterm_xy $load] 0}]
+    set ys [lmap load $group {lindex [iterm_xy $load] 1}]
+    $clone setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $input_net
+    set clone_net [odb::dbNet_create $::db_block "${name}_net"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm X] connect $clone_net
+    foreach load $group {
+      $load disconnect
+      $load connect $clone_net
+    }
+  }
+  return [expr {[llength $groups] - 1}]
+}
+
+# Work from the leaves up, because each split adds loads to the net above.
+for {set pass 0} {$pass < 6} {incr pass} {
+  set added 0
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
+      continue
+    }
+    incr added [split_clock_net $net]
+  }
+  puts "clock: split pass $pass added $added buffers"
+  if {$added == 0} {
+    break
+  }
+}
+
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -219,5 +321,121 @@ foreach item $sram_trunks {
   set target [expr {$register_mean - $sram_clock_lead}]
   set arrival [pad_trunk [list $iterm] $target [list [$first findITerm A]]]
   puts [format "clock: [[$iterm getInst] getName] %.3f ns for a target of %.3f ns" $arrival $target]
+}
+detailed_placement
+
+# Clock the column bus registers about 0.3 ns late. Their inputs come through
+# the column equalizers' products, sum and rounding, the deepest logic of the
+# top, while their outputs reach u_tile0's column pins over a short wire
+# against a 3.8 ns input budget, so the lag moves slack to where it is short.
+set column_lag 0.3
+set column_pins [dict create]
+foreach inst [$db_block getInsts] {
+  if {[string match {col_bus*_reg} [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    dict lappend column_pins [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+set column_before [expr {[tcl::mathfunc::max {*}[lmap iterm [concat {*}[dict values $column_pins]] {clock_arrival_ns $iterm}]]}]
+dict for {net_name pins} $column_pins {
+  delay_inputs $pins [expr {int(round($column_lag / 0.11))}]
+}
+estimate_parasitics -placement
+set column_after [lmap iterm [concat {*}[dict values $column_pins]] {clock_arrival_ns $iterm}]
+puts [format "clock: [llength $column_after] column bus registers moved from %.3f ns to %.3f-%.3f ns" \
+  $column_before [tcl::mathfunc::min {*}$column_after] [tcl::mathfunc::max {*}$column_after]]
+
+# Rebuild each reset net as a balanced tree. Placement buffered the core
+# reset as a chain of sg13g2_buf_1 cells, eight levels deep, which took 5.3 ns
+# and broke the one-period bound on rst_n in scan shift, where test_mode
+# passes the pin around its synchronizer.
+set reset_tree_threshold 64
+set reset_tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# the loads behind a net and the buffers on the way to them
+proc loads_through_buffers {net loads_name buffers_name} {
+  upvar $loads_name loads
+  upvar $buffers_name buffers
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [[$inst getMaster] getType] eq "CORE"} {
+      lappend buffers $inst
+      loads_through_buffers [[$inst findITerm X] getNet] loads buffers
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+
+set reset_roots [dict create]
+foreach inst [$db_block getInsts] {
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$reset_pin getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict set reset_roots [$net getName] $net
+}
+
+set tree_count 0
+dict for {name root} $reset_roots {
+  set loads {}
+  set buffers {}
+  loads_through_buffers $root loads buffers
+  if {[llength $loads] <= $reset_tree_threshold} {
+    continue
+  }
+
+  # take the old buffers out
+  foreach load $loads {
+    $load disconnect
+  }
+  foreach buffer $buffers {
+    set output_net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output_net ne "NULL" && $output_net ne $root} {
+      odb::dbNet_destroy $output_net
+    }
+  }
+
+  # group the loads by place, eight to a buffer, level by level
+  set level 0
+  while {[llength $loads] > $clock_fanout_limit} {
+    set inputs {}
+    set index 0
+    foreach group [load_groups $loads $no_span_limit $clock_fanout_limit] {
+      set buffer_name "reset_tree_${tree_count}_${level}_$index"
+      incr index
+      set buffer [odb::dbInst_create $db_block $reset_tree_buffer $buffer_name]
+      set xs [lmap load $group {lindex [iterm_xy $load] 0}]
+      set ys [lmap load $group {lindex [iterm_xy $load] 1}]
+      $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      $buffer setPlacementStatus PLACED
+      set group_net [odb::dbNet_create $db_block "${buffer_name}_net"]
+      [$buffer findITerm X] connect $group_net
+      foreach load $group {
+        $load connect $group_net
+      }
+      lappend inputs [$buffer findITerm A]
+    }
+    set loads $inputs
+    incr level
+  }
+  foreach load $loads {
+    $load connect $root
+  }
+  puts "clock: reset net $name rebuilt as a tree of $level levels, [llength $buffers] old buffers removed"
+  incr tree_count
 }
 detailed_placement

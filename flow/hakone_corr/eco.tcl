@@ -1,4 +1,13 @@
 # hakone_corr ECO edits
 
-# Sourced on the routed database by the ECO stage. It holds no edits until
-# the design is frozen.
+# Repair on the extracted parasitics of the routed top. The repairs before
+# routing worked on estimates, whose wire loads and clock arrivals differ from
+# the extracted ones: the register-port data nets carried up to 540 fF against
+# the 300 fF limit, and the clock arrivals moved by up to 0.3 ns.
+# Setup repair leaves out rebuffering, which needs global routes that a routed
+# database lacks (RSZ-0074).
+proc eco_edits {} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.0 -sequence unbuffer,sizeup,swap -repair_tns 100
+  repair_timing -hold -hold_margin $::hold_margin
+}

@@ -5,6 +5,131 @@ set view $::env(FLOW_VIEW)
 set views $out/views
 file mkdir $views
 
+# The abstract writer keeps the bounding box of an L-shaped die and fills its
+# notch with obstructions. Give the level above the real outline on the
+# OVERLAP layer, and cut the notch out of every obstruction.
+proc notch_of {corners} {
+  if {[llength $corners] != 6} {
+    error "views: an outline of [llength $corners] corners is not an L"
+  }
+  set xs [lmap corner $corners {lindex $corner 0}]
+  set ys [lmap corner $corners {lindex $corner 1}]
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+
+  # The notch lies between the one corner that touches no edge of the
+  # bounding box and the one bounding-box corner that the outline misses.
+  foreach corner $corners {
+    lassign $corner x y
+    if {$x != $low_x && $x != $high_x && $y != $low_y && $y != $high_y} {
+      set inner $corner
+    }
+  }
+  foreach x [list $low_x $high_x] {
+    foreach y [list $low_y $high_y] {
+      if {[list $x $y] ni $corners} {
+        set outer [list $x $y]
+      }
+    }
+  }
+  lassign $inner x0 y0
+  lassign $outer x1 y1
+  return [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+}
+
+# pieces of a rectangle outside another one
+proc subtract_rect {rect cut} {
+  lassign $rect x0 y0 x1 y1
+  lassign $cut cx0 cy0 cx1 cy1
+  if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$cy0 > $y0} {
+    lappend pieces [list $x0 $y0 $x1 $cy0]
+  }
+  if {$cy1 < $y1} {
+    lappend pieces [list $x0 $cy1 $x1 $y1]
+  }
+  set middle_y0 [expr {max($y0, $cy0)}]
+  set middle_y1 [expr {min($y1, $cy1)}]
+  if {$cx0 > $x0} {
+    lappend pieces [list $x0 $middle_y0 $cx0 $middle_y1]
+  }
+  if {$cx1 < $x1} {
+    lappend pieces [list $cx1 $middle_y0 $x1 $middle_y1]
+  }
+  return $pieces
+}
+
+proc describe_outline {lef outline} {
+  set points [$outline getPoints]
+  set corners {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    set corner [list [microns [$point getX]] [microns [$point getY]]]
+    if {$corner ni $corners} {
+      lappend corners $corner
+    }
+  }
+  if {[llength $corners] == 4} {
+    return
+  }
+  set notch [notch_of $corners]
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+
+  # cut the notch out of the obstructions, and drop layers left empty
+  set kept {}
+  set in_obs 0
+  set layer_line ""
+  set cut 0
+  foreach line $lines {
+    if {$line eq "  OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END} $line]} {
+      set in_obs 0
+    }
+    if {$in_obs && [regexp {^\s*LAYER } $line]} {
+      set layer_line $line
+      continue
+    }
+    if {$in_obs && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line match x0 y0 x1 y1]} {
+      set pieces [subtract_rect [list $x0 $y0 $x1 $y1] $notch]
+      if {[llength $pieces] != 1 || [lindex $pieces 0] ne [list $x0 $y0 $x1 $y1]} {
+        incr cut
+      }
+      foreach piece $pieces {
+        if {$layer_line ne ""} {
+          lappend kept $layer_line
+          set layer_line ""
+        }
+        lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
+      }
+      continue
+    }
+    if {$in_obs && $layer_line ne "" && ![regexp {^\s*(RECT|POLYGON)} $line]} {
+      set layer_line ""
+    }
+    lappend kept $line
+  }
+
+  # add the outline after the OBS keyword
+  set at [lsearch -exact $kept "  OBS"]
+  if {$at < 0} {
+    error "views: $lef has no OBS section for the outline"
+  }
+  set polygon [join [lmap corner $corners {format "%.3f %.3f" {*}$corner}] " "]
+  set kept [linsert $kept [expr {$at + 1}] "    LAYER OVERLAP ;" "     POLYGON $polygon ;"]
+  set file [open $lef w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  puts "views: L outline written, notch [join $notch { }] cut out of $cut obstructions"
+}
+
 # abstract for the level above, or one timing view
 if {$view eq "lef"} {
   # Bloat the real shapes by one pitch rather than block every layer that
@@ -13,6 +138,7 @@ if {$view eq "lef"} {
   # 1,395 in the channels between the tiles.
   read_db $out/final.odb
   write_abstract_lef -bloat_factor 1 $views/$design.lef
+  describe_outline $views/$design.lef [[ord::get_db_block] getDieAreaPolygon]
   puts "views: $views/$design.lef written"
 } else {
   # Ignore set_driving_cell, because write_timing_model would count the
