@@ -200,6 +200,13 @@ At the top the builder must not see the macros. With the tiles and SRAMs on the 
 
 The tiles' registers must line up with the top's. A tile's own mean insertion is read from the clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) of its slow timing view, and each tile pin is due that much before the mean arrival at the top's registers. When the trunk is later than that, the root of the registers' tree is delayed instead, and when it is earlier the trunk is. Each SRAM clock pin is then delayed to lead the mean register arrival by ``sram_clock_lead``, which helps the read path (5.1 to 5.4 ns of clock-to-output) and leaves the address and write paths enough of their margin. The ``clock:`` lines of the cts log give the arrivals reached.
 
+Right after the builder, ``clock.tcl`` splits the leaves that it left too wide. Below the clock gates the builder made leaves of eight registers up to 840 um apart, and root buffers that drove 16 loads, which broke sign-off's clock slew limit (150 ps at the typical corner) and the fanout limit of 8. Each leaf whose loads span more than ``leaf_span_limit`` (100 um, width plus height) and each clock buffer with more than 8 loads is split by halving its loads along the wider side until every group fits. Every extra group gets a copy of the buffer, driven by the same net, so no register gains or loses a buffer level. The copies add loads to the net above, so the split repeats until nothing changes. On the current top it adds about 350 buffers.
+
+Two more edits follow the trunks:
+
+* The 66 ``col_bus`` registers are clocked about 0.27 ns late, behind three buffers on each of their leaves. Their inputs come through the column equalizers' products, sum and rounding, the deepest logic of the top, while their outputs reach ``u_tile0``'s column pins over a short wire that the tile budgets at 3.8 ns. The lag moved the worst setup slack after the tree from -0.203 ns to -0.056 ns.
+* Each reset net with more than 64 loads is rebuilt as a balanced tree of ``sg13g2_buf_8``, eight loads to a buffer, grouped by place. Placement had buffered the core reset as a chain eight ``sg13g2_buf_1`` deep, 5.3 ns long, and in scan shift, where ``test_mode`` passes ``rst_n`` around its synchronizer, sign-off bounds that path by one core period. The core reset now has three levels.
+
 Routing
 -------
 
@@ -214,7 +221,16 @@ The database and the DEF are always written before ``extract_parasitics``, becau
 ECO
 ---
 
-``eco.tcl`` holds the scripted edits that mend the last violations on the routed database. The eco stage loads ``route.odb`` with the route stage's parasitics, sources it and writes ``eco.odb``. An edit script must reroute what it changes (``global_route -start_incremental``, the edits, ``global_route -end_incremental``, ``detailed_route``) and fill the rows again. Neither level holds an edit at present.
+``eco.tcl`` of each level holds the scripted edits that mend the last violations on the routed database, as a procedure ``eco_edits``. A level without that procedure passes ``route.odb`` on unchanged, which is the tile's case. Otherwise the eco stage works as follows:
+
+1. It extracts the routed database and scales the capacitance to sign-off's RC corners (1.12 for the slow corner, 0.88 for the fast one), because with the nominal extraction the route stage read 0.29 ns more setup slack than sign-off did.
+2. It notes every instance's master and location and every net's pins, removes the fill, routes globally and starts the incremental global route.
+3. It calls ``eco_edits``.
+4. It locks every cell that kept its master and place, legalizes the rest and unlocks them again.
+5. It removes the wires of each net whose pins changed or whose cells moved or changed, finishes the incremental global route, routes in detail, repairs antennas as the route stage does, and fills the rows.
+6. It writes ``eco.odb``, extracts it again and reports as the other stages do.
+
+The top's ``eco_edits`` repairs slew and capacitance with a 20% margin, then setup with gate sizing and pin swaps only, then hold with the usual margin. Setup repair leaves out rebuffering, because the resizer found no global route for some nets of a routed database (RSZ-0074). On the first routed top the edits added 160 cells and changed 202, 521 nets were routed again, and the detailed router ended without a violation.
 
 GDS
 ---
@@ -224,7 +240,7 @@ GDS
 Views and hand-off
 ------------------
 
-The views stage writes each level's abstract and one Liberty model per corner from ``final.odb`` and ``final.spef``. The abstract's obstructions are the level's own shapes bloated by one pitch (``write_abstract_lef -bloat_factor 1``). An abstract that blocks every layer holding a shape left the global cells at the tiles' column pins without capacity, because each of them lies mostly inside a tile, and the top's global route then overflowed by 1,395 in the channels between the tiles. With the bloated shapes, and no diodes on the column bus (see "Routing"), the top routes globally without overflow. Each corner is written in a session that loads that corner alone, because with several corners loaded every model takes the slow clock-to-output. The constraints are read with ``set_driving_cell`` ignored, because ``write_timing_model`` would count the clock port's driver into every arc. The models carry the clock tree arcs from which the top balances its trunk.
+The views stage writes each level's abstract and one Liberty model per corner from ``final.odb`` and ``final.spef``. The abstract's obstructions are the level's own shapes bloated by one pitch (``write_abstract_lef -bloat_factor 1``). For the L-shaped top the writer keeps the bounding box and fills the notch with obstructions on every layer, so the stage cuts the notch out of each obstruction and adds the outline as a polygon on the ``OVERLAP`` layer. The level above then sees the notch free. An abstract that blocks every layer holding a shape left the global cells at the tiles' column pins without capacity, because each of them lies mostly inside a tile, and the top's global route then overflowed by 1,395 in the channels between the tiles. With the bloated shapes, and no diodes on the column bus (see "Routing"), the top routes globally without overflow. Each corner is written in a session that loads that corner alone, because with several corners loaded every model takes the slow clock-to-output. The constraints are read with ``set_driving_cell`` ignored, because ``write_timing_model`` would count the clock port's driver into every arc. The models carry the clock tree arcs from which the top balances its trunk.
 
 ``make handoff`` collects what chip integration takes for each level in ``build/<level>/handoff/``.
 

@@ -191,6 +191,8 @@ The utilization item is a starting figure, so on a placed database you should na
      FP_START_ODB=build/corr_tile/floorplan.odb \
      openroad -exit -no_init tests/floorplan/check_floorplan.tcl
 
+``tests/cases/run.sh`` shows that this check, the clock script and the flat timing script each fail on a bad input. You run it from the repository's root without arguments, and it writes every bad input under ``build/cases`` from the floorplan databases, the sign-off netlists and their parasitics, leaving the originals as they are. On the top level, ``u_tile1`` moved 30 um east must fail tile channels, a standard cell placed in the notch must fail notch keep-out, and the notch's inner corner moved west and south by a tenth of the die must fail notch outline. On the tile, ``col_out[0]`` moved 2 um along the east edge must fail the column pin item, and a copy of the tile's settings with ``core_utilization`` at 0.60 must fail utilization. Four ``sg13g2_dlygate4sd3_1`` cells between the tile's ``clk`` port and its first clock buffers must fail insertion delay and skew in the clock script and the paths between the top and the tiles in the flat timing script. The four tiles share one netlist, so that chain moves both ends of every column path alike, and the same chain on the ``clk`` pin of ``u_tile2`` alone must fail the column paths next to that tile. The timing scripts run in ``func`` at the slow and fast corners, two sessions at a time, and a full run takes about 10 minutes. Every check also runs once on the original inputs, and a case counts only if its item passes there and fails on the bad input. The script prints one line per case with ``fails as expected``, ``MISSED``, ``not shown`` (the item fails on the original too) or ``not built``, and it exits with 1 unless every case fails as expected. Note that the notch outline item derives the notch from the 30% and 40% shares when the die is a rectangle, so a die drawn without its notch passes that item and is caught only by the notch keep-out and the ``ro_*`` pin items.
+
 Coverage and mutants
 --------------------
 

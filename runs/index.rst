@@ -186,7 +186,37 @@ Every run below is a flow run with 5% OCV and 0.21 ns of setup uncertainty: setu
      - not run
      -
      - 07_top_clock_and_route
+   * - commit ff6774e flow, routed
+     - hakone_corr
+     - final, GDS
+     - -0.988
+     - -5.363
+     - -0.122
+     - 0
+     - 0
+     - 825,908
+     - 08_top_first_route
+   * - whole sign-off run (signoff extraction)
+     - hakone_corr
+     - SIGNOFF FAIL
+     - -1.281
+     - 
+     - -0.070
+     - 0
+     - 0
+     - 825,908
+     - excerpts/signoff_hakone_corr_1.txt
+   * - ECO trial on that route, nominal parasitics
+     - hakone_corr
+     - eco
+     - -0.383
+     - -1.626
+     - +0.001
+     - 0
+     - 0
+     - 
+     - 08_top_first_route
 
-Pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``, and the routed tile is ``corr_tile_final.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
+Pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``, the routed tile is ``corr_tile_final.png``, and the first routed top is ``hakone_corr_final_1.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 
 At commit 350a561 the top's worst paths run inside the column equalizers, from the sample window through the tap products, sum and rounding into the result register that drives ``u_tile0``'s column input. They carry a chain of six ``rebuffer`` cells of the resizer's on a side branch (about 0.6 ns), which the route stage's repair must remove. The tile's worst paths are the same equalizer stage inside the tile, at +0.23 ns.

@@ -56,7 +56,16 @@ done
 
 top_netlist=${top_netlist:-$top_dir/layout/final.v}
 tile_netlist=${tile_netlist:-$tile_dir/layout/final.v}
-corner_spef='parasitics/{corner}.spef'
+# Sign-off names its SPEF files after the kit's corners.
+corner_spef='parasitics/{kit_corner}.spef'
+kit_corner() {
+  case $1 in
+    slow) echo slow_1p08V_125C ;;
+    typ) echo typ_1p20V_25C ;;
+    fast) echo fast_1p32V_m40C ;;
+    *) echo "$1" ;;
+  esac
+}
 top_spef=${top_spef:-$top_dir/$corner_spef}
 tile_spef=${tile_spef:-$tile_dir/$corner_spef}
 mkdir -p $out
@@ -69,7 +78,9 @@ for mode in $modes; do
   for corner in $corners; do
     if [ $parasitics -eq 1 ]; then
       top_file=${top_spef//\{corner\}/$corner}
+      top_file=${top_file//\{kit_corner\}/$(kit_corner $corner)}
       tile_file=${tile_spef//\{corner\}/$corner}
+      tile_file=${tile_file//\{kit_corner\}/$(kit_corner $corner)}
     else
       top_file=""
       tile_file=""

@@ -1,0 +1,121 @@
+# Floorplan with one deliberate fault
+
+set in_file $::env(CASE_ODB)
+set out_file $::env(CASE_OUT)
+set edit $::env(CASE_EDIT)
+
+read_db $in_file
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc fail {message} {
+  puts "bad floorplan: FAIL $message"
+  exit 1
+}
+
+# Find the notch's inner corner, the one point of the L on no edge of the bounding box.
+proc inner_corner {block} {
+  set die [$block getDieArea]
+  set points [[$block getDieAreaPolygon] getPoints]
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    set x [$point getX]
+    set y [$point getY]
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+      return [list $x $y]
+    }
+  }
+  fail "the die of $::in_file is not an L"
+}
+
+switch $edit {
+  tile_east {
+    # Move u_tile1 30 um east, which widens the channel to u_tile0.
+    set inst [$block findInst u_tile1]
+    if {$inst eq "NULL"} {
+      fail "no u_tile1 in $in_file"
+    }
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + round(30 * $micron)}] $y
+    $inst setPlacementStatus $status
+    puts "bad floorplan: u_tile1 moved from x [expr {double($x) / $micron}] to [expr {double([lindex [$inst getLocation] 0]) / $micron}] um"
+  }
+
+  cell_in_notch {
+    # Put the first standard cell in the middle of the notch.
+    lassign [inner_corner $block] corner_x corner_y
+    set x [expr {($corner_x + [$die xMax]) / 2}]
+    set y [expr {($corner_y + [$die yMax]) / 2}]
+    set chosen ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isCore]} {
+        set chosen $inst
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      fail "no standard cell in $in_file"
+    }
+    $chosen setLocation $x $y
+    $chosen setPlacementStatus PLACED
+    puts "bad floorplan: [$chosen getName] ([[$chosen getMaster] getName]) placed at x [expr {double($x) / $micron}] y [expr {double($y) / $micron}] um"
+  }
+
+  notch_grown {
+    # Move the inner corner 10% of the die west and south, which makes the
+    # notch 40% by 50%.
+    lassign [inner_corner $block] corner_x corner_y
+    set new_x [expr {$corner_x - round(0.1 * [$die dx])}]
+    set new_y [expr {$corner_y - round(0.1 * [$die dy])}]
+    set old_points [[$block getDieAreaPolygon] getPoints]
+    set points [odb::new_Points]
+    for {set index 0} {$index < [$old_points size]} {incr index} {
+      set point [$old_points get $index]
+      set x [$point getX]
+      set y [$point getY]
+      if {$x == $corner_x} {
+        set x $new_x
+      }
+      if {$y == $corner_y} {
+        set y $new_y
+      }
+      $points push [odb::new_Point $x $y]
+    }
+    set polygon [odb::new_Polygon]
+    $polygon setPoints $points
+    $block setDieArea $polygon
+    puts "bad floorplan: notch corner moved from x [expr {double($corner_x) / $micron}] y [expr {double($corner_y) / $micron}] to x [expr {double($new_x) / $micron}] y [expr {double($new_y) / $micron}] um"
+  }
+
+  col_out_moved {
+    # Move col_out[0] 2 um south along the east edge, off the offset of col_in[0].
+    set bterm [$block findBTerm {col_out[0]}]
+    if {$bterm eq "NULL"} {
+      fail "no col_out\[0\] in $in_file"
+    }
+    set old_pins [$bterm getBPins]
+    if {[llength $old_pins] != 1 || [llength [[lindex $old_pins 0] getBoxes]] != 1} {
+      fail "col_out\[0\] has not exactly one pin shape"
+    }
+    set old_pin [lindex $old_pins 0]
+    set box [lindex [$old_pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set shift [expr {round(2 * $micron)}]
+    set coordinates [list [$box xMin] [expr {[$box yMin] - $shift}] [$box xMax] [expr {[$box yMax] - $shift}]]
+    odb::dbBPin_destroy $old_pin
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer {*}$coordinates
+    $pin setPlacementStatus PLACED
+    puts "bad floorplan: col_out\[0\] moved from y [expr {double([lindex $coordinates 1] + $shift) / $micron}] to [expr {double([lindex $coordinates 1]) / $micron}] um on [$layer getName]"
+  }
+
+  default {
+    fail "unknown edit $edit"
+  }
+}
+
+write_db $out_file
+puts "bad floorplan: wrote $out_file"

@@ -1,0 +1,290 @@
+#!/bin/bash
+# Bad inputs for the floorplan, clock and flat timing checks
+
+cd "$(dirname "$0")/../.."
+start=$SECONDS
+out=build/cases
+top_dir=build/signoff/hakone_corr
+tile_dir=build/signoff/corr_tile
+corners="slow fast"
+rm -rf $out
+mkdir -p $out/floorplan $out/parasitics $out/late_tiles $out/late_tile2
+
+results=()
+failures=0
+
+note() {
+  echo "cases: $*"
+}
+
+# Keep one result line per case, and count every case that did not fail as intended.
+report() {
+  local name=$1 item=$2 verdict=$3
+  results+=("$(printf '%-28s %-32s %s' "$name" "$item" "$verdict")")
+  note "$name, $item: $verdict"
+  if [ "$verdict" != "fails as expected" ]; then
+    failures=$((failures + 1))
+  fi
+}
+
+# Call a case shown only when its item fails on the bad input and passes on
+# the original, so that a check that fails anyway shows nothing.
+judge() {
+  local name=$1 item=$2 original=$3 bad=$4 label status shown=0 also=0
+  while IFS='|' read -r label status; do
+    if [ "$status" = FAIL ]; then
+      if grep -qxF "$label|PASS" <<< "$original"; then
+        shown=1
+      else
+        also=1
+      fi
+    fi
+  done <<< "$bad"
+  if [ $shown -eq 1 ]; then
+    report "$name" "$item" "fails as expected"
+  elif [ $also -eq 1 ]; then
+    report "$name" "$item" "not shown, fails on the original too"
+  else
+    report "$name" "$item" "MISSED"
+  fi
+}
+
+# Print the first lines that a check marked FAIL.
+show_failures() {
+  grep -hE '^ *FAIL' "$@" | head -n 12 | sed 's/^ */    /'
+}
+
+# floorplan check items
+
+# The check prints "%-4s %-34s %s", so the item sits in columns 6 to 39.
+floorplan_items() {
+  local log=$1 item=$2
+  awk -v item="$item" 'substr($0, 6, 34) == sprintf("%-34s", item) {
+    status = $1
+    if (substr($0, 41) ~ /^cannot check/) {
+      status = "CANNOT"
+    }
+    print item "|" status
+  }' "$log" 2>/dev/null
+}
+
+run_floorplan() {
+  local block=$1 odb=$2 setup=$3 log=$4
+  note "floorplan check of $block on $odb, log in $log"
+  FP_BLOCK=$block FP_ODB=$odb FP_SETUP=$setup \
+    openroad -exit -no_init -threads 1 tests/floorplan/check_floorplan.tcl > $log 2>&1
+  show_failures $log
+}
+
+make_floorplan() {
+  local odb=$1 edit=$2 result=$3
+  note "writing $result ($edit)"
+  if [ ! -s $odb ]; then
+    echo "    missing $odb"
+    return 1
+  fi
+  CASE_ODB=$odb CASE_OUT=$result CASE_EDIT=$edit \
+    openroad -exit -no_init -threads 1 tests/cases/bad_floorplan.tcl > ${result%.odb}.log 2>&1
+  grep '^bad floorplan' ${result%.odb}.log | sed 's/^/    /'
+  [ -s $result ]
+}
+
+# check the originals
+top_odb=build/hakone_corr/floorplan.odb
+tile_odb=build/corr_tile/floorplan.odb
+top_setup=flow/hakone_corr/setup.tcl
+tile_setup=flow/corr_tile/setup.tcl
+run_floorplan hakone_corr $top_odb $top_setup $out/floorplan/hakone_corr_original.log
+run_floorplan corr_tile $tile_odb $tile_setup $out/floorplan/corr_tile_original.log
+
+# Write one bad floorplan, check it and judge its item.
+floorplan_case() {
+  local name=$1 block=$2 edit=$3 item=$4 odb=$5 setup=$6
+  local original_log=$out/floorplan/${block}_original.log
+  local bad=$out/floorplan/$name.odb
+  if ! make_floorplan $odb $edit $bad; then
+    report $name "$item" "not built"
+    return
+  fi
+  run_floorplan $block $bad $setup $out/floorplan/$name.check.log
+  judge $name "$item" "$(floorplan_items $original_log "$item")" "$(floorplan_items $out/floorplan/$name.check.log "$item")"
+}
+
+# top-level floorplan cases
+floorplan_case top_tile_east hakone_corr tile_east "tile channels" $top_odb $top_setup
+floorplan_case top_cell_in_notch hakone_corr cell_in_notch "notch keep-out" $top_odb $top_setup
+floorplan_case top_notch_grown hakone_corr notch_grown "notch outline" $top_odb $top_setup
+
+# tile floorplan cases
+floorplan_case tile_col_out_moved corr_tile col_out_moved "pins col_in west, col_out east" $tile_odb $tile_setup
+
+# Check the tile's own floorplan against a copy of its settings at 60%.
+name=tile_utilization_setting
+item=utilization
+setup_copy=$out/floorplan/corr_tile_setup.tcl
+note "writing $setup_copy with core_utilization 0.60"
+if [ -s $tile_setup ] && [ -s $tile_odb ] \
+    && sed 's/^set core_utilization .*/set core_utilization 0.60/' $tile_setup > $setup_copy \
+    && grep -qx 'set core_utilization 0.60' $setup_copy; then
+  run_floorplan corr_tile $tile_odb $setup_copy $out/floorplan/$name.check.log
+  judge $name $item "$(floorplan_items $out/floorplan/corr_tile_original.log $item)" \
+    "$(floorplan_items $out/floorplan/$name.check.log $item)"
+else
+  report $name $item "not built"
+fi
+
+# clock and flat timing inputs
+
+# Sign-off writes its parasitics under the full corner name
+# (slow_1p08V_125C.spef), while the scripts replace {corner} by the short
+# name, so link each file under the short one.
+link_parasitics() {
+  local level=$1 dir=$2 corner files
+  for corner in $corners; do
+    files=($dir/parasitics/${corner}_*.spef)
+    if [ ${#files[@]} -ne 1 ] || [ ! -s "${files[0]}" ]; then
+      echo "    no single $dir/parasitics/${corner}_*.spef"
+      return 1
+    fi
+    ln -sf "$PWD/${files[0]}" $out/parasitics/${level}_$corner.spef
+  done
+}
+
+note "linking the sign-off parasitics in $out/parasitics"
+parasitics_ok=1
+link_parasitics hakone_corr $top_dir || parasitics_ok=0
+link_parasitics corr_tile $tile_dir || parasitics_ok=0
+top_spef="$out/parasitics/hakone_corr_{corner}.spef"
+tile_spef="$out/parasitics/corr_tile_{corner}.spef"
+top_netlist=$top_dir/layout/final.v
+tile_netlist=$tile_dir/layout/final.v
+
+# Add a delay chain between a clock pin and its loads, with parasitics for
+# the new nets, because the scripts stop on a loaded driver without any.
+make_late() {
+  local pin=$1 netlist=$2 dir=$3 level=$4 spef_args=() corner
+  note "writing $dir/$level.v with four delay cells in front of $pin"
+  if [ $parasitics_ok -eq 0 ] || [ ! -s $netlist ]; then
+    echo "    missing $netlist or parasitics"
+    return 1
+  fi
+  for corner in $corners; do
+    spef_args+=(--spef $out/parasitics/${level}_$corner.spef $dir/${level}_$corner.spef)
+  done
+  python3 tests/cases/late_clock.py --pin $pin --cells 4 --netlist $netlist $dir/$level.v "${spef_args[@]}" \
+    | sed 's/^/    /'
+  [ ${PIPESTATUS[0]} -eq 0 ] && [ -s $dir/$level.v ]
+}
+
+late_tiles_ok=1
+make_late clk $tile_netlist $out/late_tiles corr_tile || late_tiles_ok=0
+late_tile2_ok=1
+make_late u_tile2/clk $top_netlist $out/late_tile2 hakone_corr || late_tile2_ok=0
+
+# clock checks
+
+# The script reads "PASS|FAIL item, corner" from each corner's table.
+clock_items() {
+  local dir=$1 item=$2 corner
+  for corner in $corners; do
+    grep -E "^(PASS|FAIL) $item, $corner " $dir/clock_$corner.txt 2>/dev/null \
+      | awk -v label="$item, $corner" '{print label "|" $1}'
+  done
+}
+
+run_clock() {
+  local dir=$1
+  shift
+  note "tests/clock/run.sh at the $corners corners, log in $dir.log"
+  tests/clock/run.sh --corners "$corners" --out $dir "$@" > $dir.log 2>&1
+  show_failures $dir.log
+}
+
+run_clock $out/clock_original --top-netlist $top_netlist --tile-netlist $tile_netlist \
+  --top-spef "$top_spef" --tile-spef "$tile_spef"
+
+if [ $late_tiles_ok -eq 1 ]; then
+  run_clock $out/clock_late --top-netlist $top_netlist --tile-netlist $out/late_tiles/corr_tile.v \
+    --top-spef "$top_spef" --tile-spef "$out/late_tiles/corr_tile_{corner}.spef"
+  for item in "insertion delay" skew; do
+    judge clock_late_tiles "$item" "$(clock_items $out/clock_original "$item")" "$(clock_items $out/clock_late "$item")"
+  done
+else
+  report clock_late_tiles "insertion delay" "not built"
+  report clock_late_tiles skew "not built"
+fi
+
+# flat timing checks
+
+# Column groups from the summary line of each session, failed by the
+# script's own FAIL line on their slack.
+# Groups are the column paths between neighbours, or with "ports" the paths
+# between the top and each tile.
+flat_items() {
+  local dir=$1 kind=${2:-column} corner group check log line value groups
+  for corner in $corners; do
+    log=$dir/func_$corner.log
+    if [ "$kind" = ports ]; then
+      groups=$(for k in 0 1 2 3; do echo "top -> u_tile$k"; echo "u_tile$k -> top"; done)
+    else
+      groups=$(for k in 0 1 2; do echo "u_tile$k -> u_tile$((k + 1)) column"; done)
+    fi
+    while read -r group; do
+      line=$(grep -F "flat: $group " $log 2>/dev/null)
+      for check in setup hold; do
+        value=$(sed -nE "s/.* $check +([^ ]+) .*/\1/p" <<< "$line")
+        if [ -z "$value" ] || [ "$value" = - ]; then
+          echo "$group $check, $corner|CANNOT"
+        elif grep -qF "FAIL $group: $check slack" $log; then
+          echo "$group $check, $corner|FAIL"
+        else
+          echo "$group $check, $corner|PASS"
+        fi
+      done
+    done <<< "$groups"
+  done
+}
+
+run_flat() {
+  local dir=$1
+  shift
+  note "tests/flat_timing/run.sh in func at the $corners corners, log in $dir.log"
+  tests/flat_timing/run.sh --modes func --corners "$corners" --out $dir "$@" > $dir.log 2>&1
+  show_failures $dir.log
+}
+
+item="column setup or hold"
+run_flat $out/flat_original --top-netlist $top_netlist --tile-netlist $tile_netlist \
+  --top-spef "$top_spef" --tile-spef "$tile_spef"
+original_items=$(flat_items $out/flat_original)
+
+# The four tiles share one netlist, so a late clock in it moves both ends of
+# every column path alike. It must show on the paths between top and tiles.
+ports_item="top and tile setup or hold"
+if [ $late_tiles_ok -eq 1 ]; then
+  run_flat $out/flat_late --top-netlist $top_netlist --tile-netlist $out/late_tiles/corr_tile.v \
+    --top-spef "$top_spef" --tile-spef "$out/late_tiles/corr_tile_{corner}.spef"
+  judge flat_late_tiles "$ports_item" "$(flat_items $out/flat_original ports)" "$(flat_items $out/flat_late ports)"
+else
+  report flat_late_tiles "$ports_item" "not built"
+fi
+
+if [ $late_tile2_ok -eq 1 ]; then
+  run_flat $out/flat_late_tile2 --top-netlist $out/late_tile2/hakone_corr.v --tile-netlist $tile_netlist \
+    --top-spef "$out/late_tile2/hakone_corr_{corner}.spef" --tile-spef "$tile_spef"
+  judge flat_late_tile2 "$item" "$original_items" "$(flat_items $out/flat_late_tile2)"
+else
+  report flat_late_tile2 "$item" "not built"
+fi
+
+# results
+echo
+printf '%-28s %-32s %s\n' Case "Item that must fail" Result
+printf '%s\n' "${results[@]}"
+echo
+note "done in $((SECONDS - start)) s"
+if [ $failures -gt 0 ]; then
+  note "FAIL, $failures of ${#results[@]} cases did not fail as intended"
+  exit 1
+fi
+note "PASS, every case failed as intended"
