@@ -62,10 +62,21 @@ images: $(BUILD)/$(TILE)/reports/place.png $(BUILD)/$(TOP)/reports/place.png
 images-routed: $(BUILD)/$(TILE)/reports/final.png $(BUILD)/$(TOP)/reports/final.png
 handoff: $(call handoff_files,$(TILE)) $(call handoff_files,$(TOP))
 
-# every level to GDS and its hand-off, then sign-off of the tile and the top
+# Every level to GDS and its hand-off, then sign-off of the tile and the top
+# and the project's own checks on their outputs. Every step runs, and the
+# target fails at the end if any step failed.
 signoff: handoff images-routed
-	signoff run signoff/$(TILE).toml --out $(BUILD)/signoff/$(TILE)
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	@failed=0; \
+	signoff run signoff/$(TILE).toml --out $(BUILD)/signoff/$(TILE) || failed=1; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || failed=1; \
+	for level in $(TILE) $(TOP); do \
+	  FP_BLOCK=$$level $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/floorplan/check_floorplan.tcl || failed=1; \
+	  tests/scan/run.sh $$level || failed=1; \
+	done; \
+	tests/flat_timing/run.sh || failed=1; \
+	tests/clock/run.sh || failed=1; \
+	tests/antenna/run.sh $(TOP) || failed=1; \
+	exit $$failed
 
 # CI stops after global placement of the tile, the main partition
 ci: ci-$(TILE)

@@ -223,14 +223,14 @@ ECO
 
 ``eco.tcl`` of each level holds the scripted edits that mend the last violations on the routed database, as a procedure ``eco_edits``. A level without that procedure passes ``route.odb`` on unchanged, which is the tile's case. Otherwise the eco stage works as follows:
 
-1. It extracts the routed database and scales the capacitance to sign-off's RC corners (1.12 for the slow corner, 0.88 for the fast one), because with the nominal extraction the route stage read 0.29 ns more setup slack than sign-off did.
+1. It reads the route stage's parasitics. Extracting again at this point dropped the router's patches and left non-orthogonal wires at the macro pins, on which the detailed router stopped (DRT-1010).
 2. It notes every instance's master and location and every net's pins, removes the fill, routes globally and starts the incremental global route.
 3. It calls ``eco_edits``.
 4. It locks every cell that kept its master and place, legalizes the rest and unlocks them again.
 5. It removes the wires of each net whose pins changed or whose cells moved or changed, finishes the incremental global route, routes in detail, repairs antennas as the route stage does, and fills the rows.
-6. It writes ``eco.odb``, extracts it again and reports as the other stages do.
+6. It writes ``eco.odb``, then extracts it and scales the capacitance to sign-off's RC corners (1.12 at the slow corner, 0.88 at the fast one), so that its report shows what sign-off will read.
 
-The top's ``eco_edits`` repairs slew and capacitance with a 20% margin, then setup with gate sizing and pin swaps only, then hold with the usual margin. Setup repair leaves out rebuffering, because the resizer found no global route for some nets of a routed database (RSZ-0074). On the first routed top the edits added 160 cells and changed 202, 521 nets were routed again, and the detailed router ended without a violation.
+The top's ``eco_edits`` repairs slew and capacitance with a 20% margin, then setup with gate sizing and pin swaps only, then hold with the usual margin. Setup is repaired with a margin of 0.3 ns, because the route stage's extraction is nominal and sign-off read 0.29 ns less slack on the first routed top. Setup repair leaves out rebuffering, because the resizer found no global route for some nets of a routed database (RSZ-0074). In a trial on the first routed top, run by hand without the margin, the edits added 160 cells and resized 28, 521 nets were routed again, and the detailed router ended without a violation.
 
 GDS
 ---

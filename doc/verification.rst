@@ -130,7 +130,12 @@ Flat timing and clock targets
 
 ``signoff`` times the top level against the tile's Liberty view and does not judge timing across the hierarchy, so two short scripts of the project's own read both levels flat. ``tests/flat_timing/run.sh`` links the top's final netlist with the tile's netlist in all four instances, reads the top's parasitics and the tile's once per instance, and times ``func`` and ``shift`` at the slow and fast corners, one corner per session. It reports setup and hold on the column paths from each tile's column register to its east neighbour's (66 startpoints and 66 endpoints each), on the paths between the top and each tile in both directions, and the worst paths anywhere. The table it writes, ``flat_timing.txt``, is the flat timing result between neighbouring tiles. ``tests/clock/run.sh`` measures, on the same flat netlist, the insertion delay from ``clk`` to every register (at most 4.6 ns at the slow corner) and the skew across the whole macro with the tiles' registers included (at most 0.6 ns at every corner), with the worst pair between neighbouring tiles. Both exit with 1 on a miss, an empty group, or a netlist, parasitics file or corner that they cannot read. By default they read the netlists and parasitics that a whole ``signoff`` run writes under ``build/signoff``.
 
-Neither has run on routed data yet. On placed databases with estimated parasitics, the flat script was seen to fail on a tile whose clock was delayed by six delay cells (column hold -0.561 ns) and on a missing parasitics file, and the clock script on a run without the slow corner.
+Both read the files that sign-off writes, ``layout/final.v`` and ``parasitics/<kit corner>.spef`` (for example ``slow_1p08V_125C.spef``). ``tests/cases/run.sh``, described under "Floorplan check", shows each of them failing on a bad input.
+
+Strict antenna check
+--------------------
+
+OpenROAD's abstract of the tile has no antenna figures, so neither the flow's ``check_antennas`` nor sign-off can judge a top-level net that ends on a gate inside a tile. The kit's antenna deck also counts a gate as protected when any diffusion joins its net, even one that only a higher metal reaches. ``tests/antenna/run.sh LEVEL [GDS]`` therefore writes a copy of the kit's deck under ``build/antenna`` that counts only antenna diodes, runs it on the level's GDS with KLayout (about 25 minutes on the top), and prints every gate whose cumulative ratio passes 200. It fails on any such gate, and also when the GDS, the deck or the report is missing or KLayout stops. Note that it judges the nets between tiles without the protection of the driving cell, which the real process gives wherever the driver joins below the metal being etched.
 
 Floorplan check
 ---------------

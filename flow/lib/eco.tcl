@@ -6,7 +6,7 @@ cut_scan_enable_paths
 set reports $out/reports
 set db_block [ord::get_db_block]
 
-# The level's edits run on the routed database with extracted parasitics.
+# The level's edits run on the routed database with the route stage's parasitics.
 # Only new cells and the cells that an edit resized may move, and only the
 # nets whose pins or cells changed lose their wires and are routed again.
 
@@ -15,8 +15,8 @@ proc instance_state {inst} {
 }
 
 # Extract, and scale the capacitance to sign-off's maximum and minimum RC,
-# which are the nominal rules' capacitance times 1.12 and 0.88. With the
-# nominal figures the route stage read 0.29 ns more setup slack than sign-off.
+# which are the nominal rules' capacitance times 1.12 and 0.88, so that the
+# stage reports what sign-off will read.
 proc extract_by_corner {name} {
   extract_parasitics -ext_model_file $::rcx_rules
   set scale 1.0
@@ -41,8 +41,12 @@ if {[info procs eco_edits] eq ""} {
   write_db $out/eco.odb
   puts "eco: no edits, $design written to $out/eco.odb"
 } else {
-  define_process_corner -ext_model_index 0 $rcx_rules
-  extract_by_corner eco_in
+  # Repair on the route stage's nominal parasitics. Extracting here instead
+  # dropped the router's patches and left non-orthogonal wires at macro pins,
+  # which stopped the detailed router (DRT-1010).
+  foreach corner $timing_corners {
+    read_spef -corner $corner $out/route.spef
+  }
 
   # note what stands before the edits
   set instances_before [dict create]
@@ -136,6 +140,7 @@ if {[info procs eco_edits] eq ""} {
   puts "eco: $design written to $out/eco.odb"
 
   # extract after writing, as the route stage does
+  define_process_corner -ext_model_index 0 $rcx_rules
   extract_by_corner eco
   set router_violations [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]
   report_stage eco [list "router_violations $router_violations" "antenna_nets $antenna_nets" "antenna_rounds $rounds"]
