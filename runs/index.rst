@@ -216,7 +216,67 @@ Every run below is a flow run with 5% OCV and 0.21 ns of setup uncertainty: setu
      - 0
      - 
      - 08_top_first_route
+   * - commit 198e6e0 flow, clock tree
+     - hakone_corr
+     - cts
+     - -0.056
+     - -0.115
+     - +0.042
+     - not run
+     - not run
+     - 
+     - 09_top_second_route
+   * - same, global route
+     - hakone_corr
+     - grt
+     - -0.713
+     - -27.770
+     - +0.021
+     - 0
+     - not run
+     - 
+     - 09_top_second_route
+   * - same, routed
+     - hakone_corr
+     - route
+     - -1.161
+     - -7.920
+     - -0.272
+     - 0
+     - 0
+     - 
+     - 09_top_second_route
+   * - first ECO stage, extraction before the edits
+     - hakone_corr
+     - eco failed (DRT-1010)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 09_top_second_route
+   * - commit e1f7b88 ECO stage (sign-off RC scaling in its report)
+     - hakone_corr
+     - eco, final, GDS
+     - -0.220
+     - -1.567
+     - +0.009
+     - 0
+     - 0
+     - 
+     - 09_top_second_route
+   * - whole sign-off run with ``--record``
+     - hakone_corr
+     - DRC still running
+     - -0.220
+     - 
+     - met
+     - 0
+     - not finished
+     - 
+     - excerpts/signoff_hakone_corr_2.txt
 
-Pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``, the routed tile is ``corr_tile_final.png``, and the first routed top is ``hakone_corr_final_1.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
+Pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``, the routed tile is ``corr_tile_final.png``, the first routed top is ``hakone_corr_final_1.png`` and the second ``hakone_corr_final.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 
 At commit 350a561 the top's worst paths run inside the column equalizers, from the sample window through the tap products, sum and rounding into the result register that drives ``u_tile0``'s column input. They carry a chain of six ``rebuffer`` cells of the resizer's on a side branch (about 0.6 ns), which the route stage's repair must remove. The tile's worst paths are the same equalizer stage inside the tile, at +0.23 ns.

@@ -23,6 +23,9 @@ if [ ! -f "$deck_dir/antenna.drc" ]; then
   exit 1
 fi
 mkdir -p $out
+# The deck takes the report's path from the layout's folder, so both are absolute.
+out=$(cd $out && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 echo "antenna: writing the strict deck to $out/strict.drc"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \
