@@ -54,7 +54,22 @@ The first attempt at this ECO stopped in the detailed router with DRT-1010 (non-
 Sign-off
 --------
 
-The whole run was in its DRC step when this record was first written. Every check before it had run: setup at the slow corner missed by 0.220 ns on 14 endpoints (``rf_address[3]_reg`` into the register file's clock gate, and the column bus), the port skew by 0.035 ns, the clock slew at the typical corner reached 772 ps on 352 pins, and 4 slew and up to 6 capacitance pins were over. Hold, recovery and removal passed in every mode and corner, and so did LVS, IR drop, power, equivalence, crossings, the gate-level bench, coverage and mutants. Three rows of ``signoff/pending`` that were written for run record 08 had nothing left under them, which fails the run too. The flat timing script and the clock script ran on this run's outputs (``excerpts/flat_timing_2.txt``, ``excerpts/clock_2.txt``): the column paths met setup by 2.31 ns and hold by 0.93 ns, insertion delay was 3.668 ns, and skew 1.335 ns. The scan shift simulation passed all twelve chains of this final netlist.
+The whole run (``excerpts/signoff_hakone_corr_2.txt``, with ``--record``) took 70 minutes at ``-j 10`` and ended with SIGNOFF FAIL, on these items:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.21993 ns (at least 0), rf_address[3]_reg/Q to u_reg_file.u_config_gate.u_cell/GATE; 14 of 13173 endpoints miss, by 1.566 ns in all
+   fail port_skew/func/slow_1p08V_125C/clk: 0.53494 ns (at most 0.5), u_readout.skid[59]_reg/CLK at 3.147, mean 2.612; 16 of 272 port registers over
+   fail slew/func/typ_1p20V_25C: 772.32 ps (at most 150), u_fold.u_accumulate.low_im[0]_reg/CLK; 352 of 6231 pins over
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst _49127_/B1 2.716 ns (at most 2.507)
+   fail capacitance/shift/slow_1p08V_125C: 6 pins over; worst _49126_/Y 426.6 fF (at most 300), _47081_/Y 345.6 fF (at most 300)
+   fail pending/hold/func/*: nothing fails under the pending row hakone_corr:slack:hold/func/*: remove the row
+
+The last kind of item, four in all, came from rows of ``signoff/pending`` that had been written for run record 08. ``signoff/pending`` now lists exactly the misses of this run. Hold passed in every mode and corner (+0.030 ns worst), and so did recovery and removal. DRC found no violation (density not checked), LVS, IR drop (0.65%), power (132.2 mW), equivalence, crossings, the gate-level bench, coverage and mutants passed.
+
+The flat timing script and the clock script ran on this run's outputs (``excerpts/flat_timing_2.txt``, ``excerpts/clock_2.txt``). The column paths met setup by 2.31 ns and hold by 0.93 ns, and the paths between the top and each tile met in func. In scan shift the flat paths from ``rst_n`` into ``u_tile3`` missed the one-period bound by 0.070 ns, which sign-off does not see through the tile's Liberty view. Insertion delay was 3.668 ns and skew 1.335 ns. The scan shift simulation passed all twelve chains of this final netlist. The strict antenna check (``excerpts/antenna_2.txt``) found 14 gates over a ratio of 200, the highest 711.6 on a column input of ``u_tile0`` and 557.8 on one column-bus bit into each of ``u_tile1`` to ``u_tile3``.
+
+A clean clone at commit 198e6e0, built with ``make signoff`` at ``THREADS=4`` in the same session, reached the top's detailed route with exactly these figures (setup -1.161 ns, TNS -7.920 ns, hold -0.272 ns) and then stopped in the ECO stage on DRT-1010, as the first attempt here did.
 
 Clock skew
 ----------

@@ -4,7 +4,7 @@ Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It
 
 ![hakone_corr routed, run record 09](runs/hakone_corr_final_small.png)
 
-The design is **not signed off**. The tile `corr_tile` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS. The top level `hakone_corr` is routed to GDS with its hand-off views, and its whole `signoff` run gives no verdict yet: the run of run record 09 was in its DRC step when this commit was made, and every check before it had run, with setup, clock and electrical misses and the rest passing; every miss is listed in `signoff/pending` with its figure and cause. The RTL is frozen at commit d306ab0.
+The design is **not signed off**. The tile `corr_tile` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS. The top level `hakone_corr` is routed to GDS with its hand-off views, and its whole `signoff` run gives SIGNOFF FAIL, because it still read three pending rows written for the first route that had nothing left under them; its real misses are setup, clock slew, port skew and a few slew and capacitance pins, and DRC, LVS, IR drop and the other checks pass. A run with the corrected `signoff/pending` was started after this commit; every miss is listed in `signoff/pending` with its figure and cause. The RTL is frozen at commit d306ab0.
 
 ## Targets and results
 
@@ -22,11 +22,11 @@ Each figure names its source: the tile's whole `signoff` run (`runs/06_tile_rout
 | Tile column pins | west and east at identical offsets | 66 pairs at identical offsets | | floorplan check | closed |
 | Clock skew, tile to tile included | at most 0.6 ns | 0.167 ns inside the tile | 1.335 ns across the macro at slow; the tiles within 0.17 ns of each other | `tests/clock/run.sh` on run record 09 | open |
 | Insertion delay | at most 4.6 ns | 1.26 ns | 3.668 ns | `tests/clock/run.sh` on run record 09 | closed on that layout |
-| Static IR drop | 3% per rail, 1.5% for each level | 0.09% | 0.68% (run record 08) | whole `signoff` runs | closed |
-| DRC, LVS | clean | clean | LVS clean, DRC clean in run record 08 (without density, the tile and SRAMs checked at their own level) | whole `signoff` runs | closed on run record 08 |
-| Antennas | clean | clean | `signoff` clean; strict deck finds 12 gates over 200, up to 557.8, on run record 08 | `signoff`, `tests/antenna/run.sh` | top open |
+| Static IR drop | 3% per rail, 1.5% for each level | 0.09% | 0.65% | whole `signoff` runs | closed |
+| DRC, LVS | clean | clean | LVS clean, DRC 0 (without density; the tile and SRAMs checked at their own level) | whole `signoff` runs | closed |
+| Antennas | clean | clean | `signoff` clean; strict deck finds 14 gates over 200, up to 711.6 (`runs/excerpts/antenna_2.txt`) | `signoff`, `tests/antenna/run.sh` | top open |
 | Scan shift through every chain | every chain | 2 chains of 841 | 12 chains | `tests/scan/run.sh` on the final netlists | closed |
-| Power from the workload | | 22.1 mW | 128.8 mW (run record 08) with the four tiles and the SRAMs | whole `signoff` runs | measured |
+| Power from the workload | | 22.1 mW | 132.2 mW with the four tiles and the SRAMs | whole `signoff` runs | measured |
 | Size | about 15,500 cells a tile, 17,000 top-level | 16,282 | 31,202 (synthesis, buffers aside), 47,437 placed with the trees and repairs | synthesis, run record 09 | top 1.8 times the estimate, within the locked 34,000 at synthesis |
 | Outline | L, notch 30% x 40% | 686.88 x 699.30 um | 2833.92 x 1486.38 um, notch 850.08 x 597.24 um, 4.21 mm2 | floorplan check | closed |
 | Coverage | 90% of lines and branches | | 99.7% of lines, 99.4% of branches | whole `signoff` run of the top | closed |
@@ -48,7 +48,7 @@ Open, each with its figure in `signoff/pending`:
 - Setup of the top at the slow corner: -0.220 ns on 14 endpoints (run record 09), from -1.281 ns on 70 endpoints in run record 08. The ECO stage repairs with sizing and pin swaps only, and the nets it reroutes come out slower than its estimate.
 - The macro-wide clock skew (1.335 ns against 0.6 ns), the clock slew at the typical corner (772 ps against 150 ps on 352 pins) and the port skew (0.535 ns against 0.5 ns). The tree builder lays the register tree over the bounding box of the L, so its branch buffers land in the notch and on the SRAMs and are legalized up to 900 um from their loads, and the accumulator's gated branch between the banks arrives up to 0.9 ns late. The next step is a tree for the arm and another for the corridor, with leaf buffers placed back at their loads. Three trees have missed it: the builder's own tree (6.2 ns of insertion, 3.75 ns of skew on placement parasitics), the builder's register tree with the macro trunks built by hand (1.102 ns, run record 08, the best so far), and that tree with its wide leaves split (1.335 ns, run record 09).
 - Slew and capacitance on 4 to 6 pins of the register-port data nets and the reset bypass after the ECO stage.
-- The strict antenna check of the top's GDS: one column-bus bit into each of `u_tile1` to `u_tile3` reaches a ratio of 557.8 on the first routed top, because the nets between tiles carry no diode at the top (its run on the GDS of run record 09 had not finished).
+- The strict antenna check of the top's GDS: one column-bus bit into each of `u_tile1` to `u_tile3` reaches a ratio of 557.8, and one column input of `u_tile0` driven from the top reaches 711.6, on the GDS of run record 09, because the deck counts only diodes and the nets between tiles carry none at the top.
 - In scan shift, the flat timing of `rst_n` into `u_tile3`'s registers is -0.070 ns against the one-period bound, which `signoff` does not see through the tile's Liberty view.
 - `make signoff` from a clean checkout: a clean clone at commit 198e6e0 was started in the same session at low priority and had reached the top's detailed route with figures identical to run record 09's (setup -1.161 ns, TNS -7.920 ns, hold -0.272 ns) and then stopped in the ECO stage on DRT-1010, the fault fixed in commit e1f7b88. It was resumed at that commit when this was written.
 - Two mutants survive, within the bars, and are argued unobservable at the ports in `doc/verification.rst`.
