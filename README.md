@@ -39,7 +39,7 @@ Closed at this commit:
 - The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the bit-exact reference model (`tb/hakone_model.sv`).
 - The RTL, frozen at commit d306ab0, and the self-checking testbench with ten runs plus the long `frames` run. Coverage and mutants pass their bars.
 - The constraints by mode (`constraints/`), which pass `signoff run --early` at both levels.
-- The tile to GDS with its hand-off views and a whole `signoff` run with SIGNOFF PASS (`runs/signoff.csv`).
+- The tile to GDS with its hand-off views and a whole `signoff` run with SIGNOFF PASS (`runs/signoff.csv`). `make signoff` in a clean clone gave SIGNOFF PASS again with the same figures (setup +0.045 ns, hold +0.060 ns, skew 0.167 ns, IR drop 0.085%, 22.1 mW).
 - The top to GDS through `make` with its hand-off views, including its L-shaped abstract, and a whole `signoff` run (run record 09) in which hold, recovery, LVS, IR drop, power, equivalence, crossings, the gate-level bench, coverage and mutants pass.
 - The flat timing between neighbouring tiles, the insertion delay and the scan shift simulation of every chain, on the final netlists of run record 09.
 - The project's own checks, each seen to fail on a bad input (`tests/cases/run.sh`, `runs/excerpts/cases.txt`), except the skew item, which the design itself fails.
@@ -50,7 +50,7 @@ Open, each with its figure in `signoff/pending`:
 - Slew and capacitance on 4 to 6 pins of the register-port data nets and the reset bypass after the ECO stage.
 - The strict antenna check of the top's GDS: one column-bus bit into each of `u_tile1` to `u_tile3` reaches a ratio of 557.8, and one column input of `u_tile0` driven from the top reaches 711.6, on the GDS of run record 09, because the deck counts only diodes and the nets between tiles carry none at the top.
 - In scan shift, the flat timing of `rst_n` into `u_tile3`'s registers is -0.070 ns against the one-period bound, which `signoff` does not see through the tile's Liberty view.
-- `make signoff` from a clean checkout: a clean clone at commit 198e6e0 was started in the same session at low priority and had reached the top's detailed route with figures identical to run record 09's (setup -1.161 ns, TNS -7.920 ns, hold -0.272 ns) and then stopped in the ECO stage on DRT-1010, the fault fixed in commit e1f7b88. It was resumed at that commit when this was written.
+- `make signoff` from a clean checkout: a clean clone at commit 198e6e0 was started in the same session at low priority and had reached the top's detailed route with figures identical to run record 09's (setup -1.161 ns, TNS -7.920 ns, hold -0.272 ns) and then stopped in the ECO stage on DRT-1010, the fault fixed in commit e1f7b88. Resumed at that commit, it reproduced the ECO stage's figures exactly (setup -0.220 ns, TNS -1.567 ns, hold +0.009 ns with sign-off's RC scaling); its `signoff` run of the tile gave SIGNOFF PASS with the figures above, and its run of the top had not finished when this was written.
 - Two mutants survive, within the bars, and are argued unobservable at the ports in `doc/verification.rst`.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
 
@@ -68,7 +68,7 @@ The project needs these tools on `PATH`: `signoff` (the sign-off command of this
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed in 11.5 minutes at commit f6b525c in a fresh clone with an empty `HOME`; the later commits change documents, records, the ECO stage and scripts that CI does not run.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed in 14 minutes at commit 4cb2e2a in a fresh clone with an empty `HOME`, with a sign-off run beside it on the same machine.
 
 ## Building
 
@@ -79,7 +79,7 @@ make signoff              # everything above, signoff on the tile and on the top
 make build/corr_tile/place.odb THREADS=4
 ```
 
-`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs, after the two `signoff` runs, the floorplan check and the scan shift simulation of each level, the flat timing and clock scripts, and the strict antenna check of the top's GDS. Every step runs, and the target fails at the end if any of them failed. It takes about four hours on 4 threads. The flow is described in `doc/flow.rst`.
+`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs, after the two `signoff` runs, the floorplan check and the scan shift simulation of each level, the flat timing and clock scripts, and the strict antenna check of the top's GDS. Every step runs, and the target fails at the end if any of them failed. A clean build at commit 198e6e0 took about three hours on 4 threads to reach the top's ECO stage, part of it at low priority beside other runs, and the two `signoff` runs take about 25 minutes (tile) and 70 minutes (top) more. The flow is described in `doc/flow.rst`.
 
 The hand-off of each level is its GDS, LEF abstract (the top's with its L outline on the `OVERLAP` layer), slow, typical and fast Liberty models, each written in a session with that corner alone, the netlist, the SPEF and the SDC of each mode. The kit has one set of extraction rules, so the three SPEF files of a level are the same nominal extraction; sign-off takes its capacitance times 1.12 at the slow corner and 0.88 at the fast one.
 
