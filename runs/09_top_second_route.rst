@@ -65,7 +65,7 @@ The whole run (``excerpts/signoff_hakone_corr_2.txt``, with ``--record``) took 7
    fail capacitance/shift/slow_1p08V_125C: 6 pins over; worst _49126_/Y 426.6 fF (at most 300), _47081_/Y 345.6 fF (at most 300)
    fail pending/hold/func/*: nothing fails under the pending row hakone_corr:slack:hold/func/*: remove the row
 
-The last kind of item, four in all, came from rows of ``signoff/pending`` that had been written for run record 08. ``signoff/pending`` now lists exactly the misses of this run. Hold passed in every mode and corner (+0.030 ns worst), and so did recovery and removal. DRC found no violation (density not checked), LVS, IR drop (0.65%), power (132.2 mW), equivalence, crossings, the gate-level bench, coverage and mutants passed.
+The last kind of item, four in all, came from rows of ``signoff/pending`` that had been written for run record 08. With ``signoff/pending`` listing exactly the misses of this run, a second whole run with ``--record`` on the same layout gave SIGNOFF OPEN, with 27 checks passed and slack, clocks and electrical open on the same figures (``excerpts/signoff_hakone_corr_3.txt``). Hold passed in every mode and corner (+0.030 ns worst), and so did recovery and removal. DRC found no violation (density not checked), LVS, IR drop (0.65%), power (132.2 mW), equivalence, crossings, the gate-level bench, coverage and mutants passed.
 
 The flat timing script and the clock script ran on this run's outputs (``excerpts/flat_timing_2.txt``, ``excerpts/clock_2.txt``). The column paths met setup by 2.31 ns and hold by 0.93 ns, and the paths between the top and each tile met in func. In scan shift the flat paths from ``rst_n`` into ``u_tile3`` missed the one-period bound by 0.070 ns, which sign-off does not see through the tile's Liberty view. Insertion delay was 3.668 ns and skew 1.335 ns. The scan shift simulation passed all twelve chains of this final netlist. The strict antenna check (``excerpts/antenna_2.txt``) found 14 gates over a ratio of 200, the highest 711.6 on a column input of ``u_tile0`` and 557.8 on one column-bus bit into each of ``u_tile1`` to ``u_tile3``.
 

@@ -276,6 +276,16 @@ Every run below is a flow run with 5% OCV and 0.21 ns of setup uncertainty: setu
      - 0
      - 848,711
      - excerpts/signoff_hakone_corr_2.txt
+   * - the same run with the pending rows corrected
+     - hakone_corr
+     - SIGNOFF OPEN
+     - -0.220
+     - 
+     - +0.030
+     - 0
+     - 0
+     - 848,711
+     - excerpts/signoff_hakone_corr_3.txt
 
 Pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``, the routed tile is ``corr_tile_final.png``, the first routed top is ``hakone_corr_final_1.png`` and the second ``hakone_corr_final.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 

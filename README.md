@@ -4,7 +4,7 @@ Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It
 
 ![hakone_corr routed, run record 09](runs/hakone_corr_final_small.png)
 
-The design is **not signed off**. The tile `corr_tile` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS. The top level `hakone_corr` is routed to GDS with its hand-off views, and its whole `signoff` run gives SIGNOFF FAIL, because it still read three pending rows written for the first route that had nothing left under them; its real misses are setup, clock slew, port skew and a few slew and capacitance pins, and DRC, LVS, IR drop and the other checks pass. A run with the corrected `signoff/pending` was started after this commit; every miss is listed in `signoff/pending` with its figure and cause. The RTL is frozen at commit d306ab0.
+The design is **not signed off**. The tile `corr_tile` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS. The top level `hakone_corr` is routed to GDS with its hand-off views, and its whole `signoff` run gives SIGNOFF OPEN (`runs/excerpts/signoff_hakone_corr_3.txt`): setup, clock slew, port skew and a few slew and capacitance pins miss, each listed in `signoff/pending` with its figure and cause, and DRC, LVS, IR drop and the other checks pass. The RTL is frozen at commit d306ab0.
 
 ## Targets and results
 
