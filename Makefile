@@ -73,16 +73,18 @@ handoff: $(call handoff_manifest,$(TILE)) $(call handoff_manifest,$(TOP))
 
 # Every level to GDS and its hand-off, then sign-off of the tile and the top,
 # each recording its figures in runs/signoff.csv, and the project's own
-# checks on their outputs. Every step runs, and the target fails at the end
+# checks on their outputs and on the RTL. Every step runs, and the target fails at the end
 # if any step failed.
 signoff: handoff images-routed
 	@failed=0; \
 	signoff run signoff/$(TILE).toml --record --out $(BUILD)/signoff/$(TILE) || failed=1; \
 	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff/$(TOP) || failed=1; \
 	for level in $(TILE) $(TOP); do \
-	  FP_BLOCK=$$level $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/floorplan/check_floorplan.tcl || failed=1; \
+	  FP_BLOCK=$$level FP_ODB=$(BUILD)/$$level/final.odb FP_START_ODB=$(BUILD)/$$level/floorplan.odb \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/floorplan/check_floorplan.tcl || failed=1; \
 	  tests/scan/run.sh $$level || failed=1; \
 	done; \
+	tests/xprop/run.sh || failed=1; \
 	tests/flat_timing/run.sh || failed=1; \
 	tests/clock/run.sh || failed=1; \
 	exit $$failed

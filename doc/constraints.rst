@@ -50,7 +50,7 @@ Clocks and modes
      - 1
      - 1
 
-Every clock has an uncertainty of 0.21 ns for setup and 0.05 ns for hold. In ``shift`` the reset synchronizers pass the reset pins through, so ``test_mode`` is held at 1 there. Note that the tile does not read ``test_mode``. Its case analysis only matches the top level's.
+Every clock has an uncertainty of 0.21 ns for setup and 0.05 ns for hold. ``test_mode`` is held at 1 in ``shift``, because the reset synchronizers must pass the reset pins through there. Note that the tile does not read ``test_mode``. Its case analysis only matches the top level's.
 
 Every input, clocks included, is driven by ``sg13g2_buf_4``. Outputs see 20 fF, and ``reg_ack`` and ``reg_rdata`` 50 fF. Cell and net delays are derated by 5% early and late, and the fanout limit is 8.
 
@@ -143,7 +143,7 @@ The only crossings between ``clk`` and ``reg_clk`` are the register-port handsha
      - ``reg_clk``
      - held with the acknowledge and taken after the synchronized acknowledge
 
-The write flag, address and data are loaded on the ``reg_clk`` edge that raises the request and are held until the acknowledge returns. The core takes them at least two ``clk`` edges after it first samples the request, so a bound of one core period keeps every bit settled when it is taken. The request and the acknowledge are bounded alike, so that an access keeps the latency that the Hakone-CORR interface gives. Read data are written on the ``clk`` edge that raises the acknowledge, and the front end takes them at least two ``reg_clk`` edges after it first samples the acknowledge, which leaves more than 90 ns. None of these exceptions is a multicycle path inside one clock, so none needs a proof of its own. The handshake that they rely on is exercised by the testbench.
+The write flag, address and data are loaded on the ``reg_clk`` edge that raises the request and are held until the acknowledge returns. A bound of one core period keeps every bit settled when it is taken, because the core takes them at least two ``clk`` edges after it first samples the request. The request and the acknowledge are bounded alike, so that an access keeps the latency that the Hakone-CORR interface gives. Read data are written on the ``clk`` edge that raises the acknowledge, and the front end takes them at least two ``reg_clk`` edges after it first samples the acknowledge, which leaves more than 90 ns. None of these exceptions needs a proof of its own, because none is a multicycle path inside one clock. The handshake that they rely on is exercised by the testbench.
 
 The same crossings stand as ``[[crossing]]`` entries in ``signoff/hakone_corr.toml``: two synchronizers, two qualified groups, and the resets with scheme ``reset`` in ``func``. In ``shift`` the reset pins bypass their synchronizers and have an entry of scheme ``other``.
 
@@ -155,11 +155,11 @@ The exceptions and the ``[[crossing]]`` entries name the launching registers by 
 Using the constraints in the flow
 ---------------------------------
 
-Read the mode's file once before the clock tree, with ideal clocks. Between clock tree synthesis and timing repair, set ``::clock_tree_built`` to 1 and read the same file again. The clocks are then propagated, and the port budgets move to the mean clock arrival of the built tree. Timing repair in the ``func`` file alone leaves scan paths unrepaired for hold, because ``scan_en`` is held at 0. To repair them as well, you can follow ``read_sdc`` with ``unset_case_analysis [get_ports {scan_en test_mode}]`` in the flow's own session.
+Read the mode's file once before the clock tree, with ideal clocks. Between clock tree synthesis and timing repair, set ``::clock_tree_built`` to 1 and read the same file again. The clocks are then propagated, and the port budgets move to the mean clock arrival of the built tree. Timing repair in the ``func`` file alone leaves scan paths unrepaired for hold, because ``scan_en`` is held at 0. To repair them as well, you can follow ``read_sdc`` with ``unset_case_analysis [get_ports {scan_en test_mode}]`` in the flow's own scripts.
 
 The tile's flow must repair hold at the fast corner on ``col_in``. Expect about 0.5 ns of delay cells on each of the 66 bits.
 
 Checks
 ------
 
-``signoff run --early`` reads these files in every mode and corner and judges the budgets, the exceptions and that every endpoint is constrained. Both levels pass it on synthesized netlists. It cannot tell whether an exception matches a path while the scan chains are unstitched, and at the top level it needs a Liberty view of the tile to judge paths through the tile. Slack, clock skew at the port registers and the crossings' structure are judged only in a whole run on the routed layout, which has not been done yet.
+``signoff run --early`` reads these files in every mode and corner and judges the budgets, the exceptions and that every endpoint is constrained. Both levels pass it on synthesized netlists. It cannot tell whether an exception matches a path while the scan chains are unstitched, and at the top level it needs a Liberty view of the tile to judge paths through the tile. Slack, clock skew at the port registers and the crossings' structure are judged only in a whole run on the routed layout (run record 10 for both levels).

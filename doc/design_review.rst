@@ -1,7 +1,7 @@
 Hakone-CORR design review
 =========================
 
-The plan was reviewed before design work by reading and arithmetic only: ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case as it stood in the plan, its severity, the fix that the Hakone-CORR plan now carries, and the testbench run or flow run that shows the fix. Testbench runs are named by their plusargs (see the Hakone-CORR verification). A second reading of the plan against the requirements added the cases R1 to R6.
+The Hakone-CORR plan was reviewed before design work, by reading and arithmetic only, for ordinary operation, for limits, errors and mode changes, and for the budgets. Each row gives the failing case as it stood in the plan, its severity, the fix that the plan now carries, and the testbench run or flow run that shows the fix. Testbench runs are named by their plusargs (see the Hakone-CORR verification). A second reading of the plan against the Hakone-CORR requirements added the cases R1 to R6.
 
 Findings
 --------
@@ -21,7 +21,7 @@ Findings
      - The update runs in the fold of each noise-off dump that directly follows a noise-on dump, with ``m`` from that pair. The noise-on words wait in a 64-word hold store. A broken or split pair is not used and counts in ``BROKEN``.
      - ``+test=pairs`` (two and odd numbers of pairs per integration, coefficients read back against the model), ``+test=workload``
    * - 2
-     - A boundary without a pulse was folded under the last state, so a noise-on dump could land in state 0. After reset the first pulse only aligned the counter, so the first dump could hold 1,500 products of 98 (147,000), which wraps an 18-bit sum.
+     - A boundary without a pulse was folded under the last state, so a noise-on dump could land in state 0. After reset the first pulse only aligned the counter. The first dump could then hold 1,500 products of 98 (147,000), which wraps an 18-bit sum.
      - high
      - Only a boundary with a pulse is a dump. Every other boundary sends a discard and counts in ``MISSED``. Until the first pulse every boundary is a discard, and the first pulse restarts the counter with a discard and no error.
      - ``+test=pulses`` (a missing pulse, a pulse one cycle late, a first pulse at an odd phase, at full-scale input)
@@ -33,7 +33,7 @@ Findings
    * - 4
      - The calibration read-modify-write left the correction memory free for a few cycles, so a register write could be acknowledged and then overwritten. At ``EQ_TAPS`` of 4 a 40-bit word written in two halves could be loaded half old and half new.
      - medium
-     - The calibration write happens inside the fold window, which is closed to the register port, so a racing register write lands after it and wins. An equalizer word is staged and written once.
+     - The calibration write happens inside the fold window, which is closed to the register port. A racing register write therefore lands after it and wins. An equalizer word is staged and written once.
      - ``+test=pairs`` (register writes to the coefficient in use around a noise-off fold), ``+test=regmap`` (staging and single commit). ``EQ_TAPS`` of 4 is run only if that size is chosen.
    * - 5
      - The feeder rule counted the column equalizer's latency in ``D0``, but the row equalizer sits after the feeder, so every row arrived two cycles late and every visibility was taken at a lag of two samples.
@@ -51,10 +51,10 @@ Findings
      - Equalizer swaps and correction-set changes take effect only at a swap boundary, and a pair split by a swap is not used.
      - ``+test=swap`` (a swap commanded in mid-integration, the swap instant and the skipped update)
    * - 8
-     - In scan shift the reset synchronizers were on the chains, so a shifted 0 reset the domain. The memory enables followed shifting flops, and an asynchronous reset could land inside a memory write.
+     - In scan shift the reset synchronizers were on the chains, and a shifted 0 reset the domain. The memory enables followed shifting flops, and an asynchronous reset could land inside a memory write.
      - medium
      - The reset synchronizers pass the pin through in test mode, the memory wrappers hold ``A_MEN`` low while ``scan_en`` is 1, and the flops at the memory pins have no reset.
-     - the scan shift simulation through every chain (not yet written), ``+test=resets`` (coefficient memory contents after a core reset in mid-write)
+     - the scan shift simulation (``tests/scan/run.sh``), passed on all twelve chains of the top in run record 10, and ``+test=resets`` (coefficient memory contents after a core reset in mid-write)
    * - 9
      - The memory area was given as 0.31 mm2 with halos, which is the bare macro area. With 40 um halos the footprint is 0.58 mm2 and the north-west arm has no margin.
      - medium
@@ -69,14 +69,14 @@ Findings
      - The lower visibility bank covered the pin group of ``u_tile2``, and a 40 um strip had to carry 148 to 190 east-tile wires, the clock trunk and no rows.
      - medium
      - A corridor of top-level rows at least 80 um high, clear of halos, runs the full width under the lower bank and on under the notch.
-     - global route of the top level with no overflow in the corridor, and its layout picture (not yet run)
+     - global route of the top with no overflow (run records 09 and 10), and the layout picture ``runs/hakone_corr_final.png``
    * - 12
      - In the routed top (run record 09) the column equalizer's second stage held the tap products, their sum, rounding and saturation in one cycle. The sign-off timing report showed about 5.9 ns of logic there, and the stage could not meet the 7.142 ns period at the slow corner. The result registers that drive the column bus were among the 14 endpoints that missed setup (the worst by 0.220 ns), although they were already clocked 0.27 ns late.
      - high
-     - The equalizer registers the tap terms after the products and has three stages (``EQ_STAGES`` = 3). The row equalizers use the same module, so ``L_eq`` stays equal on both paths and ``D0`` is unchanged. The column markers and the fold's capture step follow ``EQ_STAGES``, and the fold window grows by one cycle.
-     - ``+test=workload`` against the model at both levels, ``+test=impulse`` (zero lag in every tile), and the whole sign-off run of the next routed top
+     - The equalizer registers the tap terms after the products and has three stages (``EQ_STAGES`` = 3). ``L_eq`` stays equal on both paths and ``D0`` is unchanged, because the row equalizers use the same module. The column markers and the fold's capture step follow ``EQ_STAGES``, and the fold window grows by one cycle.
+     - ``+test=workload`` against the model at both levels, ``+test=impulse`` (zero lag in every tile), and the whole sign-off run of run record 10, whose only setup miss is the reset into ``u_tile3``
 
-Row 12 came from the sign-off report of a routed top after RTL freeze, not from a reading of the plan. The change was read once, case by case and cycle by cycle, by a reviewer who had no part in it. That reading found no functional fault. It found that ``EQ_STAGES`` was not tied to the equalizer's own stages (now an elaboration check in ``hk_equalizer``), that the comment on the fold's capture step left out the slices' marker register, and that the fold window table in the Hakone-CORR plan added tile 3's capture to the whole train. Both texts are corrected. It also noted that the tile now starts at 55.8% in its frozen outline, within the floorplan check's band of 54% plus or minus 2 points.
+Row 12 came from the sign-off report of a routed top after RTL freeze, not from a reading of the plan. An independent reading of the change, case by case and cycle by cycle, found no functional fault. It found that ``EQ_STAGES`` was not tied to the equalizer's own stages (now an elaboration check in ``hk_equalizer``), that the comment on the fold's capture step left out the slices' marker register, and that the fold window table in the Hakone-CORR plan added tile 3's capture to the whole train. All three are corrected. The tile now starts at 55.8% in its frozen outline (run record 10), within the floorplan check's band of 54% plus or minus 2 points.
 
 Second reading
 --------------
@@ -93,20 +93,20 @@ Second reading
    * - R1
      - A core reset clears the taps but keeps the correction memory. Pending taps became active only when an integration ended, so the first integration after a reset ran on zero taps. Each of its noise pairs gave ``m = 0`` and moved every coefficient by ``T * 2^-s`` (512 for ``T = 2^24`` and ``s = 15``), to saturation after two pairs.
      - high
-     - After a core reset the taps are not valid. The first complete set is swapped in at the next boundary of any kind, and that boundary and all before it are discards, so nothing made with cleared taps is folded or used.
+     - After a core reset the taps are not valid. The first complete set is swapped in at the next boundary of any kind. That boundary and all before it are discards, and nothing made with cleared taps is folded or used.
      - ``+test=swap`` (the first integration after a core reset), ``+test=resets``
    * - R2
      - The flops at the memory pins had no reset, but the logic feeding them was reset asynchronously. A core reset just before an edge could clear the address before the write enable and write a wrong word of the correction memory, or leave the pin flops metastable with the memory enabled.
      - high
-     - The core takes the assertion of ``rst_n`` synchronously, two edges later, so the logic feeding the memory pins enters reset just after an edge and the pin flops then capture an idle cycle. Only the readout's valid flag clears at once.
+     - The core takes the assertion of ``rst_n`` synchronously, two edges later. The logic feeding the memory pins then enters reset just after an edge, and the pin flops capture an idle cycle. Only the readout's valid flag clears at once.
      - the recovery check of the synchronized reset in static timing, ``+test=resets`` (a core reset during a calibration fold and during a register write to the correction memory)
    * - R3
      - A register-port reset during a write cleared the held address and data and the core half asynchronously while the destination register stayed out of reset, so the register could take a value that nobody wrote.
      - medium
-     - The front end holds address and data without reset, and the core half is reset synchronously by ``reg_rst_n`` synchronized into ``clk``, so each access is done whole or not at all.
+     - The front end holds address and data without reset, and the core half is reset synchronously by ``reg_rst_n`` synchronized into ``clk``. Each access is therefore done whole or not at all.
      - ``+test=resets`` (a register-port reset during an access)
    * - R4
-     - The plan passed noise-on and noise-off dumps at unit gain, but the requirements correct every dump before accumulation. A dump of 1,000 on a baseline with ``c = 512`` was accumulated as 1,000 instead of 500.
+     - The plan passed noise-on and noise-off dumps at unit gain, but the Hakone-CORR requirements correct every dump before accumulation. A dump of 1,000 on a baseline with ``c = 512`` was accumulated as 1,000 instead of 500.
      - high
      - Every state is corrected. The hold store and ``m`` take the raw words ahead of the correction stage.
      - ``+test=workload``, ``+test=pairs``
@@ -116,7 +116,7 @@ Second reading
      - A set counts as complete only when all 16 equalizers hold it. The swap is sent only for a complete set, and a new load is refused until that set has been swapped in.
      - ``+test=swap`` (a load a few cycles before an integration ends)
    * - R6
-     - The plan skipped a whole integration when the readout stalled, and made the hold store capture and the calibration part of the fold, so a stalled link also stopped the calibration. The requirements call for an update after every pair.
+     - The plan skipped a whole integration when the readout stalled, and made the hold store capture and the calibration part of the fold, so a stalled link also stopped the calibration. The Hakone-CORR requirements call for an update after every pair.
      - medium
      - A skipped integration suppresses only its visibility writes and its frame. Dump reads, the hold store and the calibration go on.
      - ``+test=backpressure``

@@ -1,7 +1,7 @@
 Hakone-CORR flow
 ================
 
-The flow takes each level of Hakone-CORR from RTL to a routed GDS with Yosys, OpenROAD and KLayout, called directly from make. It is built once for the tile (``corr_tile``) and once for the top level (``hakone_corr``). The top is placed and routed against the routed tile's abstract and timing views, and its GDS takes in the tile's, so the tile always runs first. Kit files are read where the PDK and the OpenROAD flow install them, and nothing from the kit is copied into the repository.
+The flow takes each level of Hakone-CORR from RTL to a routed GDS with Yosys, OpenROAD and KLayout, called directly from make. It is built once for the tile (``corr_tile``) and once for the top level (``hakone_corr``). The tile always runs first, because the top is placed and routed against the routed tile's abstract and timing views and its GDS takes in the tile's. Kit files are read where the PDK and the OpenROAD flow install them, and nothing from the kit is copied into the repository.
 
 Each level has its own folder under ``flow/`` with five scripts. The stage scripts in ``flow/lib/`` source them at fixed points.
 
@@ -63,13 +63,13 @@ Every stage reads what the one before it wrote and saves a database of its own. 
      - streams the DEF with KLayout and merges the layouts of the cells, the SRAMs and the tiles
      - ``final.gds``
    * - views
-     - writes the level's abstract and one timing model per corner, each in a session of its own
+     - writes the level's abstract and one timing model per corner, each in an OpenROAD run of its own
      - ``views/<level>.lef``, ``views/<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
    * - image
      - draws the placed level with its register groups highlighted, and the routed level with its wires
      - ``reports/place.png``, ``reports/final.png``
 
-When a supply misses a cell after legalization, the place stage still writes its reports, saves ``place_failed.odb`` in place of ``place.odb`` and then fails. A global route with overflow saves ``grt_failed.odb``, and a detailed route that leaves a net open saves ``route_failed.odb``.
+When a supply misses a cell after legalization, the place stage still writes its reports, saves ``place_failed.odb`` in place of ``place.odb`` and then fails. A global route with overflow saves ``grt_failed.odb``, and a detailed route that leaves a net open saves ``route_failed.odb``. You can open these databases to see the fault.
 
 Running the flow
 ----------------
@@ -82,7 +82,7 @@ You run every target from the repository's root.
    * - Target
      - Builds
    * - ``make all``
-     - both levels placed, the tile's views and the pictures of the placed levels. The tile's views come from its routed database, so this routes the tile.
+     - both levels placed, the tile's views and the pictures of the placed levels. This routes the tile, because the tile's views come from its routed database.
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final``, ``gds``
      - one stage of both levels
    * - ``make views``
@@ -92,7 +92,7 @@ You run every target from the repository's root.
    * - ``make handoff``
      - the hand-off views of both levels (see "Hand-off")
    * - ``make signoff``
-     - everything above, then ``signoff run`` on the tile and then on the top
+     - everything above, then ``signoff run`` on the tile and then on the top, and the project's own checks (see "Sign-off")
    * - ``make ci``
      - global placement of the tile with the CI checks (``make ci-hakone_corr`` for the top)
    * - ``make build/<level>/<stage>.odb``
@@ -100,9 +100,9 @@ You run every target from the repository's root.
    * - ``make clean-<level>``
      - removes the level's build folder
 
-``THREADS`` (default 4) fixes the thread count of every OpenROAD run, so that a run repeats exactly. Detailed routing of the top is best run alone with ``THREADS=8``, for example ``make THREADS=8 build/hakone_corr/route.odb``. ``SDC_corr_tile`` and ``SDC_hakone_corr`` name the functional constraints (default ``constraints/<level>.func.sdc``).
+``THREADS`` (default 4) fixes the thread count of every OpenROAD run, so that a run repeats exactly. You should run detailed routing of the top alone with ``THREADS=8``, for example ``make THREADS=8 build/hakone_corr/route.odb``. ``SDC_corr_tile`` and ``SDC_hakone_corr`` name the functional constraints (default ``constraints/<level>.func.sdc``).
 
-A stage reruns when the content of its inputs changes, never because of a file date. Before each stage make writes ``build/<level>/<stage>.inputs.sha``, the SHA-256 of every input file and of the settings, and it rewrites that file only when the hashes differ. The stage depends on the hash file alone, so a fresh checkout over an old build folder rebuilds nothing. Note that ``setup.tcl`` is an input of every stage, so a change there reruns the level from synthesis, and a new tile view reruns the top from its floorplan.
+A stage reruns when the content of its inputs changes, never because of a file date. Before each stage make writes ``build/<level>/<stage>.inputs.sha``, the SHA-256 of every input file and of the settings, and it rewrites that file only when the hashes differ. The stage depends on the hash file alone, so a fresh checkout over an old build folder rebuilds nothing. Note that a change to ``setup.tcl`` reruns the level from synthesis, because that file is an input of every stage, and that a new tile view reruns the top from its floorplan.
 
 The RTL file list comes from ``designs/corr_tile.json`` for the tile and ``design.json`` for the top. Without those files every file in ``rtl/`` is read.
 
@@ -159,7 +159,7 @@ Settings by stage
 
 Synthesis maps logic with ``flow/lib/abc_delay.script``, a delay-oriented mapping without buffering or sizing, which OpenROAD does after placement. On the tile it gave 0.36 ns more slack than ``abc_area.script`` for 5% more area and 16% more cells, measured on the netlists without wires. Flops are named after their registers, so that timing reports and the picture show the unit. Hard blocks stay black boxes, and their instances lose the parameters that the front end leaves on them, because OpenSTA's netlist reader takes no parameters on a cell.
 
-Every stage fails when a name in the constraints matches nothing, which it finds from the timer's warnings while the constraints are read. The flow then lifts the case analysis on the scan enable, because ``repair_design`` left the net unbuffered while it was held. At the top level that net reached 73 ns of slew, and through the SRAM enable gates it gave the memories 29 ns of setup time. Sign-off holds ``scan_en`` by case analysis in each mode, so no path from it is ever timed there. The stages from placement on cut those paths with a false path of their own, because with the scan enable free the top's flops on ``reg_clk`` see it as a ``clk`` input with a 10 ps window, and repair would work on that path in vain. The CI check counts unconstrained endpoints before that cut.
+Every stage fails when a name in the constraints matches nothing, which it finds from the timer's warnings while the constraints are read. The flow then lifts the case analysis on the scan enable, because ``repair_design`` left the net unbuffered while it was held. At the top level that net reached 73 ns of slew, and through the SRAM enable gates it gave the memories 29 ns of setup time. No path from ``scan_en`` is timed in sign-off, because sign-off holds it by case analysis in each mode. The stages from placement on cut those paths with a false path of their own, because with the scan enable free the top's flops on ``reg_clk`` see it as a ``clk`` input with a 10 ps window, and repair would work on that path in vain. The CI check counts unconstrained endpoints before that cut.
 
 Signal routing starts at Metal2, because Metal1 carries the cells' pins and rails. All tracks lie on the cells' grid, 0.48 um apart across and 0.42 um apart up, on Metal1 to Metal5.
 
@@ -188,11 +188,11 @@ A chain never ends on the first stage of a synchronizer (a flop or output net na
 Clock trees
 -----------
 
-Both levels build their trees with the kit's fanout limit of 8 on clock nets too, so leaf clusters take 8 sinks at most, with ``sg13g2_buf_4``, ``_8`` and ``_16`` and a ``sg13g2_buf_16`` at the root. The builder's dummy loads are turned off, because it finds no layout for its dummy inverter on this kit (CTS-0118). After the tree the stage sets ``::clock_tree_built`` and reads the functional constraints again, so the clocks are propagated and the port budgets count from the mean register arrival. Setup is then repaired at the slow corner and hold at the fast corner with both corners loaded, with a hold margin of 0.05 ns.
+Both levels build their trees with the kit's fanout limit of 8 on clock nets too. Leaf clusters take 8 sinks at most, with ``sg13g2_buf_4``, ``_8`` and ``_16`` and a ``sg13g2_buf_16`` at the root. The builder's dummy loads are turned off, because it finds no layout for its dummy inverter on this kit (CTS-0118). After the tree the stage sets ``::clock_tree_built`` and reads the functional constraints again, so the clocks are propagated and the port budgets count from the mean register arrival. Setup is then repaired at the slow corner and hold at the fast corner with both corners loaded, with a hold margin of 0.05 ns.
 
 The tile's tree is the builder's own. On ``col_in`` the -0.5 ns minimum input delay makes the hold repair put about 0.5 ns of delay cells in front of the column register (two ``sg13g2_dlygate4sd3_1`` on each bit, with at least 0.05 ns of hold slack left at the fast corner).
 
-At the top the tree is built by region from the floorplan (``flow/hakone_corr/clock.tcl``), because the builder's own tree over the whole L failed three times for one reason. It laid its H over the bounding box of the L, its branch points fell in the notch and on the SRAMs, legalization moved those buffers up to 900 um, and the best macro skew it reached was 1.102 ns (run records 07 to 09). The script works as follows, and every object is found by query.
+At the top the tree is built by region from the floorplan (``flow/hakone_corr/clock.tcl``), because the builder's own tree lays its H over the bounding box of the L. Its branch points then fall in the notch and on the SRAMs, and legalization moves those buffers far from their loads (run records 07 to 09). The script works as follows, and every object is found by query.
 
 1. It takes the tiles' and SRAMs' clock pins off the clock net, for trunks of their own.
 2. It finds the notch corner, the corridor (the rows that reach under the notch), the banks' west edge and the tiles, and splits the top into seven regions: the arm west of the banks in two halves, the channel between the banks, and one corridor segment above each tile, split in the channels.
@@ -204,8 +204,8 @@ At the top the tree is built by region from the floorplan (``flow/hakone_corr/cl
 
 Two more edits follow the tree:
 
-* The 66 ``col_bus`` registers are clocked about 0.2 ns late, behind pads on their leaves. They were put late when the column equalizers' products, sum and rounding lay in front of them. Since the equalizer gained its third stage only the sum and rounding do, and the lag is kept because their outputs still reach ``u_tile0``'s column pins over a short wire against the tile's 3.8 ns input budget.
-* Each reset net with more than 64 loads is rebuilt as a balanced tree of ``sg13g2_buf_8``, eight loads to a buffer, grouped by place, with a ``sg13g2_buf_16`` at the root. Placement had buffered the core reset as a chain eight ``sg13g2_buf_1`` deep, 5.3 ns long, and in scan shift, where ``test_mode`` passes ``rst_n`` around its synchronizer, that path is bounded by one core period.
+* The 66 ``col_bus`` registers are clocked about 0.2 ns late, behind pads on their leaves. The column equalizers' sum and rounding lie in front of them, and their outputs reach ``u_tile0``'s column pins over a short wire against the tile's 3.8 ns input budget.
+* Each reset net with more than 64 loads is rebuilt as a balanced tree of ``sg13g2_buf_8``, grouped by place, with a ``sg13g2_buf_16`` at the root. Each buffer takes seven loads, one under the fanout limit of 8, so that an antenna diode added by routing keeps the net within the limit. Without the tree, placement buffers the core reset as a chain of ``sg13g2_buf_1`` (eight deep and 5.3 ns long in run record 08). In scan shift, where ``test_mode`` passes ``rst_n`` around its synchronizer, that path is bounded by one core period.
 
 The ``clock:`` lines of the cts log give the regions, the clones, the pads and the arrivals reached. ``tests/clock/regions.tcl`` reports the arrivals by region, the tile and SRAM pins, the clock slew at the typical corner and the clock buffers of a cts or grt database, and with ``CLOCK_WRITE`` it writes the netlist and per-corner SPEF that ``tests/clock/run.sh`` measures.
 
@@ -223,7 +223,7 @@ The database and the DEF are always written before ``extract_parasitics``, becau
 Parasitics by corner
 --------------------
 
-The kit has one set of extraction rules (``rcx_patterns.rules``). Sign-off times the slow corner on that capacitance times 1.12 and the fast corner on times 0.88, so the flow scales it the same way wherever it times the design. ``set_corner_rc`` in ``flow/lib/load.tcl`` reads the platform's layer and wire RC (``setRC.tcl``) and sets it once per loaded corner with ``set_layer_rc -corner`` and ``set_wire_rc -corner``, the capacitance scaled by the corner's factor, so placement and global-route estimates and every repair aim at sign-off's figures. After detailed routing ``extract_by_corner`` extracts once and writes three SPEF files: the nominal one for the typical corner, then ``adjust_rc`` scales coupling and ground capacitance to 1.12 for the slow file and to 0.88 for the fast one. The ECO, final and views stages read the file of each corner. Resistance is not scaled, because sign-off does not scale it. Note that the clock stage sets the clock wire RC from one layer (``set_wire_rc -clock -layer``) without a corner, so clock-wire estimates before routing stay nominal.
+The kit has one set of extraction rules (``rcx_patterns.rules``). Sign-off times the slow corner on that capacitance times 1.12 and the fast corner on times 0.88. The flow scales it the same way wherever it times the design. ``set_corner_rc`` in ``flow/lib/load.tcl`` reads the platform's layer and wire RC (``setRC.tcl``) and sets it once per loaded corner with ``set_layer_rc -corner`` and ``set_wire_rc -corner``, the capacitance scaled by the corner's factor, so placement and global-route estimates and every repair aim at sign-off's figures. After detailed routing ``extract_by_corner`` extracts once and writes three SPEF files: the nominal one for the typical corner, then ``adjust_rc`` scales coupling and ground capacitance to 1.12 for the slow file and to 0.88 for the fast one. The ECO, final and views stages read the file of each corner. Resistance is not scaled, because sign-off does not scale it. Note that clock-wire estimates before routing stay nominal, because the clock stage sets the clock wire RC from one layer (``set_wire_rc -clock -layer``) without a corner.
 
 ECO
 ---
@@ -237,17 +237,17 @@ ECO
 5. It removes the wires of each net whose pins changed or whose cells moved or changed, finishes the incremental global route, routes in detail, repairs antennas as the route stage does, and fills the rows.
 6. It writes ``eco.odb``, then extracts it by corner as the route stage does, so that its report shows what sign-off will read.
 
-The top's ``eco_edits`` repairs slew and capacitance with a 20% margin, then setup with gate sizing and pin swaps only, then hold with the usual margin. ``sg13g2_buf_1``, ``_2`` and the three delay cells are kept out of its design repair, because the ECO times the nets that it creates without wires until they are routed. In run record 10 it split a reset-tree net with a ``sg13g2_buf_1``, which drove 0.41 pF once routed and cost the reset into ``u_tile3`` 1.9 ns. Setup is repaired with a margin of 0.05 ns on the route stage's scaled parasitics. Before the flow scaled them, sign-off read 0.29 ns less slack than the flow on the first routed top, and the ECO needed a 0.3 ns margin. Setup repair leaves out rebuffering, because the resizer found no global route for some nets of a routed database (RSZ-0074). In a trial on the first routed top, run by hand without the margin, the edits added 160 cells and resized 28, 521 nets were routed again, and the detailed router ended without a violation.
+The top's ``eco_edits`` repairs slew and capacitance with a 20% margin, then setup with gate sizing and pin swaps only, then hold with the usual margin. ``sg13g2_buf_1``, ``_2`` and the three delay cells are kept out of its design repair, because the ECO times the nets that it creates without wires until they are routed. In run record 10 it split a reset-tree net with a ``sg13g2_buf_1``, which drove 0.41 pF once routed (1.9 ns through that buffer) and took the reset into ``u_tile3`` from +0.142 ns at the route stage to -0.216 ns. Setup is repaired with a margin of 0.05 ns on the route stage's scaled parasitics. Setup repair leaves out rebuffering, because the resizer found no global route for some nets of a routed database (RSZ-0074).
 
 GDS
 ---
 
-``flow/lib/gds.tcl`` streams ``final.def`` with KLayout. It reads the DEF with the platform's layer map ``sg13g2.map``, which puts pins on datatype 2 and their labels on datatype 25, where the kit's decks look for them. Every LEF is named by its full path, because a technology file would look for LEFs beside the DEF and the GDS would silently lose its vias. The abstract cells are then emptied and filled from the kit's cell GDS, the SRAMs' GDS and, at the top, the tile's ``final.gds``. A cell of the same name in a later file replaces the earlier one, since the tile's GDS holds the kit's cells again. The stream fails on any cell left without a layout, except the SRAMs' empty bit-cell placeholders.
+``flow/lib/gds.tcl`` streams ``final.def`` with KLayout. It reads the DEF with the platform's layer map ``sg13g2.map``, which puts pins on datatype 2 and their labels on datatype 25, where the kit's decks look for them. Every LEF is named by its full path, because a technology file would look for LEFs beside the DEF and the GDS would silently lose its vias. The abstract cells are then emptied and filled from the kit's cell GDS, the SRAMs' GDS and, at the top, the tile's ``final.gds``. A cell of the same name in a later file replaces the earlier one, because the tile's GDS holds the kit's cells again. The stream fails on any cell left without a layout, except the SRAMs' empty bit-cell placeholders.
 
 Views and hand-off
 ------------------
 
-The views stage writes each level's abstract and one Liberty model per corner from ``final.odb`` and the final SPEF of that corner. The abstract's obstructions are the level's own shapes bloated by one pitch (``write_abstract_lef -bloat_factor 1``). For the L-shaped top the writer keeps the bounding box and fills the notch with obstructions on every layer, so the stage cuts the notch out of each obstruction and adds the outline as a polygon on the ``OVERLAP`` layer. The level above then sees the notch free. An abstract that blocks every layer holding a shape left the global cells at the tiles' column pins without capacity, because each of them lies mostly inside a tile, and the top's global route then overflowed by 1,395 in the channels between the tiles. With the bloated shapes, and no diodes on the column bus (see "Routing"), the top routes globally without overflow. Each corner is written in a session that loads that corner alone, because with several corners loaded every model takes the slow clock-to-output. The constraints are read with ``set_driving_cell`` ignored, because ``write_timing_model`` would count the clock port's driver into every arc. The models carry the clock tree arcs from which the top balances its trunk.
+The views stage writes each level's abstract and one Liberty model per corner from ``final.odb`` and the final SPEF of that corner. The abstract's obstructions are the level's own shapes bloated by one pitch (``write_abstract_lef -bloat_factor 1``). For the L-shaped top the writer keeps the bounding box and fills the notch with obstructions on every layer. The stage therefore cuts the notch out of each obstruction and adds the outline as a polygon on the ``OVERLAP`` layer. The level above then sees the notch free. An abstract that blocks every layer holding a shape left the global cells at the tiles' column pins without capacity, because each of them lies mostly inside a tile, and the top's global route then overflowed by 1,395 in the channels between the tiles. With the bloated shapes, and no diodes on the column bus (see "Routing"), the top routes globally without overflow. Each corner is written by an OpenROAD run that loads that corner alone, because with several corners loaded every model takes the slow clock-to-output. The constraints are read with ``set_driving_cell`` ignored, because ``write_timing_model`` would count the clock port's driver into every arc. The models carry the clock tree arcs from which the top balances its trunk.
 
 The abstract writer leaves out antenna figures. The stage therefore adds them to every signal pin of the abstract from the database: ``ANTENNAGATEAREA`` is the sum of the gate areas of the cell inputs on the pin's net, and ``ANTENNADIFFAREA`` the sum of the diffusion areas of its drivers and diodes, both taken from the kit's cell LEF. A tile input thus shows the gates behind it and the diode beside it, and a tile output its driver. A cell pin on such a net with no figure in the cell LEF stops the stage.
 
@@ -276,137 +276,38 @@ The abstract writer leaves out antenna figures. The stage therefore adds them to
 Sign-off
 --------
 
-``make signoff`` builds both levels to GDS and their hand-off, then runs ``signoff run signoff/corr_tile.toml --out build/signoff/corr_tile`` and ``signoff run signoff/hakone_corr.toml --out build/signoff/hakone_corr``. The top's run finds the tile's report under ``build/signoff``. Sign-off reads ``build/<level>/synth.v``, ``final.odb`` and ``final.gds``.
+``make signoff`` builds both levels to GDS and their hand-off, then runs ``signoff run signoff/corr_tile.toml --record --out build/signoff/corr_tile`` and ``signoff run signoff/hakone_corr.toml --record --out build/signoff/hakone_corr``. The top's run finds the tile's report under ``build/signoff``. Sign-off reads ``build/<level>/synth.v``, ``final.odb`` and ``final.gds``.
 
-Results
--------
+The target then runs the project's own checks (see the Hakone-CORR verification):
 
-The tile was built from synthesis to GDS with ``EQ_TAPS`` of 2. Setup is at the slow corner and hold at the fast corner. Up to placement the clocks are ideal, after it they are propagated. The place, cts and grt figures rest on estimated parasitics, the route figures on extracted ones.
+* the floorplan check on each level's final database, with the floorplan database for the utilization item
+* the scan shift simulation of each level
+* the four-state check (``tests/xprop/run.sh``)
+* the flat timing script and the clock script on the sign-off outputs
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Worst setup
-     - Total setup
-     - Worst hold
-     - Cells
-     - Cell area
-     - Other
-   * - place
-     - +0.163 ns
-     - 0
-     - -0.413 ns
-     - 18,146
-     - 266,742 um2
-     -
-   * - cts
-     - +0.110 ns
-     - 0
-     - +0.050 ns
-     - 18,802
-     - 291,400 um2
-     - insertion 1.22 to 1.39 ns, skew 0.165 ns
-   * - grt
-     - -0.152 ns
-     - -0.886 ns
-     - +0.064 ns
-     - 19,049
-     - 294,205 um2
-     - no overflow, 33.6% of the tracks used
-   * - route
-     - +0.295 ns
-     - 0
-     - +0.068 ns
-     - 19,067
-     - 294,303 um2
-     - no router marker, no antenna violation after one round (18 diodes)
-
-The top level was built against the routed tile's views up to global route.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Worst setup
-     - Total setup
-     - Worst hold
-     - Cells
-     - Other
-   * - place
-     - -0.012 ns
-     - -0.012 ns
-     - -0.701 ns
-     - 42,507
-     -
-   * - cts
-     - -0.203 ns
-     - -1.354 ns
-     - +0.041 ns
-     - 45,259
-     - insertion 2.45 to 3.01 ns at the top's registers and 2.49 to 2.66 ns at the tiles', skew 0.56 ns over the macro, tile clock pins within 2 ps of each other
-   * - grt, before repair
-     - -1.185 ns
-     - -79.398 ns
-     - -0.495 ns
-     - 45,657
-     - no overflow, 3,307,010 um of wire, 25.2% of the tracks used
-   * - grt
-     - -1.029 ns
-     - -37.165 ns
-     - +0.013 ns
-     - 46,979
-     - no overflow after the repairs' reroutes, 398 block diodes
-
-The first global routes of the top overflowed at the upper end of the column pins, in the global cells from y = 640 um to 684 um. Every overflowing cell held column-bus nets between two tiles, and the worst lay in the channels, with 18 vertical wires for 17 tracks. Each of those 198 nets had a diode on the corridor's first row, so its wire ran from the pins up the channel to the corridor, and the nets that found no track there detoured over the tiles. With those diodes left out, the same placement routes with no overflow.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Metal2
-     - Metal3
-     - Metal4
-     - Metal5
-     - Wire
-   * - a diode on every tile input
-     - 3
-     - 5
-     - 23
-     - 4
-     - 3,356,215 um
-   * - no diode on the column bus between tiles
-     - 0
-     - 0
-     - 0
-     - 0
-     - 3,307,010 um
-
-The worst setup path after the tree runs from a column equalizer's coefficient register, clocked behind its clock gate about 0.4 ns after the ungated registers, into ``col_bus``. With global-route parasitics the worst path before repair is the reset recovery from ``u_rst_core.sync2_reg`` through a chain of ``sg13g2_buf_1`` to the column equalizers. After repair it ends at ``col_bus[0]_reg/D``, and the clock skew reads 1.1 ns at the slow corner.
-
-``signoff run signoff/corr_tile.toml --only timing,layout,decks`` passes on the routed tile: setup +0.045 ns at the slow corner with maximum RC, hold +0.060 ns at the fast corner with minimum RC, clock skew 0.167 ns, insertion 1.26 ns, static drop 0.09%, DRC and LVS clean. The groups of function and logic were not run here.
+Every step runs even after one has failed, and the target fails at the end if any step failed. The figures of every run are in the table of the Hakone-CORR runs and in its run records.
 
 CI check
 --------
 
 ``make ci`` runs the gpl stage of the tile and fails on any of these:
 
-* a name in the constraints that matches nothing;
-* an unconstrained endpoint (``check_setup -unconstrained_endpoints``);
-* a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another;
-* a grid shape that is not connected (``check_power_grid -floorplanning``), or a supply pin of any cell without a net.
+* a name in the constraints that matches nothing
+* an unconstrained endpoint (``check_setup -unconstrained_endpoints``)
+* a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another
+* a grid shape that is not connected (``check_power_grid -floorplanning``), or a supply pin of any cell without a net
 
-Cells are not yet on rows after global placement, so the supply pins are checked by connection here. The place stage runs the full ``check_power_grid`` after legalization. The first three checks run before placement, so that a broken input fails within a minute.
+The supply pins are checked by connection here, because cells are not yet on rows after global placement. The place stage runs the full ``check_power_grid`` after legalization. The first three checks run before placement, so that a broken input fails within a minute.
 
 Every OpenROAD run writes its whole output to ``build/<level>/logs/<stage>.log``, and make prints the last lines of the log when a run fails.
 
 Tile floorplan
 --------------
 
-The outline is frozen with the RTL at 686.88 x 699.30 um: a core of 1,411 sites (0.48 um) by 183 rows (3.78 um), with 4.80 um on each side and 3.78 um at the north and south edges. It was first sized from the synthesized cell area, with every flip-flop counted at the area of its scan twin, at 54% utilization and a height 1.02 times the width. The floorplan now reports the utilization that the cell area gives in that fixed core, so a later RTL change for timing does not move the die.
+The tile's die is 686.88 x 699.30 um. Its core of 1,411 sites (0.48 um) by 183 rows (3.78 um) leaves 4.80 um on each side and 3.78 um at the north and south edges. The outline was derived from the synthesized cell area, with every flip-flop counted at the area of its scan twin, at 54% utilization and a height 1.02 times the width, and it is now frozen with the RTL. The floorplan reports the utilization that the current cell area gives in that core, and a later RTL change for timing does not move the die.
 
 Bit ``i`` of ``col_in`` (west edge) and of ``col_out`` (east edge) sits at the same height on Metal3, 1.68 um apart, from 20 um below the north-east and north-west corners downward. A tile placed east of another therefore meets it with straight wires. Every other pin is on Metal2 along the north edge, 1.92 um apart, from 10.08 um east of the north-west corner. In order they are ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``row_in``, ``eqc_valid``, ``eqc_sel``, ``eqc_data``, ``dmp_shift`` and ``dmp_data``. The group ends 171.4 um from the corner. The die's width and height are multiples of the track pitches, so every pin stays on a track of the top level.
 
 The grid has Metal1 rails, Metal4 straps 1.6 um wide and Metal5 straps 2.2 um wide, both at a pitch of 50.4 um. The Metal5 straps are the tile's supply pins, which the top level joins from TopMetal1.
 
-The placer arranges the slices on its own, and no region is drawn. Regions found by instance name were tried: the column register at the west end of a north band that also held the equalizers and the row copies, and each slice's registers with their fan-in cones in one of eight strips from west to east, released after global placement. The placement then followed the architecture's tile floorplan, but the worst setup slack after placement fell from +0.089 ns to +0.060 ns, and to -0.897 ns with the equalizers in a region of their own. The worst path was the same in every run, from the swap marker ``row_in[16]`` through the coefficient select into the equalizers' tap-term registers.
+The placer arranges the slices on its own, and no region is drawn, because regions for the slices and the equalizers cost setup slack after placement (run record 04).

@@ -1,7 +1,7 @@
 Hakone-CORR interface
 =====================
 
-Hakone-CORR is seen from outside through four functional ports: the sample input, the timing strobe, the readout and the register port. This document gives what you see at each of them, the register map and the frame format. The arithmetic and the timing rules behind the results are in the Hakone-CORR plan.
+Hakone-CORR is seen from outside through four functional ports: the sample input, the timing strobe, the readout and the register port. The arithmetic and the timing rules behind the results are in the Hakone-CORR plan.
 
 Ports
 -----
@@ -153,7 +153,7 @@ Timing strobe
      - observation B
      - corrected and accumulated
 
-A ``tim_dump`` that stays high for several cycles counts as a pulse in each of them. How pulses on and off the 1,024-cycle boundary are handled is given in the plan.
+A ``tim_dump`` that stays high for several cycles counts as a pulse in each of them. How pulses on and off the 1,024-cycle boundary are handled is given in the Hakone-CORR plan, section Dump timing.
 
 Readout
 ~~~~~~~
@@ -268,7 +268,7 @@ Addresses are word addresses. Unlisted addresses read as 0 and ignore writes. Fi
      - \-
      - write: [15:0] with the staged low half, written as equalizer word ``COEF_ADDR``. Read: bits 47:32 of that word
 
-``CORR_DATA``, ``EQ_DATA_HI`` and the reads of ``EQ_DATA_LO`` access a memory at the address in ``COEF_ADDR``. A write to ``EQ_DATA_LO`` alone changes no memory word, so a coefficient word is always written whole.
+``CORR_DATA``, ``EQ_DATA_HI`` and the reads of ``EQ_DATA_LO`` access a memory at the address in ``COEF_ADDR``. A coefficient word is always written whole, because a write to ``EQ_DATA_LO`` alone changes no memory word.
 
 Correction coefficients are held as 12-bit two's complement numbers in Q1.10, so 1024 is unit gain. Correction word ``{set[1:0], baseline[5:0]}`` holds the coefficient of one baseline in one set, with the real part in bits 27:16 and the imaginary part in bits 11:0.
 
@@ -323,7 +323,7 @@ Where requests meet
      - The fold has the memory from the cycle in which its ``tim_dump`` is registered until its last write. A register access waits for the end of that window. A register write to a word that a calibration write has just updated therefore lands after it and wins.
    * - equalizer memory
      - coefficient loader and a register access
-     - The loader has the memory for the whole load. A register access waits until the load has finished, so a load copies each word either wholly before or wholly after a register write.
+     - The loader has the memory for the whole load. A register access waits until the load has finished. A load therefore copies each word either wholly before or wholly after a register write.
    * - loader
      - a write to ``EQ_LOAD`` while a load is busy or a loaded set waits for its swap
      - The write is refused and ``STATUS`` [1] is set. The set in progress is unchanged.

@@ -31,7 +31,7 @@ The active taps of an equalizer apply to every output from the swap instant on (
 Cross-products and short sums
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Baseline ``b = 8r + c`` takes the product of equalized row ``r`` and the conjugate of equalized column ``c``. With ``r = a + jb`` and ``c = x + jy`` the product is ``(ax + by) + j(bx - ay)``, at most 98 in each part. Each part is added into an 18-bit short accumulator. 1,024 products of at most 98 sum to at most 100,352, so the accumulators never wrap. A restart marker loads the product of the marked instant in place of the sum.
+Baseline ``b = 8r + c`` takes the product of equalized row ``r`` and the conjugate of equalized column ``c``. With ``r = a + jb`` and ``c = x + jy`` the product is ``(ax + by) + j(bx - ay)``, at most 98 in each part. Each part is added into an 18-bit short accumulator. The accumulators never wrap, because 1,024 products of at most 98 sum to at most 100,352. A restart marker loads the product of the marked instant in place of the sum.
 
 Correction
 ~~~~~~~~~~
@@ -59,7 +59,7 @@ The product ``c * m`` and the difference are complex, with ``T`` real, so the im
 Pipeline and cycle table
 ------------------------
 
-Call the rising edge of ``clk`` that registers the sample of instant ``n`` (and ``tim_dump`` of the same cycle) edge ``n``. ``D0`` is 1: the feeders' first register is the marker stage, where the dump timer's decision for instant ``n`` joins the samples, and the column samples pass the same stage.
+Call the rising edge of ``clk`` that registers the sample of instant ``n`` (and ``tim_dump`` of the same cycle) edge ``n``. ``D0`` is 1. The feeders' first register is the marker stage, where the dump timer's decision for instant ``n`` joins the samples, and the column samples pass the same stage.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +92,12 @@ Call the rising edge of ``clk`` that registers the sample of instant ``n`` (and 
      - short accumulators and shadow register of tile ``k``
      - same
 
-An equalizer registers the sample window with the active taps, then the tap terms, then the rounded and saturated sum. The column and row equalizers are the same module, so they have the same latency ``L_eq`` of 3 (``EQ_STAGES``) and it cancels. The restart and capture markers leave the marker stage through ``EQ_STAGES`` registers, so they reach tile 0 with the equalized sample of their instant. A register that the top level puts on the wires to a tile is one of the ``D0 + k`` feeder registers. No register is ever added to the column bus, because the alignment needs exactly one cycle per tile.
+An equalizer registers the sample window with the active taps, then the tap terms, then the rounded and saturated sum. The column and row equalizers are the same module. Their latency ``L_eq`` of 3 (``EQ_STAGES``) is therefore the same, and it cancels. The restart and capture markers leave the marker stage through ``EQ_STAGES`` registers, so they reach tile 0 with the equalized sample of their instant. A register that the top level puts on the wires to a tile is one of the ``D0 + k`` feeder registers. No register is ever added to the column bus, because the alignment needs exactly one cycle per tile.
 
 Dump timing
 -----------
 
-The dump timer works at the marker stage on the registered ``tim_dump``. Its 1,024-cycle counter marks a boundary on every instant at which it is 0, and every boundary restarts the short accumulators, so no sum holds more than 1,024 products. At each instant the timer decides as follows.
+The dump timer works at the marker stage on the registered ``tim_dump``. Its 1,024-cycle counter marks a boundary on every instant at which it is 0. Every boundary restarts the short accumulators, and no sum holds more than 1,024 products. At each instant the timer decides as follows.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +136,11 @@ A noise-on dump at boundary ``B1`` and a noise-off dump at ``B2`` form a used pa
 Fold
 ----
 
-The fold engine reads the 64 dump words in baseline order, tile 0 first, and reads a tile's words only after that tile has captured them. Every memory is single-port, so each baseline costs a read and a write in the visibility bank, and the fold takes 128 port cycles. The correction memory is read for every baseline and, in the fold of a noise-off dump that completes a used pair, written with the updated coefficient in the same 128 port cycles. The fold of a noise-on dump shifts the 64 raw words into the hold store, a 64-word shift register of 36 bits.
+The fold engine reads the 64 dump words in baseline order, tile 0 first, and reads a tile's words only after that tile has captured them. Because every memory is single-port, each baseline costs a read and a write in the visibility bank, and the fold takes 128 port cycles. The correction memory is read for every baseline and, in the fold of a noise-off dump that completes a used pair, written with the updated coefficient in the same 128 port cycles. The fold of a noise-on dump shifts the 64 raw words into the hold store, a 64-word shift register of 36 bits.
 
 The fold window counts ``clk`` cycles from the edge that registers ``tim_dump`` to the edge at which the memory takes the last write of that dump. It must end within 160 cycles. The core keeps the longest window since reset in ``FOLD_MAX``.
 
-The train of 64 words starts at tile 0's capture, and the later tiles capture while it runs, so only tile 0's capture adds to the window.
+Only tile 0's capture adds to the window, because the train of 64 words starts at tile 0's capture and the later tiles capture while it runs. A calibration write ends the window two cycles later than a visibility write. The product ``c * m`` leaves the multiplier one cycle after the product of the dump word, and the update takes 4 stages where the add and saturate take 3.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +153,8 @@ The train of 64 words starts at tile 0's capture, and the later tiles capture wh
      - 3
    * - correction multiply
      - 3
-   * - add and saturate, or calibration
-     - 3, or 4
+   * - add and saturate, or the ``c * m`` product and the update
+     - 3, or 5
    * - train of 64 words, two port cycles each, to the last request
      - 126
    * - write latency
@@ -188,7 +188,7 @@ Clocks, resets and modes
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` clears the datapath, the tiles and the registers, but not the SRAM contents. ``ro_valid`` falls as soon as ``rst_n`` is 0. The rest of the core takes the assertion synchronously, two ``clk`` edges later, through a two-flop synchronizer. This lets a memory cycle that is under way complete, and the flops at the memory pins then see the cleared, idle inputs, so a reset never lands inside a memory write. ``clk`` must therefore run while ``rst_n`` is low, for at least 4 cycles. The release is synchronized too. A register request that arrives during a core reset is held and acknowledged after the reset.
+``rst_n`` clears the datapath, the tiles and the registers, but not the SRAM contents. ``ro_valid`` falls as soon as ``rst_n`` is 0. The rest of the core takes the assertion synchronously, two ``clk`` edges later, through a two-flop synchronizer. This lets a memory cycle that is under way complete. The flops at the memory pins then see the cleared, idle inputs, and a reset never lands inside a memory write. ``clk`` must therefore run while ``rst_n`` is low, for at least 4 cycles. The release is synchronized too. A register request that arrives during a core reset is held and acknowledged after the reset.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -230,16 +230,32 @@ Floorplan
 
 The top level is an L-shaped hard macro. The chip's readout-and-housekeeping block fills the north-east notch, 30% of the width by 40% of the height, and the notch holds no cell, wire or grid of this block. The four tiles sit in one row along the south edge, ``u_tile0`` in the west to ``u_tile3`` in the east, all in orientation R0. A corridor of top-level rows runs over the full width on top of the tile row and on under the notch. The north-west arm above the corridor holds the rest of the top-level logic and the four SRAMs.
 
-The scripts are ``flow/hakone_corr/floorplan.tcl`` and ``flow/hakone_corr/pdn.tcl``. They find every object by query: the tiles by master and name, the SRAMs by master and instance pattern, the tile's size from its LEF, and the ports by pattern. Every size below follows from those queries and from the measured cell area, so you get a new outline whenever the tile or the netlist changes.
+The scripts are ``flow/hakone_corr/floorplan.tcl`` and ``flow/hakone_corr/pdn.tcl``. They find every object by query: the tiles by master and name, the SRAMs by master and instance pattern, the tile's size from its LEF, and the ports by pattern. The outline was derived by the rules below from the first synthesized netlists and is now frozen. The scripts hold its figures and report the utilization that the current netlist gives in it.
 
 The die is drawn as the L itself. ``initialize_floorplan`` in the installed OpenROAD takes a polygon for ``-die_area`` and ``-core_area`` and cuts the rows to it. ``write_def`` then writes a six-corner ``DIEAREA``, and ``pdngen`` keeps the grid inside it. The notch is therefore outside the die, and no blockage is needed there.
 
 Areas
 ~~~~~
 
-The first estimates follow from the cell counts of the Hakone-CORR requirements. A tile of about 15,500 cells is roughly 0.27 mm2 of cells, or about 0.5 mm2 at its starting utilization of 54%. The top-level logic, about 17,000 cells plus the 2,304-bit hold store, is roughly 0.5 mm2 of cells, or about 1.0 mm2 of rows at 52%. The SRAMs take 0.31 mm2 of macros and 0.39 mm2 with their 20 um halos. These estimates gave an outline of about 2.9 by 1.36 mm with a corridor of about 100 um.
+The first estimates follow from the cell counts of the Hakone-CORR requirements. A tile of about 15,500 cells is roughly 0.27 mm2 of cells, or about 0.5 mm2 at its starting utilization of 54%. The top-level logic, about 17,000 cells plus the 2,304-bit hold store, is roughly 0.5 mm2 of cells, or about 1.0 mm2 of rows at 52%. The SRAMs take 0.31 mm2 of macros and 0.39 mm2 with their 20 um halos.
 
-The first synthesis replaced the estimates. The outline was derived from the cell area of the synthesized netlists by the rules below, and it is frozen with the RTL: a tile of 686.88 x 699.30 um, and an L with a bounding box of 2833.92 x 1486.38 um, a notch of 850.08 x 597.24 um and a corridor of 49 rows (185.22 um). The floorplan scripts now hold these figures and report the utilization that the cell area gives in them, so a later RTL change for timing does not move the die. The floorplan check holds each die to them.
+The first synthesis replaced the estimates. The outline is frozen with the RTL, so that a later RTL change for timing does not move the die, and the floorplan check holds each die to these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen size
+     - Value
+   * - tile die
+     - 686.88 x 699.30 um
+   * - bounding box of the L
+     - 2833.92 x 1486.38 um
+   * - notch
+     - 850.08 x 597.24 um
+   * - corridor
+     - 49 rows (185.22 um)
+   * - arm west of the notch
+     - 1983.84 um
 
 Outline
 ~~~~~~~
@@ -278,47 +294,17 @@ The free row area of the top level is the corridor over the full width plus the 
 
 ``free = (1 + a) W h + a W y0 - S``
 
-Before the freeze the script set ``free`` to the cell area divided by ``core_utilization`` (0.52) and solved for ``h``. The cell area is that of the netlist after buffer removal, with every flip-flop counted at the area of its scan twin (``sg13g2_dfrbp_1`` as ``sg13g2_sdfrbp_1``), because scan replacement runs after the floorplan script and the starting utilization is that of the scan netlist. If ``h`` comes out below 80 um, the script warns and keeps 80 um. The top-level logic then starts below 52%, and the tile must become narrower and taller (see "Tile size").
-
-The rules gave the following sizes on the first full-size floorplan (flow run of ``EQ_TAPS`` 2, with the top level floorplanned against the tile's own abstract). The frozen outline came from a later netlist of the same RTL and is given above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Size
-     - Value
-   * - tile standard cells
-     - 0.231 mm2, 0.257 mm2 with scan flip-flops
-   * - top-level standard cells
-     - 0.560 mm2, 0.696 mm2 with scan flip-flops and tie cells
-   * - SRAM macros
-     - 0.307 mm2, 0.391 mm2 with halos
-   * - tile die
-     - 692.64 x 706.86 um at 54%
-   * - die
-     - 2.857 x 1.505 mm, 3.78 mm2 inside the L
-   * - notch
-     - 856.80 x 604.80 um (30.0% x 40.2%)
-   * - corridor
-     - 189.00 um, from 710.64 um up
-   * - channel between the banks
-     - 307.2 um of rows
-   * - top-level free rows
-     - 1.354 mm2
-   * - top-level starting utilization
-     - 51.4%
-
-The corridor is much higher than the first estimate because the top-level logic came out at 1.4 times its estimated area.
+The corridor height ``h`` is solved from this equation with ``free`` set to the cell area divided by ``core_utilization`` (0.52). The cell area is that of the netlist after buffer removal, with every flip-flop counted at the area of its scan twin (``sg13g2_dfrbp_1`` as ``sg13g2_sdfrbp_1``), because scan replacement runs after the floorplan script and the starting utilization is that of the scan netlist. A solution below 80 um is raised to 80 um. The top-level logic would then start below 52%, and the tile would have to become narrower and taller (see "Tile size").
 
 Tile row
 ~~~~~~~~
 
-The tiles are placed at ``y = 0`` from the west channel eastward with ``place_macro -exact``, so every tile lies on the same row of the site grid. All four are R0, so ``col_in`` stays on the west edge and ``col_out`` on the east edge, and the column bus crosses each channel straight on Metal3. The top level has no rows in the tile band at all. The script removes every row below the corridor, so the channels and the west channel stay plain routing channels.
+The tiles are placed at ``y = 0`` from the west channel eastward with ``place_macro -exact``, which puts every tile on the same row of the site grid. All four are R0. ``col_in`` therefore stays on the west edge and ``col_out`` on the east edge, and the column bus crosses each channel straight on Metal3. The top level has no rows in the tile band, because the script removes every row below the corridor. The channels and the west channel thus stay plain routing channels.
 
 Corridor
 ~~~~~~~~
 
-The corridor carries the wires of ``u_tile2`` and ``u_tile3`` west to the fold engine, their pipeline registers and the clock trunk to the four tile clock pins. No SRAM halo reaches into it, because the lower visibility bank starts one halo above its top edge. It runs on under the notch, where ``u_tile3`` has its pin group. The pin group of ``u_tile2`` lies under the lower bank, which blocks Metal1 to Metal4, so its wires too leave through the corridor.
+The corridor carries the wires of ``u_tile2`` and ``u_tile3`` west to the fold engine, their pipeline registers and the clock trunk to the four tile clock pins. No SRAM halo reaches into it, because the lower visibility bank starts one halo above its top edge. It runs on under the notch, where ``u_tile3`` has its pin group. The wires of ``u_tile2`` leave through the corridor too, because its pin group lies under the lower bank, which blocks Metal1 to Metal4.
 
 North-west arm and memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +333,7 @@ North-west arm and memories
      - north edge, 40 um west of the correction memory
      - R0, pins facing south
 
-The SRAM pins are all on the bottom edge, so the two banks face each other across a channel of rows, which is meant for the fold, correction, hold store and readout logic next to the readout pins. The two coefficient memories face south into the middle of the arm, towards the loader and the register file. Sample capture, the column equalizers and the row feeders belong at the west end of the arm above ``u_tile0``, next to the ``smp_data`` pins. No fences are drawn, because the pins and the memory pins pull each group to its place.
+Because the SRAM pins are all on the bottom edge, the two banks face each other across a channel of rows, which is meant for the fold, correction, hold store and readout logic next to the readout pins. The two coefficient memories face south into the middle of the arm, towards the loader and the register file. Sample capture, the column equalizers and the row feeders belong at the west end of the arm above ``u_tile0``, next to the ``smp_data`` pins. No fences are drawn, because the pins and the memory pins pull each group to its place.
 
 The script stops with an error if the coefficient memories do not fit west of bank 0, or if fewer than 10 rows are left between the banks.
 
@@ -411,19 +397,19 @@ Power grid
      - straps over the whole L, the top's supply pins
      - 2.2 um, 37.8 um
 
-The Metal1 rails drop to TopMetal1 through the kit's via stack. The tiles' grid ends in Metal5 straps, which are their supply pins, so the tile macro grid only adds the Metal5 to TopMetal1 vias. ``VDDARRAY!`` joins ``VDD``. ``pdngen`` also pins the Metal1 rails where they reach the die edge, and the script keeps only the TopMetal2 pins, so that the abstract shows the supply on TopMetal2 alone. The pitch of TopMetal1 and TopMetal2 is half the kit's, because the tiles' current also passes through them. The static drop is judged at sign-off, with 1.5% per rail for this level.
+The Metal1 rails drop to TopMetal1 through the kit's via stack. The tile macro grid only adds the Metal5 to TopMetal1 vias, because the tiles' grid ends in Metal5 straps, which are their supply pins. ``VDDARRAY!`` joins ``VDD``. ``pdngen`` also pins the Metal1 rails where they reach the die edge, and the script keeps only the TopMetal2 pins, so that the abstract shows the supply on TopMetal2 alone. The pitch of TopMetal1 and TopMetal2 is half the kit's, because the tiles' current also passes through them. The static drop is judged at sign-off, with 1.5% per rail for this level.
 
 Tile size
 ~~~~~~~~~
 
-The tile's width sets the die width, and its height sets the corridor's floor. Its area is fixed by its own logic at 54%, so only its aspect ratio is free. The north edge of the arm must hold the equalizer memory, the correction memory and bank 0 with their gaps and the west halo, 1,898 um, plus at least 100 um of logic at the west end. The arm west of the notch must therefore be at least 2,000 um wide and the tile about 693 um. Beyond that, a narrower tile gives a taller corridor for the same top-level utilization, and a wider one a lower corridor.
+The tile's width sets the die width, and its height sets the corridor's floor. Its area is fixed by its own logic at 54%, which leaves only its aspect ratio free. A narrower tile gives a taller corridor for the same top-level utilization, and a wider one a lower corridor. The north edge of the arm must hold the equalizer memory, the correction memory and bank 0 with their gaps and the west halo, 1,898 um, and the floorplan script stops if they do not fit.
 
-The tile keeps the aspect ratio of 1.02 (height over width) that its settings give and is sized from the area of its scan netlist. With ``EQ_TAPS`` of 2 the arm comes to 2,000.16 um, because the notch width is rounded down to a site. The corridor that the top then needs (see "Outline") leaves ample room for the tile wires and the clock trunk, so no other aspect ratio is needed.
+The tile keeps the aspect ratio of 1.02 (height over width) that its settings give, and its frozen width of 686.88 um was sized from the area of its scan netlist. The arm west of the notch is then 1,983.84 um wide, which leaves 85.8 um of rows west of the equalizer memory's halo. Sample capture, the column equalizers and the row feeders are not confined to that strip, because the rows below the coefficient memories at the same west end reach down to the corridor. The corridor that the top needs (see "Outline") is more than twice its 80 um minimum and holds the tile wires and the clock trunk. No other aspect ratio is needed.
 
 Clocking
 --------
 
-``clk`` enters at the north edge, in the gap between the correction memory and bank 0 (see "Pins"). A balanced trunk runs from there down to the corridor and along it to the four tile clock pins, so every tile gets its clock with the same delay. Each tile has its own tree behind its clock pin. The top level's own tree is balanced to the insertion delay inside the tiles, so the top's registers and the tiles' registers see one clock arrival. The SRAM clock pins may be clocked earlier than the registers that take their read data, to help the read path (see "Memories").
+``clk`` enters at the north edge, in the gap between the correction memory and bank 0 (see "Pins"). A balanced trunk runs from there down to the corridor and along it to the four tile clock pins, so every tile gets its clock with the same delay. Each tile has its own tree behind its clock pin. The top level's own tree is balanced to the insertion delay inside the tiles. The top's registers and the tiles' registers then see one clock arrival. The SRAM clock pins may be clocked earlier than the registers that take their read data, to help the read path (see "Memories").
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +423,7 @@ Clocking
 
 The tile's port budgets carry the full 0.6 ns of skew (see "Port budgets of the tile").
 
-The clock tree is not built yet. Its settings stand in ``flow/corr_tile/clock.tcl`` and ``flow/hakone_corr/clock.tcl``, which have not been run, so every timing figure so far uses ideal clocks, and insertion delay and skew have not been measured.
+Each level builds its tree in its ``clock.tcl``. The top's tree is built by region (the Hakone-CORR flow, section Clock trees). In run record 10 the insertion delay was at most 3.045 ns and the skew across the macro 0.454 ns at the slow corner.
 
 The tile
 --------
@@ -489,7 +475,7 @@ A dump marker carries both marker bits, a discard only the restart bit. At a cap
 Port budgets of the tile
 ------------------------
 
-The tile is timed alone, so each of its ports carries a budget for the part of the path that lies in the top level. The budgets are the project's own, and the top level must meet the same figures on its side of each port. Every budget counts from the mean clock arrival at the registers, and a ``-min`` delay is 0 unless the table gives one.
+Each port of the tile carries a budget for the part of the path that lies in the top level, because the tile is timed alone. The budgets are the project's own, and the top level must meet the same figures on its side of each port. Every budget counts from the mean clock arrival at the registers, and a ``-min`` delay is 0 unless the table gives one.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +509,7 @@ The tile is timed alone, so each of its ports carries a budget for the part of t
      - 1.786 ns
      - 14 ns
 
-The usable part of the period is 7.142 - 0.21 = 6.932 ns. The skew between any two registers of the macro, tile to tile included, may reach 0.6 ns, and the tile's own timing cannot see the part that lies between tiles, so every tile budget carries it.
+The usable part of the period is 7.142 - 0.21 = 6.932 ns. The skew between any two registers of the macro, tile to tile included, may reach 0.6 ns. Every tile budget carries it, because the tile's own timing cannot see the part that lies between tiles.
 
 **Column bus.** The path runs from the column register at the west edge of one tile, along its north side to the east pins, across a channel of 19.2 um and into the column register of the next tile. Call the launching tile's share ``A`` (clock to output and the run across the tile) and the capturing tile's share ``B`` (pin to register, setup and the hold delay described below). With 0.1 ns for the channel and 0.6 ns of skew, ``A + B`` may be 6.932 - 0.7 = 6.23 ns, and each tile gets half of it, 3.1 ns. The input delay of ``col_in`` is then ``A`` + 0.1 + 0.6 = 3.8 ns, and the output delay of ``col_out`` is 0.1 + 0.6 + ``B`` = 3.8 ns. Each side leaves 6.932 - 3.8 = 3.13 ns inside the tile.
 
@@ -533,4 +519,4 @@ The usable part of the period is 7.142 - 0.21 = 6.932 ns. The skew between any t
 
 **Reset.** ``rst_n`` of a tile is the core reset after ``u_rst_core``. It runs from the synchronizer in the north-west arm along the corridor, up to about 2.5 mm to ``u_tile3``. With 0.8 ns of clock to output, about 2.1 ns of buffered wire and 0.6 ns of skew, the budget is 3.5 ns, and 3.4 ns are left for the tile's own reset tree.
 
-**Scan shift.** Every tile port gets the top level's quarter period (10 ns) plus 4 ns for the route from the top's scan pins to the tile, so 14 ns or 35% of the period. ``col_in`` keeps its ``-min`` of -0.5 ns, because hold does not depend on the period.
+**Scan shift.** Every tile port gets the top level's quarter period (10 ns) plus 4 ns for the route from the top's scan pins to the tile, 14 ns or 35% of the period in all. ``col_in`` keeps its ``-min`` of -0.5 ns, because hold does not depend on the period.

@@ -1,22 +1,22 @@
 Hakone-CORR verification
 ========================
 
-The top-level testbench ``hakone_tb`` drives ``hakone_corr`` only through its ports and compares everything that the ports show with a reference model. The model is the package ``hakone_model_pkg`` in ``tb/hakone_model.sv``. It was written from the Hakone-CORR plan and the Hakone-CORR interface, not from the RTL, and it is bit-exact to their arithmetic and dump timing. Each tile is tested where it stands, through the top level, so the same bench serves ``corr_tile`` with ``dut.u_tile0`` as its instance.
+The top-level testbench ``hakone_tb`` drives ``hakone_corr`` only through its ports and compares everything that the ports show with a reference model. The model is the package ``hakone_model_pkg`` in ``tb/hakone_model.sv``. It was written from the Hakone-CORR plan and the Hakone-CORR interface, not from the RTL, and it is bit-exact to their arithmetic and dump timing. Each tile is tested where it stands, through the top level. The same bench therefore serves ``corr_tile`` with ``dut.u_tile0`` as its instance.
 
 Reference model
 ---------------
 
 The model takes one sample instant at a time: the 128-bit sample, ``tim_dump`` and ``tim_state`` of one ``clk`` cycle, in the order in which the macro registers them. It also takes every register write at the instant at which the bench issues it. From these it computes the following:
 
-- the 16 equalizers, with the active and pending taps, rounding ties away from zero and clipping to plus or minus 7, and the swap instant;
-- the 64 cross-products and the short sums, restarted at every marker;
-- the dump timer, with the first pulse, pulses on and off the boundary, missed pulses, the discards while the taps are not valid, and the activation boundary after a core reset;
-- correction of every dump, the 32-bit saturating accumulation with the first dump of a state written in place, and the skipped integrations;
-- the hold store, the pair rule, ``BROKEN`` and the calibration update;
-- the integration count, the swap of taps and correction set at its last dump, and the frame with its two header words and zeroed absent states;
-- every register of the map, with the reset values.
+- the 16 equalizers, with the active and pending taps, rounding ties away from zero and clipping to plus or minus 7, and the swap instant
+- the 64 cross-products and the short sums, restarted at every marker
+- the dump timer, with the first pulse, pulses on and off the boundary, missed pulses, the discards while the taps are not valid, and the activation boundary after a core reset
+- correction of every dump, the 32-bit saturating accumulation with the first dump of a state written in place, and the skipped integrations
+- the hold store, the pair rule, ``BROKEN`` and the calibration update
+- the integration count, the swap of taps and correction set at its last dump, and the frame with its two header words and zeroed absent states
+- every register of the map, with the reset values
 
-The model does not time the fold, so it cannot predict ``FOLD_MAX``. The bench holds that register to 128 to 160 cycles instead.
+The model does not time the fold and cannot predict ``FOLD_MAX``. The bench holds that register to 128 to 160 cycles instead.
 
 How the bench checks
 --------------------
@@ -39,7 +39,7 @@ Samples and pulses are driven on the falling edge of ``clk`` and the register po
    * - ``CORR_DATA`` write to word 37 waiting behind a calibration fold when a core reset comes (``resets``)
      - the write is acknowledged after the reset and word 37 holds it. Word 0 holds its old or its calibrated value, and ``COEF_ADDR`` reads 0.
    * - ``EQ_DATA_HI`` write with a core reset 0 to 30 cycles after ``reg_req`` rises, one trial per cycle (``resets``)
-     - the word lands whole at the ``COEF_ADDR`` of its issue, or, if the core took the request only after the reset, at word 0 with a low half of 0. At least one trial must land at its own address.
+     - the word lands whole at the ``COEF_ADDR`` that it was issued with, or, if the core took the request only after the reset, at word 0 with a low half of 0. At least one trial must land at its own address.
    * - ``CAL_T`` write raised during a core reset and dropped by a register-port reset (``resets``)
      - ``reg_ack`` stays 0, and ``CAL_T`` holds either the old or the new value
    * - ``INT_LEN`` write with a core reset 0 to 24 cycles after ``reg_req`` rises and a register-port reset inside the core reset (``resets``)
@@ -50,7 +50,7 @@ A run prints one ``PHASE`` line per step and ends with ``BENCH PASS`` or ``BENCH
 Runs
 ----
 
-Each run resets both domains, writes the coefficient memories through the register port and loads a temperature set before its first pulse.
+Each run resets both domains, writes the coefficient memories through the register port and loads a temperature set before its first pulse. The column Covers names the rows of the Hakone-CORR design review and the rules of the Hakone-CORR plan and interface that each run shows.
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +109,12 @@ The first ten runs simulate about 300,000 ``clk`` cycles and take about 4 s of V
 Four-state check
 ----------------
 
-``tests/xprop/run.sh`` simulates the RTL in Icarus Verilog with the kit's memory models (``FUNCTIONAL``) and a model of ``sg13g2_slgcp_1``. It holds every input at 0, applies both resets and fails if any output is X or Z during the 64 ``clk`` cycles after the synchronizers have released. ``+skip_core_reset`` or ``+skip_reg_reset`` leaves one reset unknown, which must make the check fail. Icarus does not parse concurrent assertions, so the script simulates a copy of the RTL without them.
+You can run ``tests/xprop/run.sh`` from any folder. It simulates the RTL in Icarus Verilog with the kit's memory models (``FUNCTIONAL``) and a model of ``sg13g2_slgcp_1``. It holds every input at 0, applies both resets and fails if any output is X or Z during the 64 ``clk`` cycles after the synchronizers have released. ``+skip_core_reset`` or ``+skip_reg_reset`` leaves one reset unknown, which must make the check fail, and ``tests/cases/run.sh`` runs both (see "Bad-input cases"). The script simulates a copy of the RTL without its concurrent assertions, because Icarus does not parse them. ``make signoff`` runs this check too.
 
 Scan shift simulation
 ---------------------
 
-``signoff`` does not trace scan chains, so ``tests/scan/run.sh`` flushes them. Run it from the repository's root:
+``tests/scan/run.sh`` flushes the scan chains, because ``signoff`` does not trace them. Run it from the repository's root:
 
 .. code-block:: sh
 
@@ -123,41 +123,41 @@ Scan shift simulation
 
 The netlists default to ``build/LEVEL/final.v`` and the tile's ``build/corr_tile/final.v``, which is linked into the four tile instances of the top. The script first traces every chain from ``scan_in[i]`` to ``scan_out[i]`` through buffers and delay cells and takes that length as the expected one. The trace also fails a chain that ends on a synchronizer's first stage (``stage1``, ``async1``, ``sync1``), a scan flip-flop whose enable does not come from ``scan_en``, and any scan flip-flop that is on no chain. Then it simulates the netlist in Verilator with cell models from the kit's typical Liberty and its own models of the two clock-gate cells, which ``read_liberty`` leaves out. ``scan_en`` and ``test_mode`` are 1, both resets are inactive and both clocks run at 25 MHz. Each chain's length is measured with a single marker, and a 256-bit pattern (0011 repeated, a chain number byte and a walking marker) must come out exactly one chain length later. The script prints one line per chain and exits with 1 on any failure, and also when the netlist is missing, the trace fails, the build fails or a chain has no result.
 
-It was seen to fail on a netlist with one scan data pin cut, on two swapped scan data pins (through the flip-flops that are left on no chain), on a flip-flop whose clock is tied low, on a chain ending on a synchronizer's first stage and on a scan enable taken from another net. The simulation has no delays, so it does not judge hold or the clock tree, and it does not check that ``A_MEN`` is low while shifting.
+The case ``scan_data_cut`` in ``tests/cases/run.sh`` runs it on a copy of the tile's final netlist with one flip-flop's scan data input tied low, which must fail. The simulation has no delays. It does not judge hold or the clock tree, and it does not check that ``A_MEN`` is low while shifting.
 
 Flat timing and clock targets
 -----------------------------
 
-``signoff`` times the top level against the tile's Liberty view and does not judge timing across the hierarchy, so two short scripts of the project's own read both levels flat. ``tests/flat_timing/run.sh`` links the top's final netlist with the tile's netlist in all four instances, reads the top's parasitics and the tile's once per instance, and times ``func`` and ``shift`` at the slow and fast corners, one corner per session. It reports setup and hold on the column paths from each tile's column register to its east neighbour's (66 startpoints and 66 endpoints each), on the paths between the top and each tile in both directions, and the worst paths anywhere. The table it writes, ``flat_timing.txt``, is the flat timing result between neighbouring tiles. ``tests/clock/run.sh`` measures, on the same flat netlist, the insertion delay from ``clk`` to every register (at most 4.6 ns at the slow corner) and the skew across the whole macro with the tiles' registers included (at most 0.6 ns at every corner), with the worst pair between neighbouring tiles. Both exit with 1 on a miss, an empty group, or a netlist, parasitics file or corner that they cannot read. By default they read the netlists and parasitics that a whole ``signoff`` run writes under ``build/signoff``.
+``signoff`` times the top level against the tile's Liberty view and does not judge timing across the hierarchy. Two short scripts of the project's own therefore read both levels flat. ``tests/flat_timing/run.sh`` links the top's final netlist with the tile's netlist in all four instances, reads the top's parasitics and the tile's once per instance, and times ``func`` and ``shift`` at the slow and fast corners, one corner per ``sta`` run. It reports setup and hold on the column paths from each tile's column register to its east neighbour's (66 startpoints and 66 endpoints each), on the paths between the top and each tile in both directions, and the worst paths anywhere. The table it writes, ``flat_timing.txt``, is the flat timing result between neighbouring tiles. ``tests/clock/run.sh`` measures, on the same flat netlist, the insertion delay from ``clk`` to every register (at most 4.6 ns at the slow corner) and the skew across the whole macro with the tiles' registers included (at most 0.6 ns at every corner), with the worst pair between neighbouring tiles. Both exit with 1 on a miss, an empty group, or a netlist, parasitics file or corner that they cannot read. By default they read the netlists and parasitics that a whole ``signoff`` run writes under ``build/signoff``.
 
-Both read the files that sign-off writes, ``layout/final.v`` and ``parasitics/<kit corner>.spef`` (for example ``slow_1p08V_125C.spef``). ``tests/cases/run.sh``, described under "Floorplan check", shows each of them failing on a bad input.
+Both read the files that sign-off writes, ``layout/final.v`` and ``parasitics/<kit corner>.spef`` (for example ``slow_1p08V_125C.spef``). ``tests/cases/run.sh`` shows each of them failing on a bad input (see "Bad-input cases").
 
 Antennas across the hierarchy
 -----------------------------
 
-The tile's abstract carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every signal pin (see the flow guide, "Views and hand-off"), and each tile input has a diode beside its pin inside the tile. Sign-off's antenna check of the top therefore judges every net that ends on a tile pin, and the flow's ``check_antennas`` sees the same nets. The project's earlier strict copy of the kit's antenna deck, which stood in while the abstract had no figures, is removed, because the project keeps no copy of a check that ``signoff`` makes.
+The tile's abstract carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every signal pin (see the Hakone-CORR flow, section Views and hand-off), and each tile input has a diode beside its pin inside the tile. Sign-off's antenna check of the top therefore judges every net that ends on a tile pin, and the flow's ``check_antennas`` sees the same nets.
 
 Cell accounting
 ---------------
 
-``tests/cells/run.sh [--block LEVEL] [INPUT ...]`` counts every instance of the synthesized netlist and of each stage database of a level by class: synthesis logic, flip-flops and their scan area, clock gates and their copies per region, tie cells, port buffers, the repair buffers of placement, of slew, capacitance and fanout repair, of setup and of hold, the clock tree, the reset tree, antenna diodes, fill and macros. Classes go by instance name and master, so an instance that fits no class is listed as ``UNCLASSIFIED`` and fails the run, as does a database that cannot be read. It prints a table per input and a table of classes by stage in ``build/cells/LEVEL/cells.txt``. A netlist copy with three gates renamed and a database cut in half each fail it in ``tests/cases/run.sh``. It measures and judges no target.
+``tests/cells/run.sh [--block LEVEL] [INPUT ...]`` counts every instance of the synthesized netlist and of each stage database of a level by class: synthesis logic, flip-flops and their scan area, clock gates and their copies per region, tie cells, port buffers, the repair buffers of placement, of slew, capacitance and fanout repair, of setup and of hold, the clock tree, the reset tree, antenna diodes, fill and macros. Classes go by instance name and master. An instance that fits no class is listed as ``UNCLASSIFIED`` and fails the run, as does a database that cannot be read. It prints a table per input and a table of classes by stage in ``build/cells/LEVEL/cells.txt``. It measures and judges no target.
 
 Hand-off constraints
 --------------------
 
-``tests/handoff/check_sdc.tcl`` runs after ``flow/lib/sdc.tcl`` has written a mode's constraints for hand-off, in plain ``sta`` from an empty temporary folder, with ``source`` refused. It reads the hand-off netlist and the Liberty views and fails if the file holds anything but plain SDC commands, names a file path, raises a warning when read, or leaves an output without an output delay, a register without a clock or an input without an input delay or a ``set_max_delay`` bound. It judges ports only. The make rule of each hand-off SDC runs it and fails with it. An SDC with ``source`` of the sign-off tool's helper appended, one without the output delay of a tile's ``dmp_data[3]`` and one without the input delays of ``row_in[0]`` each fail it in ``tests/cases/run.sh``.
+``tests/handoff/check_sdc.tcl`` runs after ``flow/lib/sdc.tcl`` has written a mode's constraints for hand-off, in plain ``sta`` from an empty temporary folder, with ``source`` refused. It reads the hand-off netlist and the Liberty views and fails if the file holds anything but plain SDC commands, names a file path, raises a warning when read, or leaves an output without an output delay, a register without a clock or an input without an input delay or a ``set_max_delay`` bound. It judges ports only. The make rule of each hand-off SDC runs it and fails with it.
 
 Floorplan check
 ---------------
 
-``tests/floorplan/check_floorplan.tcl`` holds a floorplanned or placed database of either level and the flow's settings to the floorplan targets of the Hakone-CORR plan. Run it from the repository's root:
+``tests/floorplan/check_floorplan.tcl`` holds a floorplanned, placed or final database of either level and the flow's settings to the floorplan targets of the Hakone-CORR plan. Run it from the repository's root:
 
 .. code-block:: sh
 
    FP_BLOCK=hakone_corr FP_ODB=build/hakone_corr/floorplan.odb \
      openroad -exit -no_init tests/floorplan/check_floorplan.tcl
 
-``FP_BLOCK`` is ``corr_tile`` or ``hakone_corr``. ``FP_ODB`` defaults to ``build/FP_BLOCK/floorplan.odb`` and ``FP_SETUP`` to ``flow/FP_BLOCK/setup.tcl``, from which the check reads ``core_utilization``, ``signal_top_layer`` and ``supply_top_layer``. It prints one line per item with the measured value and PASS or FAIL, and exits with 1 on any FAIL. An item that cannot be read (a missing file, setting, pin or database) fails.
+``FP_BLOCK`` is ``corr_tile`` or ``hakone_corr``. ``FP_ODB`` defaults to ``build/FP_BLOCK/floorplan.odb`` and ``FP_SETUP`` to ``flow/FP_BLOCK/setup.tcl``, from which the check reads ``core_utilization``, ``signal_top_layer``, ``supply_top_layer`` and ``scan_chains``. It prints one line per item with the measured value and PASS or FAIL, and exits with 1 on any FAIL. An item that cannot be read (a missing file, setting, pin or database) fails.
 
 .. list-table::
    :header-rows: 1
@@ -200,11 +200,11 @@ Floorplan check
      - every flip-flop is a scan flip-flop
    * - scan chain ends
      - both
-     - chains are counted from the scan outputs back through buffers, and none may end on a synchronizer's first stage (``stage1``, ``async1``, ``sync1``). Unstitched chains count 0 and pass
+     - Every ``scan_out`` port traces back through buffers to a scan flip-flop or a tile. As many chains of this level end on a scan flip-flop as ``scan_chains`` names (2 for the tile, 4 at the top), and none ends on a synchronizer's first stage (``stage1``, ``async1``, ``sync1``). A level without chains fails.
 
 The utilization tolerance of 2 points covers the steps in which the outline moves and the cells that placement adds. One corridor row changes the top's free area by about 1.2%, or 0.6 points, and rounding the die height to a row adds up to 0.3 points more. Placement adds 1.3 points on the top and 2.6 points on the tile (flow run of ``EQ_TAPS`` 2), mostly port buffers and the buffer trees that the fanout limit of 8 needs on ``scan_en`` and ``rst_n``. The placed tile then reads 56.4%, while its floorplan passes.
 
-The utilization item is a starting figure, so on a placed database you should name the floorplan database of the same level in ``FP_START_ODB``. The item then reads the cell area and the free rows from that database, and every other item reads ``FP_ODB``:
+The utilization item is a starting figure. On a placed or final database you should therefore name the floorplan database of the same level in ``FP_START_ODB``. The item then reads the cell area and the free rows from that database, and every other item reads ``FP_ODB``, for example:
 
 .. code-block:: sh
 
@@ -212,7 +212,106 @@ The utilization item is a starting figure, so on a placed database you should na
      FP_START_ODB=build/corr_tile/floorplan.odb \
      openroad -exit -no_init tests/floorplan/check_floorplan.tcl
 
-``tests/cases/run.sh`` shows that this check, the clock script and the flat timing script each fail on a bad input. You run it from the repository's root without arguments, and it writes every bad input under ``build/cases`` from the floorplan databases, the sign-off netlists and their parasitics, leaving the originals as they are. On the top level, ``u_tile1`` moved 30 um east must fail tile channels, a standard cell placed in the notch must fail notch keep-out, the notch's inner corner moved west and south by a tenth of the die must fail notch outline, a rectangular die must fail notch outline, a die 10 um taller must fail die size and notch outline, and one corridor row removed must fail corridor. On the tile, ``col_out[0]`` moved 2 um along the east edge must fail the column pin item, and a copy of the tile's settings with ``core_utilization`` at 0.60 must fail utilization. Four ``sg13g2_dlygate4sd3_1`` cells between the tile's ``clk`` port and its first clock buffers must fail insertion delay and skew in the clock script and the paths between the top and the tiles in the flat timing script. The four tiles share one netlist, so that chain moves both ends of every column path alike, and the same chain on the ``clk`` pin of ``u_tile2`` alone must fail the column paths next to that tile. The timing scripts run in ``func`` at the slow and fast corners, two sessions at a time, and a full run takes about 10 minutes. Every check also runs once on the original inputs, and a case counts only if its item passes there and fails on the bad input. The script prints one line per case with ``fails as expected``, ``MISSED``, ``not shown`` (the item fails on the original too) or ``not built``, and it exits with 1 unless every case fails as expected. The same script runs the stand-alone check of the hand-off constraints (see "Hand-off constraints") on three bad files.
+``make signoff`` runs the check in this way on each level's final database.
+
+Bad-input cases
+---------------
+
+``tests/cases/run.sh`` shows that each of the project's own checks fails on a bad input. You run it from the repository's root without arguments. It writes every bad input under ``build/cases`` from the floorplan databases, the final netlists and the sign-off netlists and parasitics, and it leaves the originals as they are. Every check also runs once on the original input, and a case counts only if its item passes there and fails on the bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+     - Bad input
+     - Item that must fail
+   * - ``top_tile_east``
+     - floorplan, top
+     - ``u_tile1`` moved 30 um east
+     - tile channels
+   * - ``top_cell_in_notch``
+     - floorplan, top
+     - a standard cell placed in the notch
+     - notch keep-out
+   * - ``top_notch_grown``
+     - floorplan, top
+     - the notch's inner corner moved west and south by a tenth of the die
+     - notch outline
+   * - ``top_die_rectangle``
+     - floorplan, top
+     - the die drawn as its bounding box
+     - notch outline
+   * - ``top_die_taller``
+     - floorplan, top
+     - the north edge moved 10 um north
+     - die size, notch outline
+   * - ``top_corridor_row_removed``
+     - floorplan, top
+     - the corridor's top row removed
+     - corridor
+   * - ``top_scan_out_cut``
+     - floorplan, top
+     - ``scan_out[8]`` disconnected from its chain
+     - scan chain ends
+   * - ``tile_col_out_moved``
+     - floorplan, tile
+     - ``col_out[0]`` moved 2 um along the east edge
+     - pins col_in west, col_out east
+   * - ``tile_die_taller``
+     - floorplan, tile
+     - the north edge moved 10 um north
+     - die size
+   * - ``tile_utilization_setting``
+     - floorplan, tile
+     - a copy of the settings with ``core_utilization`` at 0.60
+     - utilization
+   * - ``sdc_source``
+     - hand-off SDC, tile
+     - a ``source`` of the sign-off tool's ``sdc.tcl`` appended
+     - commands, paths, read in sta
+   * - ``sdc_port_free``
+     - hand-off SDC, tile
+     - no output delay on ``dmp_data[3]``
+     - constrained
+   * - ``sdc_input_free``
+     - hand-off SDC, tile
+     - no input delays on ``row_in[0]``
+     - constrained
+   * - ``clock_late_tiles``
+     - clock script
+     - four ``sg13g2_dlygate4sd3_1`` between the tile's ``clk`` port and its first clock buffers, in all four tiles
+     - insertion delay, skew
+   * - ``flat_late_tiles``
+     - flat timing
+     - the same netlist
+     - paths between the top and the tiles
+   * - ``flat_late_tile2``
+     - flat timing
+     - the same delay cells on the ``clk`` pin of ``u_tile2`` alone
+     - column paths next to ``u_tile2``
+   * - ``cells_renamed_gates``
+     - cell accounting
+     - a netlist copy with three gates renamed
+     - unclassified instance
+   * - ``cells_cut_database``
+     - cell accounting
+     - a database cut in half
+     - unreadable database
+   * - ``scan_data_cut``
+     - scan shift simulation
+     - a copy of the tile's final netlist with one flip-flop's scan data input tied low
+     - chain shift
+   * - ``xprop_core_reset``
+     - four-state check
+     - ``+skip_core_reset``
+     - outputs known after reset
+   * - ``xprop_reg_reset``
+     - four-state check
+     - ``+skip_reg_reset``
+     - outputs known after reset
+
+Because the four tiles share one netlist, the delay cells of ``clock_late_tiles`` move both ends of every column path alike. ``flat_late_tile2`` therefore puts them on one tile only. The timing scripts run in ``func`` at the slow and fast corners, two ``sta`` runs at a time, and a full run takes about 10 minutes. The script prints one line per case with ``fails as expected``, ``MISSED``, ``not shown`` (the item fails on the original too) or ``not built``, and it exits with 1 unless every case fails as expected.
 
 Coverage and mutants
 --------------------
@@ -229,7 +328,7 @@ The first ten runs reach every line and branch of the RTL except those in the ta
    * - ``WAIT_LOW`` of the register core with the request still seen
      - No input reaches it. The front end is reset by the same pin at once, so its request is low before the core half leaves reset, and it cannot raise a new one until at least two ``reg_clk`` edges later.
    * - the ``default`` arm of the register core's state machine
-     - Only the three unused state codes lead there, and no input produces them.
+     - Only the three unused state codes reach it, and no input produces them.
    * - the carry into ``FRAMES`` [31:16]
      - Reachable after 65,535 frames, about 67 million cycles.
 

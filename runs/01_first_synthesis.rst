@@ -27,8 +27,8 @@ The flow's synthesis (yosys with the delay-oriented ABC script on the slow libra
      - 42,398
      - 1,003,428
 
-The requirements plan 15,500 cells a tile and 17,000 cells of top-level logic plus the hold store. Two taps come nearest at both levels, so ``EQ_TAPS`` is 2. The throughput does not depend on the tap count.
+The Hakone-CORR requirements plan 15,500 cells a tile and 17,000 cells of top-level logic plus the hold store. ``EQ_TAPS`` is 2, because two taps come nearest at both levels. The throughput does not depend on the tap count.
 
-The top level stays well above its planned size at every tap count. At three taps the eight column equalizers were about 19.7k cells, the fold engine's multiplier about 9.3k, the hold store 2.3k and the readout 2.3k. At two taps the top is 32,715 cells (the locked limit is 34,000 with a size ratio of 1.5), and its area sets the corridor height in the floorplan.
+The top level stays well above its planned size at every tap count. At three taps the eight column equalizers were about 19.7k cells, the fold engine's multiplier about 9.3k, the hold store 2.3k and the readout 2.3k. At two taps the top is 32,718 cells (the specification's limit is 34,000 with a size ratio of 1.5), and its area sets the corridor height in the floorplan.
 
-A note on the mapping script: on the tile, the area-oriented ABC script gave 0.36 ns less slack before placement (1.74 against 2.10 ns) for 5% less area and 16% fewer cells, so the delay-oriented script is kept. The area script would have brought the top to 32,067 cells at three taps. Its timing was not tried.
+On the tile, the area-oriented ABC script gave 0.36 ns less slack before placement (1.74 against 2.10 ns) for 5% less area and 16% fewer cells. The delay-oriented script is therefore kept. The area script would have brought the top to 32,067 cells at three taps. Its timing was not tried.

@@ -11,7 +11,7 @@ The SDC holds ``scan_en`` at 0 by case analysis in ``func``. ``repair_design`` t
 Fix
 ---
 
-The flow lifts the case analysis on ``scan_en`` and ``test_mode`` in its own session before repair, so the net is buffered to the fanout limit of 8 and shift paths get hold repair too. Sign-off still applies the case analysis by mode.
+The flow lifts the case analysis on ``scan_en`` and ``test_mode`` in its own scripts before repair, so the net is buffered to the fanout limit of 8 and shift paths get hold repair too. Sign-off still applies the case analysis by mode.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ The flow lifts the case analysis on ``scan_en`` and ``test_mode`` in its own ses
    * - Run
      - WNS
      - TNS
-   * - case analysis in the flow's session
+   * - case analysis kept in the flow
      - -22.594 ns
      - -88.6 ns
    * - case analysis lifted for repair

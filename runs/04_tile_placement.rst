@@ -45,16 +45,16 @@ Four placements of ``corr_tile`` decided its core size, its placement guides and
 Core size
 ---------
 
-The first run sized the core from the cell area before scan replacement, so the tile started at 59.5% instead of the requirements' 54% and the floorplan check failed. The core is now sized with every flip-flop counted at its scan twin's area.
+The floorplan check failed, because the first run sized the core from the cell area before scan replacement and the tile started at 59.5% instead of the specification's 54%. The core is now sized with every flip-flop counted at its scan twin's area.
 
 Placement guides
 ----------------
 
-Regions that made the eight column slices into west-to-east strips, with the column register at the west edge, reproduced the architecture's picture but cost 30 ps. An added region for the row equalizers raised the wirelength from 542k to 839k um and missed by 0.9 ns. Neither is kept, so the slices are placed as a ring around the equalizers, which the layout picture shows.
+Regions that made the eight column slices into west-to-east strips, with the column register at the west edge, reproduced the intended west-to-east order of the slices but cost 30 ps. An added region for the row equalizers raised the wirelength from 542k to 839k um and missed by 0.9 ns. Neither is kept, so the slices are placed as a ring around the equalizers, which the layout picture shows.
 
 Worst path and the equalizer change
 -----------------------------------
 
-The worst path of the kept run started at ``row_in[16]``, the swap marker with its 2.0 ns input budget, ran through 1 ns of buffering to the 40-bit select between pending and active taps, and through the tap multiply into ``g_row[0].u_equalizer.term_re_q[17]_reg``. After a clock tree and routing this margin would likely go, so the RTL was changed: the equalizer now registers the samples and the swapped taps first, the swap marker only enables the active taps' clock gate, and the tap products, sum, rounding and saturation share the second stage. ``L_eq`` stays 2. A placement of that RTL in a scratch build gave +0.232 ns with 17,859 cells (264,737 um2), and the bench passed unchanged.
+The worst path of the kept run started at ``row_in[16]``, the swap marker with its 2.0 ns input budget, ran through 1 ns of buffering to the 40-bit select between pending and active taps, and through the tap multiply into ``g_row[0].u_equalizer.term_re_q[17]_reg``. The RTL was changed, because this margin would likely go after a clock tree and routing. The changed equalizer registers the samples and the swapped taps first, the swap marker only enables the active taps' clock gate, and the tap products, sum, rounding and saturation share the second stage. ``L_eq`` stayed 2. A placement of that RTL in a scratch build gave +0.232 ns with 17,859 cells (264,737 um2), and the bench passed unchanged.
 
 Hold is not repaired before the clock tree. The worst hold slack, -0.413 ns, is on ``col_in`` and comes from its -0.5 ns minimum input delay, which asks the tile's hold repair for about 0.5 ns of delay in the column input path.

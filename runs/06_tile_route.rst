@@ -66,7 +66,7 @@ The whole ``signoff run signoff/corr_tile.toml`` on that database passed every c
 
    SIGNOFF FAIL corr_tile (not signed off): 27 passed; failed: record
 
-``record`` failed only because ``runs/signoff.csv`` had no row yet. Sign-off's own extraction gave a worst setup slack of +0.045 ns and a worst hold slack of +0.060 ns over both modes and corners, 22.1 mW on the workload, and a clean DRC (density not checked), LVS, antenna, routing and IR check. The equivalence and RTL checks compare functional mode only (``scan_en`` and ``test_mode`` at 0), and 16 of 5,148 compare points of the RTL check rest on 20,000 random cycles. One mutant survives, the missing reset of a slice's product register, which is argued unobservable in the verification document.
+``record`` failed only because ``runs/signoff.csv`` had no row yet. Sign-off's own extraction gave a worst setup slack of +0.045 ns and a worst hold slack of +0.060 ns over both modes and corners, 22.1 mW on the workload, and a clean DRC (density not checked), LVS, antenna, routing and IR check. The equivalence and RTL checks compare functional mode only (``scan_en`` and ``test_mode`` at 0), and 16 of 5,148 compare points of the RTL check rest on 20,000 random cycles. One mutant survives, the missing reset of a slice's product register, which is argued unobservable in the Hakone-CORR verification, section Coverage and mutants.
 
 A second whole run with ``--record`` wrote the figures to ``runs/signoff.csv`` and gave the tile's first verdict (excerpt in ``excerpts/signoff_corr_tile_2.txt``)::
 

@@ -47,7 +47,7 @@ The worst setup paths after the tree run from the column equalizers' coefficient
 Global route
 ------------
 
-The first global route overflowed on 1,395 gcells, all of them column-bus nets at the tile edges: the tile's abstract blocked every layer that held a shape, so the gcells at the column pins had no capacity. Writing the abstract with ``-bloat_factor 1`` brought the overflow to 35, at the gcells where the bus enters a tile. Metal3 adjustments of 0.2 and 0.3 left 31 and 35 and were not kept. The top has no detailed route, GDS or sign-off run yet.
+The first global route overflowed on 1,395 gcells, all of them column-bus nets at the tile edges. The tile's abstract blocked every layer that held a shape, and the gcells at the column pins had no capacity. Writing the abstract with ``-bloat_factor 1`` brought the overflow to 35, at the gcells where the bus enters a tile. Metal3 adjustments of 0.2 and 0.3 left 31 and 35 and were not kept. The top has no detailed route, GDS or sign-off run yet.
 
 Global route without overflow
 -----------------------------

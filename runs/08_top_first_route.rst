@@ -57,7 +57,7 @@ Capacitance. The register-port data nets (``front_wdata``, ``cr_wdata``) run acr
 Fixes
 -----
 
-Commit 198e6e0 splits leaves wider than 100 um and buffers over fanout 8 after the tree, rebuilds the core reset as a three-level tree of ``sg13g2_buf_8``, clocks the 66 ``col_bus`` registers 0.27 ns late, and fills the ECO stage (``doc/flow.rst``, sections "Clock trees" and "ECO"). A trial of the ECO stage on this routed database, by hand and with nominal parasitics, gave these figures in the flow after the reroute:
+Commit 198e6e0 splits leaves wider than 100 um and buffers over fanout 8 after the tree, rebuilds the core reset as a three-level tree of ``sg13g2_buf_8``, clocks the 66 ``col_bus`` registers 0.27 ns late, and fills the ECO stage (the Hakone-CORR flow, sections Clock trees and ECO). A trial of the ECO stage on this routed database, with nominal parasitics, gave these figures in the flow after the reroute:
 
 .. list-table::
    :header-rows: 1
@@ -85,4 +85,4 @@ Other results on this top
 
 The flat timing script (``excerpts/flat_timing_1.txt``) met setup and hold on every column path between neighbouring tiles (func: setup +2.37 ns slow, hold +0.91 ns fast) and on every path between the top and each tile in func mode. In shift mode the paths from ``rst_n`` into ``u_tile2`` missed by 0.85 ns, which is the reset chain above. The clock script (``excerpts/clock_1.txt``) measured 3.435 ns of insertion at the slow corner, within 4.6 ns, and a macro-wide skew of 1.102 ns, against 0.6 ns, with the tiles within 0.17 ns of each other. The scan shift simulation passed all twelve chains of this final netlist.
 
-The strict antenna deck ran on this GDS; its result is given in the README. The flat script needed one fix before it could read sign-off's output: it looked for ``parasitics/slow.spef``, while sign-off names its files after the kit's corners, so its first session failed on the missing file.
+The flat script needed one fix before it could read sign-off's output. It looked for ``parasitics/slow.spef``, while sign-off names its files after the kit's corners, and its first run failed on the missing file.

@@ -19,7 +19,7 @@ Top level: second route with the clock-stage edits and the ECO stage
      - +0.042
      - 1
      - 0.59
-     - 346 clock buffers added by the split, core reset three levels deep, ``col_bus`` 0.27 ns late; placement parasitics
+     - 346 clock buffers added by the split, core reset three levels deep, ``col_bus`` 0.27 ns late, placement parasitics
    * - global route
      - -0.713
      - -27.770
@@ -33,7 +33,7 @@ Top level: second route with the clock-stage edits and the ECO stage
      - -0.272
      - 59
      - 1.21
-     - 0 router violations, two antenna rounds; worst path ``rf_address[7]_reg`` into the register file's clock gate, through a flop driving 0.30 pF with 1.54 ns of slew
+     - 0 router violations, two antenna rounds. Worst path ``rf_address[7]_reg`` into the register file's clock gate, through a flop driving 0.30 pF with 1.54 ns of slew
    * - ECO, capacitance times 1.12 (slow) and 0.88 (fast)
      - -0.220
      - -1.567
@@ -67,9 +67,9 @@ The whole run (``excerpts/signoff_hakone_corr_2.txt``, with ``--record``) took 7
 
 The last kind of item, four in all, came from rows of ``signoff/pending`` that had been written for run record 08. With ``signoff/pending`` listing exactly the misses of this run, a second whole run with ``--record`` on the same layout gave SIGNOFF OPEN, with 27 checks passed and slack, clocks and electrical open on the same figures (``excerpts/signoff_hakone_corr_3.txt``). Hold passed in every mode and corner (+0.030 ns worst), and so did recovery and removal. DRC found no violation (density not checked), LVS, IR drop (0.65%), power (132.2 mW), equivalence, crossings, the gate-level bench, coverage and mutants passed.
 
-The flat timing script and the clock script ran on this run's outputs (``excerpts/flat_timing_2.txt``, ``excerpts/clock_2.txt``). The column paths met setup by 2.31 ns and hold by 0.93 ns, and the paths between the top and each tile met in func. In scan shift the flat paths from ``rst_n`` into ``u_tile3`` missed the one-period bound by 0.070 ns, which sign-off does not see through the tile's Liberty view. Insertion delay was 3.668 ns and skew 1.335 ns. The scan shift simulation passed all twelve chains of this final netlist. The strict antenna check (``excerpts/antenna_2.txt``) found 14 gates over a ratio of 200, the highest 711.6 on a column input of ``u_tile0`` and 557.8 on one column-bus bit into each of ``u_tile1`` to ``u_tile3``.
+The flat timing script and the clock script ran on this run's outputs (``excerpts/flat_timing_2.txt``, ``excerpts/clock_2.txt``). The column paths met setup by 2.31 ns and hold by 0.93 ns, and the paths between the top and each tile met in func. In scan shift the flat paths from ``rst_n`` into ``u_tile3`` missed the one-period bound by 0.070 ns, which sign-off does not see through the tile's Liberty view. Insertion delay was 3.668 ns and skew 1.335 ns. The scan shift simulation passed all twelve chains of this final netlist. The project's strict antenna check of that time, since removed, found 14 gates over a ratio of 200, the highest 711.6 on a column input of ``u_tile0`` and 557.8 on one column-bus bit into each of ``u_tile1`` to ``u_tile3``.
 
-A clean clone at commit 198e6e0, built with ``make signoff`` at ``THREADS=4`` in the same session, reached the top's detailed route with exactly these figures (setup -1.161 ns, TNS -7.920 ns, hold -0.272 ns) and then stopped in the ECO stage on DRT-1010, as the first attempt here did.
+A clean clone at commit 198e6e0, built with ``make signoff`` at ``THREADS=4``, reached the top's detailed route with exactly these figures (setup -1.161 ns, TNS -7.920 ns, hold -0.272 ns) and then stopped in the ECO stage on DRT-1010, as the first attempt here did.
 
 Clock skew
 ----------

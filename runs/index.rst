@@ -1,7 +1,7 @@
 Hakone-CORR runs
 ================
 
-Every run below is a flow run with 5% OCV and 0.21 ns of setup uncertainty: setup at the slow corner (1.08 V, 125 C), hold at the fast corner once the clock tree is built. Placement rows have ideal clocks and unrepaired hold. DRC is the router's count. The record of each run that decided something is beside this file, and ``signoff.csv`` holds the figures of the last whole sign-off run that was recorded.
+Every run below is timed with 5% OCV and 0.21 ns of setup uncertainty. Setup is taken at the slow corner (1.08 V, 125 C), and hold at the fast corner once the clock tree is built. Placement rows have ideal clocks and unrepaired hold. DRC is the router's count. The record of each run that decided something is beside this file. ``signoff.csv`` holds the figures of the last whole sign-off run of each level, which ``signoff run --record`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -341,12 +341,12 @@ Every run below is a flow run with 5% OCV and 0.21 ns of setup uncertainty: setu
      - SIGNOFF FAIL (equivalence, scan relink fault)
      - -0.216
      - 
-     - 
+     - +0.046
      - 0
-     - 
-     - 
+     - 0
+     - 812,263
      - excerpts/signoff_hakone_corr_4.txt
 
-Pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``, the routed tile is ``corr_tile_final.png``, the first routed top is ``hakone_corr_final_1.png``, the second ``hakone_corr_final_2.png`` and the third, of run record 10, ``hakone_corr_final.png``. The tile of run record 10 is ``corr_tile_final.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
+The image stage draws the placed levels (``make images``) and the routed ones (``make images-routed``). The pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``. The routed tile of run record 10 is ``corr_tile_final.png``. The routed tops of run records 08, 09 and 10 are ``hakone_corr_final_1.png``, ``hakone_corr_final_2.png`` and ``hakone_corr_final.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 
 At commit 350a561 the top's worst paths run inside the column equalizers, from the sample window through the tap products, sum and rounding into the result register that drives ``u_tile0``'s column input. They carry a chain of six ``rebuffer`` cells of the resizer's on a side branch (about 0.6 ns), which the route stage's repair must remove. The tile's worst paths are the same equalizer stage inside the tile, at +0.23 ns.

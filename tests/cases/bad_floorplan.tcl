@@ -160,6 +160,19 @@ switch $edit {
     puts "bad floorplan: $removed corridor rows removed at y [expr {double($top) / $micron}] um"
   }
 
+  scan_out_cut {
+    # Disconnect the port scan_out[8] from the chain that it ends.
+    set bterm [$block findBTerm {scan_out[8]}]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "no connected scan_out\[8\] in $in_file"
+    }
+    set net [$bterm getNet]
+    $bterm disconnect
+    set spare [odb::dbNet_create $block scan_out_cut]
+    $bterm connect $spare
+    puts "bad floorplan: scan_out\[8\] moved from net [$net getName] to the new net [$spare getName]"
+  }
+
   default {
     fail "unknown edit $edit"
   }

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bad inputs for the floorplan, hand-off SDC, clock and flat timing checks
+# Bad inputs for the floorplan, hand-off SDC, clock, flat timing, cell accounting, scan and four-state checks
 
 cd "$(dirname "$0")/../.."
 start=$SECONDS
@@ -119,6 +119,7 @@ floorplan_case top_die_taller hakone_corr die_taller "die size" $top_odb $top_se
 judge top_die_taller "notch outline" "$(floorplan_items $out/floorplan/hakone_corr_original.log "notch outline")" \
   "$(floorplan_items $out/floorplan/top_die_taller.check.log "notch outline")"
 floorplan_case top_corridor_row_removed hakone_corr corridor_row_removed corridor $top_odb $top_setup
+floorplan_case top_scan_out_cut hakone_corr scan_out_cut "scan chain ends" $top_odb $top_setup
 
 # tile floorplan cases
 floorplan_case tile_col_out_moved corr_tile col_out_moved "pins col_in west, col_out east" $tile_odb $tile_setup
@@ -373,6 +374,62 @@ cells_cases() {
 }
 
 cells_cases
+
+# scan shift
+
+# Tie the scan data input of the tile's 900th scan flop low, which cuts its chain.
+scan_cases() {
+  local dir=$out/scan netlist=build/corr_tile/final.v item="chain shift" status
+  mkdir -p $dir
+  if [ ! -s $netlist ]; then
+    report scan_data_cut "$item" "not built"
+    return
+  fi
+  note "tests/scan/run.sh on $netlist, log in $dir/original.log"
+  SCAN_OUT=$dir/original tests/scan/run.sh corr_tile $netlist > $dir/original.log 2>&1
+  status=FAIL
+  grep -qx "scan: PASS.*" $dir/original.log && status=PASS
+
+  note "writing $dir/corr_tile.v with one scan data input tied low"
+  if ! awk '/\.SCD\(/ && ++count == 900 {sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); cut++} {print} END {exit cut != 1}' \
+      $netlist > $dir/corr_tile.v; then
+    report scan_data_cut "$item" "not built"
+    return
+  fi
+  SCAN_OUT=$dir/cut tests/scan/run.sh corr_tile $dir/corr_tile.v > $dir/cut.log 2>&1
+  grep -E 'FAIL' $dir/cut.log | head -n 3 | sed 's/^/    /'
+  if grep -q "^scan: FAIL" $dir/cut.log; then
+    judge scan_data_cut "$item" "$item|$status" "$item|FAIL"
+  else
+    judge scan_data_cut "$item" "$item|$status" "$item|PASS"
+  fi
+}
+
+scan_cases
+
+# four-state simulation
+
+# Leave out one reset at a time, which must leave outputs unknown.
+xprop_cases() {
+  local dir=$out/xprop item="outputs known after reset" status name argument
+  mkdir -p $dir
+  note "tests/xprop/run.sh with both resets, log in $dir/original.log"
+  tests/xprop/run.sh > $dir/original.log 2>&1
+  status=FAIL
+  grep -q "XPROP PASS" $dir/original.log && status=PASS
+  for name in core_reset reg_reset; do
+    argument=+skip_$name
+    note "tests/xprop/run.sh $argument, log in $dir/$name.log"
+    if tests/xprop/run.sh $argument > $dir/$name.log 2>&1; then
+      judge xprop_$name "$item" "$item|$status" "$item|PASS"
+    else
+      grep -m 2 'XPROP' $dir/$name.log | sed 's/^/    /'
+      judge xprop_$name "$item" "$item|$status" "$item|FAIL"
+    fi
+  done
+}
+
+xprop_cases
 
 # results
 echo

@@ -114,7 +114,7 @@ check "settings $setup_file" {
     error "missing"
   }
   $settings eval [list source $setup_file]
-  foreach name {core_utilization signal_top_layer supply_top_layer} {
+  foreach name {core_utilization signal_top_layer supply_top_layer scan_chains} {
     set setting($name) [$settings eval [list set $name]]
   }
   result "settings $setup_file" 1 "core_utilization $setting(core_utilization), signal_top_layer $setting(signal_top_layer), supply_top_layer $setting(supply_top_layer)"
@@ -689,15 +689,20 @@ check "scan flip-flops" {
   result "scan flip-flops" [expr {$flops > 0 && [llength $plain] == 0}] "$flops flip-flops, [llength $plain] without scan [lrange $plain 0 2]"
 }
 
-# Trace each scan output back through buffers to the flop that ends its chain.
+# Trace each scan output back through buffers to the flop that ends its
+# chain. Every output must reach a scan flop or a tile, and the chains of
+# this level must be those of the flow's settings.
 check "scan chain ends" {
   set chains 0
   set through_tiles 0
+  set outputs 0
   set bad {}
+  set untraced {}
   foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} {
       continue
     }
+    incr outputs
     set net [$bterm getNet]
     set last ""
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -724,19 +729,22 @@ check "scan chain ends" {
       break
     }
     if {$last eq ""} {
-      continue
-    }
-    if {[[$last getMaster] isBlock]} {
+      lappend untraced [$bterm getName]
+    } elseif {[[$last getMaster] isBlock]} {
       incr through_tiles
-    } elseif {[is_flop [$last getMaster]]} {
+    } elseif {[is_scan_flop [$last getMaster]]} {
       incr chains
       set q [[$last findITerm Q] getNet]
       if {[is_sync_first_stage [$last getName]] || ($q ne "NULL" && [is_sync_first_stage [$q getName]])} {
         lappend bad [$last getName]
       }
+    } else {
+      lappend untraced "[$bterm getName] ([[$last getMaster] getName])"
     }
   }
-  result "scan chain ends" [expr {[llength $bad] == 0}] "$chains chains of this level, $through_tiles from tiles, [llength $bad] ending on a synchronizer's first stage $bad"
+  set expected [expr {[llength $setting(scan_chains)] / 3}]
+  set ok [expr {$expected > 0 && $chains == $expected && [llength $untraced] == 0 && [llength $bad] == 0}]
+  result "scan chain ends" $ok "$chains chains of this level against $expected in the settings, $through_tiles from tiles, $outputs scan outputs, [llength $untraced] not ending on a scan flop or tile [lrange $untraced 0 3], [llength $bad] ending on a synchronizer's first stage $bad"
 }
 
 if {$failures > 0} {
