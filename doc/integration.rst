@@ -327,6 +327,7 @@ Some checks were not made by sign-off at all, and your chip-level checks must co
 - SRAM interiors. DRC and LVS treat the four SRAMs as black boxes and take the kit's layouts as they are. The tiles' interiors were checked at the tile's own level and passed.
 - Glitch power. The power figure comes from the activity of a simulation without cell delays, so glitches are left out.
 - Antennas inside the tiles. The tile's abstract carries the gate and diffusion areas of every pin, so sign-off judges every net into a tile, but the kit's deck was run on each level's own layout.
+- Scan enable switching. ``scan_en`` is held by case analysis in both modes, and the delay of its buffer tree is not reported. Leave a whole shift period (40 ns) between each change of ``scan_en`` and the next clock edge.
 - Equivalence with scan on. The netlists were compared with the RTL only with ``scan_en`` and ``test_mode`` at 0.
 - Current density. Sign-off computes the static drop but does not judge the current density in the grid's straps and vias.
 - Crosstalk and dynamic drop. Timing uses extracted parasitics without crosstalk, and the drop is judged only statically.

@@ -2,25 +2,64 @@
 
 # Repair on the extracted parasitics of the routed top. The repairs before
 # routing worked on estimates, whose wire loads and clock arrivals differ from
-# the extracted ones: the register-port data nets carried up to 540 fF against
-# the 300 fF limit, and the clock arrivals moved by up to 0.3 ns.
+# the extracted ones.
 # Setup repair leaves out rebuffering, which needs global routes that a routed
 # database lacks (RSZ-0074).
-# The route stage's parasitics are scaled as sign-off scales them, so only a
-# small setup margin is kept against the ECO's own placement changes.
 set eco_setup_margin 0.05
 
-# Keep the weak buffers and the delay cells out of the design repair. The ECO
-# times the nets that it creates without wires until they are routed. In
-# run record 10 a fanout split with a sg13g2_buf_1 on a reset net drove
-# 0.41 pF once routed and cost the reset into u_tile3 1.9 ns, and with only
-# sg13g2_buf_1 and _2 kept out the repair took a sg13g2_dlygate4sd3_1.
-set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Keep the weak buffers and the delay cells out of the design repair, because
+# the ECO times the nets that it creates without wires until they are routed.
+# In run record 10 a fanout split with a sg13g2_buf_1 drove 0.41 pF once
+# routed and took the reset into u_tile3 from +0.142 ns to -0.216 ns.
+set eco_excluded_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Size up every driver that design repair leaves over its capacitance limit.
+# repair_design buffers along estimated wires, and in run record 11 it left
+# three routed nets of inverters between the register-port front end and the
+# register file at up to 323 fF against 300.
+proc size_up_overloaded_drivers {} {
+  set report $::reports/eco_capacitance.rpt
+  report_check_types -max_capacitance -violators > $report
+  set sized 0
+  foreach line [split [exec cat $report] \n] {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit load]} {
+      continue
+    }
+    set cell [get_cells -of_objects [get_pins $pin_name]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_\w+_)([0-9]+)$} $master -> base size]} {
+      puts "eco: $pin_name ($master) over its capacitance limit, no larger size"
+      continue
+    }
+    set needed [expr {1.3 * $size * $load / $limit}]
+    set chosen ""
+    foreach candidate {2 4 8 16} {
+      if {$candidate > $size && $candidate >= $needed && [[ord::get_db] findMaster $base$candidate] ne "NULL"} {
+        set chosen $base$candidate
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "eco: $pin_name ($master) over its capacitance limit, no larger size"
+      continue
+    }
+    replace_cell $cell $chosen
+    puts "eco: [get_full_name $cell] $master -> $chosen, [format %.0f [expr {$load * 1000}]] fF against [format %.0f [expr {$limit * 1000}]]"
+    incr sized
+  }
+  puts "eco: $sized drivers sized up"
+}
 
 proc eco_edits {} {
-  set_dont_use $::eco_weak_buffers
+  # Free test_mode, so that the nets that it holds constant in func are
+  # repaired for shift as well.
+  unset_case_analysis [get_ports test_mode]
+  set_dont_use $::eco_excluded_cells
   repair_design -slew_margin 20 -cap_margin 20
-  unset_dont_use $::eco_weak_buffers
+  size_up_overloaded_drivers
+  unset_dont_use $::eco_excluded_cells
+  set_case_analysis 0 [get_ports test_mode]
+
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence unbuffer,sizeup,swap -repair_tns 100
   repair_timing -hold -hold_margin $::hold_margin
 }
