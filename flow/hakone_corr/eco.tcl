@@ -13,25 +13,40 @@ set eco_setup_margin 0.05
 # routed and took the reset into u_tile3 from +0.142 ns to -0.216 ns.
 set eco_excluded_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
-# Size up every driver that design repair leaves over its capacitance limit.
-# repair_design buffers along estimated wires, and in run record 11 it left
-# three routed nets of inverters between the register-port front end and the
-# register file at up to 323 fF against 300.
+# Size up every driver that design repair leaves above 75% of its
+# capacitance limit. repair_design buffers along estimated wires, and the
+# detailed router may lengthen wires that the ECO did not touch. In run
+# record 11 repair_design left three inverters between the register-port
+# front end and the register file at up to 323 fF against 300, and the ECO's
+# routing took a reset synchronizer's net from 250 fF to 300 fF.
+# The kit's slow Liberty gives every output 0.3 pF of limit per unit of
+# drive, so the margin is set as a design limit for one size at a time.
+set eco_capacitance_fraction 0.75
+
 proc size_up_overloaded_drivers {} {
   set report $::reports/eco_capacitance.rpt
-  report_check_types -max_capacitance -violators > $report
+  set overloaded [dict create]
+  foreach size {1 2 4 8 16} {
+    set_max_capacitance [expr {$::eco_capacitance_fraction * 0.3 * $size}] [current_design]
+    report_check_types -max_capacitance -violators > $report
+    foreach line [split [exec cat $report] \n] {
+      if {![regexp {^\s*(\S+/\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name load]} {
+        continue
+      }
+      set cell [get_cells -of_objects [get_pins $pin_name]]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(sg13g2_\w+_)([0-9]+)$} $master -> base cell_size] && $cell_size == $size} {
+        dict set overloaded $pin_name [list $cell $base $size $load]
+      }
+    }
+  }
+  set_max_capacitance 1000 [current_design]
+
+  # Choose the smallest size that carries the load at the same fraction.
   set sized 0
-  foreach line [split [exec cat $report] \n] {
-    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit load]} {
-      continue
-    }
-    set cell [get_cells -of_objects [get_pins $pin_name]]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(sg13g2_\w+_)([0-9]+)$} $master -> base size]} {
-      puts "eco: $pin_name ($master) over its capacitance limit, no larger size"
-      continue
-    }
-    set needed [expr {1.3 * $size * $load / $limit}]
+  dict for {pin_name entry} $overloaded {
+    lassign $entry cell base size load
+    set needed [expr {$load / ($::eco_capacitance_fraction * 0.3)}]
     set chosen ""
     foreach candidate {2 4 8 16} {
       if {$candidate > $size && $candidate >= $needed && [[ord::get_db] findMaster $base$candidate] ne "NULL"} {
@@ -40,11 +55,11 @@ proc size_up_overloaded_drivers {} {
       }
     }
     if {$chosen eq ""} {
-      puts "eco: $pin_name ($master) over its capacitance limit, no larger size"
+      puts "eco: $pin_name ($base$size) at [format %.0f [expr {$load * 1000}]] fF, no larger size"
       continue
     }
     replace_cell $cell $chosen
-    puts "eco: [get_full_name $cell] $master -> $chosen, [format %.0f [expr {$load * 1000}]] fF against [format %.0f [expr {$limit * 1000}]]"
+    puts "eco: [get_full_name $cell] $base$size -> $chosen, [format %.0f [expr {$load * 1000}]] fF"
     incr sized
   }
   puts "eco: $sized drivers sized up"
@@ -56,8 +71,8 @@ proc eco_edits {} {
   unset_case_analysis [get_ports test_mode]
   set_dont_use $::eco_excluded_cells
   repair_design -slew_margin 20 -cap_margin 20
-  size_up_overloaded_drivers
   unset_dont_use $::eco_excluded_cells
+  size_up_overloaded_drivers
   set_case_analysis 0 [get_ports test_mode]
 
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence unbuffer,sizeup,swap -repair_tns 100
