@@ -15,15 +15,16 @@ corr_tile,timed_endpoints,10804
 corr_tile,wire_length_um,704798
 hakone_corr,bench_fold_cycles,146
 hakone_corr,bench_products_per_cycle,64
-hakone_corr,cell_area_um2,812263
+hakone_corr,cell_area_um2,813464
 hakone_corr,core_area_um2,4.2099e+06
 hakone_corr,die_area_um2,4.21228e+06
-hakone_corr,excepted_endpoints,3186
+hakone_corr,excepted_endpoints,3188
 hakone_corr,exceptions,16
-hakone_corr,hold_slack_ns,0.045734
+hakone_corr,hold_slack_ns,0.039997
 hakone_corr,max_delays_ns,7.142
 hakone_corr,period_ns,7.142
-hakone_corr,setup_slack_ns,-0.215525
+hakone_corr,power_mw,137.862
+hakone_corr,setup_slack_ns,0.398751
 hakone_corr,synth_cells,30911
-hakone_corr,timed_endpoints,30476
-hakone_corr,wire_length_um,2.28329e+06
+hakone_corr,timed_endpoints,30477
+hakone_corr,wire_length_um,2.28304e+06
