@@ -54,7 +54,7 @@ Findings
      - In scan shift the reset synchronizers were on the chains, and a shifted 0 reset the domain. The memory enables followed shifting flops, and an asynchronous reset could land inside a memory write.
      - medium
      - The reset synchronizers pass the pin through in test mode, the memory wrappers hold ``A_MEN`` low while ``scan_en`` is 1, and the flops at the memory pins have no reset.
-     - the scan shift simulation (``tests/scan/run.sh``), passed on all twelve chains of the top in run record 10, and ``+test=resets`` (coefficient memory contents after a core reset in mid-write)
+     - the scan shift simulation (``tests/scan/run.sh``), passed on all twelve chains of the top in run record 11, and ``+test=resets`` (coefficient memory contents after a core reset in mid-write)
    * - 9
      - The memory area was given as 0.31 mm2 with halos, which is the bare macro area. With 40 um halos the footprint is 0.58 mm2 and the north-west arm has no margin.
      - medium
@@ -74,7 +74,7 @@ Findings
      - In the routed top (run record 09) the column equalizer's second stage held the tap products, their sum, rounding and saturation in one cycle. The sign-off timing report showed about 5.9 ns of logic there, and the stage could not meet the 7.142 ns period at the slow corner. The result registers that drive the column bus were among the 14 endpoints that missed setup (the worst by 0.220 ns), although they were already clocked 0.27 ns late.
      - high
      - The equalizer registers the tap terms after the products and has three stages (``EQ_STAGES`` = 3). ``L_eq`` stays equal on both paths and ``D0`` is unchanged, because the row equalizers use the same module. The column markers and the fold's capture step follow ``EQ_STAGES``, and the fold window grows by one cycle.
-     - ``+test=workload`` against the model at both levels, ``+test=impulse`` (zero lag in every tile), and the whole sign-off run of run record 10, whose only setup miss is the reset into ``u_tile3``
+     - ``+test=workload`` against the model at both levels, ``+test=impulse`` (zero lag in every tile), and the whole sign-off run of run record 11 (SIGNOFF PASS)
 
 Row 12 came from the sign-off report of a routed top after RTL freeze, not from a reading of the plan. An independent reading of the change, case by case and cycle by cycle, found no functional fault. It found that ``EQ_STAGES`` was not tied to the equalizer's own stages (now an elaboration check in ``hk_equalizer``), that the comment on the fold's capture step left out the slices' marker register, and that the fold window table in the Hakone-CORR plan added tile 3's capture to the whole train. All three are corrected. The tile now starts at 55.8% in its frozen outline (run record 10), within the floorplan check's band of 54% plus or minus 2 points.
 

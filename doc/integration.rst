@@ -3,7 +3,7 @@ Hakone-CORR integration
 
 Hakone-CORR is one hard macro, ``hakone_corr``, on IHP SG13G2. It takes a sample of each of 16 elements on ``smp_data`` in every cycle of the 140 MHz core clock ``clk``, correlates them in four tiles and sends integrated visibilities as frames on the ``ro_*`` readout port. The dump strobe ``tim_*`` comes from the instrument timing block, and the macro is controlled through a register port on its own 20 MHz clock ``reg_clk``. Its outline is an L, and the chip's readout-and-housekeeping block fills the notch. What is seen at the ports and in the registers is given in the Hakone-CORR interface.
 
-Figures that depend on the final layout are taken from the latest routed top that measured them, run record 10 or run record 09, and each names its run. No routed top has been signed off, so they are not final.
+Figures that depend on the layout come from the signed-off build of run record 11 (release 1.0), unless a figure names another run.
 
 Outline and placement
 ---------------------
@@ -159,37 +159,37 @@ Core clock
 .. list-table::
    :header-rows: 1
 
-   * - Sinks, run record 10
+   * - Sinks, run record 11
      - Count
      - Slow
      - Typical
      - Fast
    * - top-level registers
      - 6,470
-     - 2.592 to 3.045 ns
-     - 1.641 to 1.931 ns
-     - 1.125 to 1.326 ns
+     - 2.597 to 3.050 ns
+     - 1.644 to 1.936 ns
+     - 1.128 to 1.330 ns
    * - tile registers
      - 4 x 1,762
-     - 2.709 to 2.901 ns
-     - 1.742 to 1.876 ns
-     - 1.210 to 1.310 ns
+     - 2.640 to 2.904 ns
+     - 1.701 to 1.878 ns
+     - 1.186 to 1.311 ns
    * - SRAM clock pins
      - 4
-     - 2.475 to 2.834 ns
-     - 1.562 to 1.763 ns
-     - 1.070 to 1.186 ns
+     - 2.485 to 2.840 ns
+     - 1.571 to 1.768 ns
+     - 1.076 to 1.189 ns
 
-The skew across the macro, tiles included, was 0.454 ns at the slow corner, 0.291 ns at the typical one and 0.200 ns at the fast one (``runs/excerpts/clock_3.txt``), against a target of 0.6 ns. The Liberty model of each corner carries the macro's clock tree arcs from a timing session of that corner alone.
+The skew across the macro, tiles included, was 0.453 ns at the slow corner, 0.292 ns at the typical one and 0.202 ns at the fast one (``runs/excerpts/clock_4.txt``), against a target of 0.6 ns. The Liberty model of each corner carries the macro's clock tree arcs from an OpenROAD run of that corner alone.
 
 Because the port budgets count from the mean register arrival inside the macro, your tree must reach the ``clk`` pin earlier than the registers that face the macro, by the macro's mean insertion delay at each corner. Give your tree builder the clock tree arcs of the Liberty model as the pin's insertion delay, or set the pin's latency by hand from them. If you balance the pin with your own registers instead, each input gains about 2.8 ns of setup margin at the slow corner and loses as much hold margin against its minimum delay of 0, and each output loses about 2.8 ns of its budget.
 
-In run record 10 every port register lies within 0.5 ns of the mean arrival, as sign-off's port skew check requires. Sign-off times each port path with the real arrival, so the budgets above hold.
+Sign-off of run record 11 measured the mean arrival at the ``clk`` registers as 2.806 ns at the slow corner, 1.778 ns at the typical one and 1.213 ns at the fast one. Every port register lies within 0.5 ns of the mean arrival (port skew 0.224 ns), as sign-off's port skew check requires. Sign-off times each port path with the real arrival, so the budgets above hold.
 
 Register-port clock
 ~~~~~~~~~~~~~~~~~~~
 
-``reg_clk`` runs at 20 MHz with no fixed phase to ``clk``. It clocks only the register-port front end, which holds the address, write flag and data of each request. Its insertion delay has not been measured. Your register master can clock its side of the port from any tree, because the port's budgets of 25 ns are wide.
+``reg_clk`` runs at 20 MHz with no fixed phase to ``clk``. It clocks only the register-port front end, which holds the address, write flag and data of each request. Its mean insertion delay in sign-off of run record 11 was 0.461 ns at the slow corner, 0.290 ns at the typical one and 0.195 ns at the fast one. Your register master can clock its side of the port from any tree, because the port's budgets of 25 ns are wide.
 
 The only crossings between the two clocks are inside the macro, and you do not need to relate the clocks in any way.
 
@@ -243,37 +243,37 @@ The macro has full scan in both clock domains, with twelve chains. Clock gates a
    * - Chains
      - Clock
      - Part
-     - Flip-flops in each, run record 09
+     - Flip-flops in each, run record 11
    * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - ``clk``
      - ``u_tile0``, ``u_tile1``, ``u_tile2``, ``u_tile3``
-     - 841
+     - 881
    * - 8, 9 and 10
      - ``clk``
      - top level
-     - 2,049, 2,049 and 2,050
+     - 2,156, 2,157 and 2,157
    * - 11
      - ``reg_clk``
      - top level, register-port front end
      - 83
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The top level's 6,148 flip-flops on ``clk`` are split from west to east into three chains of equal length. No chain ends on the first stage of a synchronizer.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The top level's 6,470 flip-flops on ``clk`` are split from west to east into three chains of equal length. No chain ends on the first stage of a synchronizer.
 
 Shift the chains as follows.
 
 1. Set ``test_mode`` to 1 for the whole test. The reset synchronizers then pass ``rst_n`` and ``reg_rst_n`` straight to the registers, so both pins act as direct asynchronous resets.
 2. Hold ``rst_n`` and ``reg_rst_n`` at 1 while you shift, and change them only between patterns. Their paths are bounded by one core period (7.142 ns) in both modes, and they have no hold check.
 3. Set ``scan_en`` to 1. Every clock gate opens, and the SRAM wrappers hold the memory enable ``A_MEN`` low, so the memories keep their contents and take no writes.
-4. Run ``clk`` and ``reg_clk`` at 25 MHz. A full load of the longest chain takes 2,050 cycles, or 82 us.
+4. Run ``clk`` and ``reg_clk`` at 25 MHz. A full load of the longest chain takes 2,157 cycles, or 86.3 us.
 
-The scan shift simulation (``tests/scan/run.sh``) passed all twelve chains of the final netlist of run record 09, with both clocks at 25 MHz and in phase. It has no delays, so it judges the chain order and not the timing. Capture cycles (``test_mode`` at 1, ``scan_en`` at 0) are not timed as a mode of their own, and no test patterns or fault coverage have been produced.
+The scan shift simulation (``tests/scan/run.sh``) passed all twelve chains of the final netlists of run record 11, with both clocks at 25 MHz and in phase. It has no delays, so it judges the chain order and not the timing. Capture cycles (``test_mode`` at 1, ``scan_en`` at 0) are not timed as a mode of their own, and no test patterns or fault coverage have been produced.
 
 Power
 -----
 
 The macro has one supply pair, ``VDD`` and ``VSS``, and its supply pins are its TopMetal2 straps. The straps run horizontally over the whole L, 2.2 um wide, with one pair every 37.8 um, the first 13.6 um above the south edge. Straps below the notch run the full width of the macro, and straps beside the notch end at its west edge. Under them, upright TopMetal1 straps join the tiles' Metal5 supply pins and the SRAMs' Metal5 straps, and the SRAMs' ``VDDARRAY!`` is tied to ``VDD``.
 
-Continue your TopMetal2 straps onto the macro's at the same heights, on the west edge, on the east edge below the notch and on the notch's west edge, and feed every one of them. Sign-off judged the static drop with each TopMetal2 pin shape held at the supply (101 shapes of ``VDD`` and 102 of ``VSS`` in run record 09), so a strap that you leave unfed raises the drop above the figures below.
+Continue your TopMetal2 straps onto the macro's at the same heights, on the west edge, on the east edge below the notch and on the notch's west edge, and feed every one of them. Sign-off judged the static drop with each TopMetal2 pin shape held at the supply (101 shapes of ``VDD`` and 102 of ``VSS`` in run record 11), so a strap that you leave unfed raises the drop above the figures below.
 
 Of the 3% static drop allowed per rail, 1.5% is the macro's, from its TopMetal2 pins to its cells, and the rest is yours, from the bumps or pads to those pins. The macro's drop is the sum of two levels.
 
@@ -284,16 +284,16 @@ Of the 3% static drop allowed per rail, 1.5% is the macro's, from its TopMetal2 
      - Static drop per rail
      - Run
    * - top-level grid
-     - 0.65%
-     - run record 09
+     - 0.149%
+     - run record 11
    * - tile grid
-     - 0.09%
-     - run record 06
+     - 0.083%
+     - run record 11
    * - macro, sum
-     - 0.74%
+     - 0.232%
      -
 
-Sign-off holds each level to 1.5% on its own, so the macro's share is met by this sum and not by a limit of its own. No dynamic drop has been analysed. The macro drew 132.2 mW in the testbench's sustained workload, tiles and SRAMs included (sign-off of run record 09).
+Sign-off holds each level to 1.5% on its own, so the macro's share is met by this sum and not by a limit of its own. No dynamic drop has been analysed. The macro drew 137.9 mW in the testbench's sustained workload, tiles and SRAMs included (sign-off of run record 11).
 
 Memories
 --------
@@ -319,7 +319,7 @@ Each memory sits behind a wrapper that ties every BIST input to 0, its bit mask 
 Sign-off status
 ---------------
 
-The macro is not signed off. In the whole sign-off run of run record 10 (``runs/excerpts/signoff_hakone_corr_4.txt``) the clock targets, hold, LVS and the antenna check passed, setup missed by 0.216 ns on the reset into ``u_tile3`` and a few slew, capacitance and fanout pins missed, and the routed netlist was not equivalent to the RTL because of a fault in the flow's scan relink. Both faults are fixed in the flow, and the next routed top has not yet been run. Take no view from run record 10.
+The macro and its tile are signed off. The whole sign-off runs of run record 11 gave SIGNOFF PASS for both levels (``runs/excerpts/signoff_hakone_corr_5.txt`` and ``runs/excerpts/signoff_corr_tile_4.txt``). Setup at the slow corner was +0.399 ns in ``func`` and hold at the fast corner +0.040 ns, DRC found no violation, LVS matched, and the antenna, clock slew and port skew checks passed.
 
 Some checks were not made by sign-off at all, and your chip-level checks must cover them.
 
@@ -346,10 +346,10 @@ Two results are delivered beside the views.
      - File
      - Figures
    * - flat timing between neighbouring tiles
-     - ``runs/excerpts/flat_timing_3.txt``, run record 10
-     - column paths between tiles in ``func``, setup +2.152 ns at the slow corner and hold +0.910 ns at the fast corner. Paths between the top level and each tile met, except the reset into ``u_tile3`` (-0.475 ns in ``func``, -0.324 ns in ``shift``, at the slow corner).
+     - ``runs/excerpts/flat_timing_4.txt``, run record 11
+     - column paths between tiles in ``func``, setup +2.153 ns at the slow corner and hold +0.886 ns at the fast corner. Every path between the top level and a tile met in both modes, the worst setup +1.489 ns (into ``u_tile3``, ``func``, slow).
    * - pin alignment of the tile's column pins
-     - ``runs/excerpts/floorplan_check_350a561.txt``, placement at commit 350a561
+     - ``runs/excerpts/floorplan_check_11.txt``, run record 11
      - 66 pairs of ``col_in`` and ``col_out`` pins at identical offsets on the tile's west and east edges, the four tiles in R0, channels of 19.20 um
 
-The flat timing was read from the top's and the tile's netlists with their own parasitics, with propagated clocks, in both modes at the slow and fast corners. The reset paths into ``u_tile3`` missed through a weak buffer that the ECO had put into the reset tree, which the flow no longer does.
+The flat timing was read from the top's and the tile's netlists with their own parasitics, with propagated clocks, in both modes at the slow and fast corners.

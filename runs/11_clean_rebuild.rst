@@ -81,7 +81,7 @@ The 61 slew and capacitance pins of the route stage sit on the register-port dat
      - ``u_rst_reg_core.async2_reg/Q`` 303.9 fF
    * - commit 112e3a5
      - every driver above 75% of its limit sized up
-     - none in the flow, sign-off not finished at this commit
+     - none (SIGNOFF PASS)
 
 Two causes showed. ``repair_design`` buffers along estimated Steiner wires, so on a routed net that is longer than its estimate it finds nothing to insert although the extracted load is over the limit. The three inverters of the first attempt stayed ``sg13g2_inv_1``. The ``_47605_`` net is constant in ``func``, where ``test_mode`` is 0, so the flow, which repairs in ``func``, never saw it, while sign-off checks it in ``shift``. The second attempt fixed both. Its one remaining pin is a net that the ECO did not edit: the detailed router rerouted the net of the reset synchronizer ``u_rst_reg_core`` around the new cells, and its load rose from 250 fF at the route stage to 300 fF in the flow's extraction (303.9 fF in sign-off's). A driver that sits close to its limit before the ECO can therefore be pushed over by routing alone.
 
@@ -90,9 +90,84 @@ The third attempt sizes up every driver above 75% of its limit after the repair,
 Sign-off
 --------
 
-The tile's whole ``signoff`` run with ``--record`` in clone A gave SIGNOFF PASS with the same figures as run record 10 (setup +0.273 ns, hold +0.078 ns, IR drop 0.083%, 24.5 mW), because the tile's databases did not change. The top's whole run on the ECO of commit 1c10c4e passed equivalence, the gate-level bench, setup and hold in both modes, the clock checks and power, and failed only the one capacitance pin above. It was stopped before IR drop, LVS and DRC, to give the machine to the next ECO. The whole run on the ECO of commit 112e3a5 had not finished at this commit.
+``make signoff`` in clone B ran every step after the ECO (final database, GDS, views, hand-off, pictures), then ``signoff`` with ``--record`` on both levels and the project's own checks. Both levels gave SIGNOFF PASS (``excerpts/signoff_corr_tile_4.txt``, ``excerpts/signoff_hakone_corr_5.txt``). The tile's figures equal those of run record 10, because its databases did not change.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 156 s
+   PASS  slack        39 of 39 items passed, 160 s
+   PASS  lvs          13 of 13 items passed, 976 s
+   PASS  drc          3 of 3 items passed, 4180 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS hakone_corr: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top level, sign-off
+     - slow
+     - typical
+     - fast
+   * - setup, ``func`` (ns)
+     - +0.399
+     - +1.874
+     - +2.471
+   * - hold, ``func`` (ns)
+     - +0.144
+     - +0.082
+     - +0.040
+   * - setup, ``shift`` (ns)
+     - +1.855
+     - +4.049
+     - +5.285
+   * - hold, ``shift`` (ns)
+     - +0.183
+     - +0.095
+     - +0.040
+   * - mean clock arrival at the ``clk`` registers (ns)
+     - 2.806
+     - 1.778
+     - 1.213
+   * - mean clock arrival at the ``reg_clk`` registers (ns)
+     - 0.461
+     - 0.290
+     - 0.195
+
+Clock slew at typical was 60.6 ps and port skew 0.224 ns. DRC found 0 violations (without density), LVS matched 13 of 13 cells, and the antenna check passed with the tile's pins judged through its abstract. Static IR drop was 0.149% (1.79 mV), and power in the sustained workload 137.9 mW, of which 98.1 mW are the macros, each tile counted at the 24.5 mW of its own run. The die is 4,212,282 um2 against the goal of 4,212,300 um2, with 43,978 cells in the final database (30,911 at synthesis).
+
+Own checks
+----------
+
+The project's checks in ``make signoff`` all passed on this build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Excerpt
+   * - floorplan check, both levels on their final databases
+     - all items pass; starting utilization 55.8% (tile) and 52.5% (top), channels 19.20 um, 66 column pin pairs, 4 top chains and 8 through the tiles
+     - ``excerpts/floorplan_check_11.txt``
+   * - scan shift simulation
+     - 2 chains of 881 in the tile, 12 chains at the top (2,156, 2,157, 2,157 and 83 top-level flip-flops)
+     - 
+   * - four-state check after reset
+     - no output X or Z
+     - 
+   * - flat timing, both modes
+     - func: setup +0.399 ns (slow), hold +0.040 ns (fast); shift: setup +1.546 ns, hold +0.040 ns; column paths setup +2.153 ns, hold +0.886 ns
+     - ``excerpts/flat_timing_4.txt``
+   * - clock targets
+     - skew 0.453, 0.292 and 0.202 ns (slow, typical, fast), insertion 3.050 ns
+     - ``excerpts/clock_4.txt``
+
+The reset into ``u_tile3``, which missed in run record 10, now has +1.489 ns of setup at the slow corner in ``func``. The shift setup of +1.546 ns in flat timing is below sign-off's +1.855 ns, because the flat run times the tiles' own netlists, where sign-off reads their Liberty views.
+
+``signoff run --release`` at commit 981cc56 gave SIGNOFF PASS for the tile (``excerpts/release_corr_tile.txt``). The top's ``--release`` run from the same commit had not finished when this was written.
+
 
 Not checked
 -----------
 
-The own checks (flat timing, clock, scan and floorplan) have not been run on this build at this commit.
+No single ``make signoff`` ran from an empty build folder at commit 112e3a5. Clone A was stopped at the ECO stage, which then changed twice, and clone B's whole-run figures stand for both. The ECO attempt of commit 1c10c4e was not run to the end of sign-off (IR drop, LVS and DRC were not reached). Density rules, SRAM interiors, glitch power, crosstalk and current density were not checked, as the Hakone-CORR integration lists.

@@ -347,6 +347,77 @@ Every run below is timed with 5% OCV and 0.21 ns of setup uncertainty. Setup is 
      - 812,263
      - excerpts/signoff_hakone_corr_4.txt
 
-The image stage draws the placed levels (``make images``) and the routed ones (``make images-routed``). The pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``. The routed tile of run record 10 is ``corr_tile_final.png``. The routed tops of run records 08, 09 and 10 are ``hakone_corr_final_1.png``, ``hakone_corr_final_2.png`` and ``hakone_corr_final.png``. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
+   * - clean rebuild, clone A at commit 2a2755c
+     - hakone_corr
+     - place
+     - +0.567
+     - 0
+     - 
+     - 
+     - 
+     - 723,331
+     - 11_clean_rebuild
+   * - the same
+     - hakone_corr
+     - cts
+     - +0.284
+     - 0
+     - +0.014
+     - 
+     - 
+     - 
+     - 11_clean_rebuild
+   * - the same
+     - hakone_corr
+     - grt
+     - -0.011
+     - -0.011
+     - +0.050
+     - 0
+     - 
+     - 
+     - 11_clean_rebuild
+   * - the same
+     - hakone_corr
+     - route
+     - +0.397
+     - 0
+     - -0.026
+     - 0
+     - 0
+     - 
+     - 11_clean_rebuild
+   * - clone B, ECO of commit 112e3a5
+     - hakone_corr
+     - eco, final, GDS
+     - +0.399
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 
+     - 11_clean_rebuild
+   * - whole sign-off run with ``--record``
+     - corr_tile
+     - SIGNOFF PASS
+     - +0.273
+     - 
+     - +0.078
+     - 0
+     - 0
+     - 304,182
+     - excerpts/signoff_corr_tile_4.txt
+   * - whole sign-off run with ``--record``
+     - hakone_corr
+     - SIGNOFF PASS
+     - +0.399
+     - 
+     - +0.040
+     - 0
+     - 0
+     - 813,464
+     - excerpts/signoff_hakone_corr_5.txt
+
+The image stage draws the placed levels (``make images``) and the routed ones (``make images-routed``). The pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``. The routed tile of run record 10 is ``corr_tile_final.png``. The routed tops of run records 08, 09, 10 and 11 are ``hakone_corr_final_1.png``, ``hakone_corr_final_2.png``, ``hakone_corr_final.png`` and ``hakone_corr_final_11.png``. ``hakone_corr_final_small.png`` is the last of them at 600 pixels for the README. The pictures are the image stage's 1,000-pixel PNG files, reduced in size and colours with ImageMagick. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 
 At commit 350a561 the top's worst paths run inside the column equalizers, from the sample window through the tap products, sum and rounding into the result register that drives ``u_tile0``'s column input. They carry a chain of six ``rebuffer`` cells of the resizer's on a side branch (about 0.6 ns), which the route stage's repair must remove. The tile's worst paths are the same equalizer stage inside the tile, at +0.23 ns.

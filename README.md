@@ -2,31 +2,66 @@
 
 Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It correlates 8 row elements against 8 column elements (4-bit I and Q samples at 140 MHz), equalizes each element with a 2-tap complex FIR in three pipeline stages, forms 64 complex cross-products every cycle in four identical tiles, corrects each 1,024-cycle dump by a per-baseline calibration coefficient, integrates it into 32-bit words of two ping-pong SRAM banks, updates the calibration after every noise-on/noise-off pair, and sends each integration as a 258-word frame on a valid/ready readout port. It is built as a hard macro on IHP SG13G2. The tile `corr_tile` is hardened once and placed four times in the L-shaped top level `hakone_corr` with four SRAMs.
 
-![hakone_corr routed, run record 10](runs/hakone_corr_final_small.png)
+![hakone_corr routed, run record 11](runs/hakone_corr_final_small.png)
 
-The design is **not yet signed off at the top level**, and no release has been made. The tile `corr_tile` gives SIGNOFF PASS (run record 11, a fresh clone at commit 2a2755c built from an empty build folder). The top `hakone_corr` of run record 11 was built with the scan relink fix and reset-tree buffers of seven loads, and its ECO stage was corrected twice for capacitance pins (commits 1c10c4e and 112e3a5). The second of those sign-off runs passed every check that had finished (equivalence, the gate-level bench, setup and hold, clocks, power) except one capacitance pin at 303.9 fF against 300. The final ECO ends with no slew or capacitance pin in the flow's report (setup +0.399 ns, hold +0.039 ns), and its whole `signoff` run had not finished at this commit.
+Both levels are **signed off**. In run record 11, `make signoff` gave SIGNOFF PASS for the tile `corr_tile` and for the top `hakone_corr`, from the build of commit 112e3a5 (`runs/excerpts/signoff_corr_tile_4.txt`, `runs/excerpts/signoff_hakone_corr_5.txt`). Release 1.0 is commit 981cc56 (see "Release 1.0" below).
 
 ## Targets and results
 
+Every figure comes from run record 11 (`runs/11_clean_rebuild.rst`), built at `THREADS=4` from commit 112e3a5: the whole `signoff` runs with `--record` (`runs/signoff.csv` and the excerpts above), the project's own scripts on their outputs, or the testbench inside sign-off.
+
 | Target | Specification | corr_tile | hakone_corr | Source | State |
 |---|---|---|---|---|---|
-| Core clock at the slow corner, with OCV | 7.142 ns | +0.273 ns | +0.399 ns in the flow after the ECO | tile: sign-off of run record 11; top: ECO stage of run record 11 at commit 112e3a5 | tile closed, top pending sign-off |
-| Hold, every mode and corner | 0 ns | +0.078 ns | +0.039 ns at fast in the flow | the same | tile closed, top pending sign-off |
-| Function of the final netlist | equivalent to the RTL | equivalent, gate-level bench passes | equivalent, gate-level bench passes (ECO of commit 1c10c4e) | sign-off of run record 11 | closed |
-| Slew, capacitance, fanout | the kit's limits, fanout 8 | met | 303.9 fF against 300 on one pin (ECO of commit 1c10c4e), none in the flow after the ECO of commit 112e3a5 | the same | top pending sign-off |
-| Clock skew, tile to tile included | at most 0.6 ns | 0.152 ns inside the tile | 0.455 ns at the slow corner in the flow | the same, route stage | closed in the flow |
-| Throughput | 64 products per cycle | 64 | | bench `+test=workload` | closed |
-| Fold window | at most 160 cycles | 146 | | bench `+test=workload` | closed |
-| Outline | L, notch 30% x 40% | 686.88 x 699.30 um | 2833.92 x 1486.38 um, notch 850.08 x 597.24 um, 4.21 mm2 | floorplan check | closed |
-| Coverage | 90% of lines and branches | 100% | 99.7% of lines, 99.4% of branches | sign-off of run record 11 | closed |
+| Setup, slow corner, with OCV | 7.142 ns period | +0.273 ns | +0.399 ns in `func`, +1.855 ns in `shift` | whole `signoff` runs | closed |
+| Hold, every mode and corner | 0 ns | +0.078 ns (fast) | +0.040 ns (fast, both modes) | whole `signoff` runs | closed |
+| Function of the final netlist | equivalent to the RTL | equivalent, gate-level bench passes | equivalent, gate-level bench passes (20 runs) | whole `signoff` runs | closed |
+| Slew, capacitance, fanout | the kit's limits, fanout 8 | met | met | whole `signoff` runs | closed |
+| Clock skew across the macro, tiles included | at most 0.6 ns | 0.152 ns inside the tile | 0.453 ns (slow), 0.292 ns (typical), 0.202 ns (fast) | `tests/clock/run.sh`, `runs/excerpts/clock_4.txt` | closed |
+| Insertion delay | at most 4.6 ns | 1.29 ns | 3.050 ns at the slow corner | the same | closed |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | 36.9 ps, 0.116 ns | 60.6 ps, 0.224 ns | whole `signoff` runs | closed |
+| Flat timing between the top and the tiles | met in both modes | | met: setup +0.399 ns (func) and +1.546 ns (shift) at slow, hold +0.040 ns at fast in both; column paths setup +2.153 ns, hold +0.886 ns | `tests/flat_timing/run.sh`, `runs/excerpts/flat_timing_4.txt` | closed |
+| Static IR drop | 3% per rail, 1.5% for each level | 0.083% | 0.149% | whole `signoff` runs | closed |
+| DRC, LVS | clean | DRC 0, LVS clean | DRC 0 (without density), LVS clean (13 of 13) | whole `signoff` runs | closed |
+| Antennas, across the hierarchy | clean | clean | clean, with the tile's pins judged through its abstract | whole `signoff` runs | closed |
+| Scan shift through every chain | every chain | 2 chains of 881 | 12 chains (8 of 881 through the tiles, 2,156, 2,157, 2,157 and 83 at the top) | `tests/scan/run.sh` on the final netlists | closed |
+| Power in the sustained workload | | 24.5 mW | 137.9 mW, tiles and SRAMs included | whole `signoff` runs | |
+| Throughput | 64 products per cycle | 64 | 64 | bench `+test=workload` | closed |
+| Fold window | at most 160 cycles | | 146 | bench `+test=workload` | closed |
+| Die area | tile at most 480,340 um2, top at most 4,212,300 um2 | 480,335 um2 (686.88 x 699.30 um) | 4,212,282 um2 (2833.92 x 1486.38 um L, notch 850.08 x 597.24 um) | whole `signoff` runs, floorplan check | closed |
+| Starting utilization | tile 54%, top-level logic 52% | 55.8% | 52.5% | floorplan check, `runs/excerpts/floorplan_check_11.txt` | closed within 2 points |
+| Plain channel between tiles, column pins | at most 20 um, west and east at identical offsets | 66 pairs at identical offsets | 19.2 um | the same | closed |
+| Size | about 15,500 cells a tile, 17,000 top-level | 17,234 at synthesis, 19,889 in the final database | 30,911 at synthesis, 43,978 in the final database | whole `signoff` runs | top 1.8 times the estimate |
+| Coverage | 90% of lines and branches | 100% | 99.7% of lines, 99.4% of branches | whole `signoff` runs | closed |
 
 `EQ_TAPS` is 2, the nearest to the planned cell counts at both levels (`runs/01_first_synthesis.rst`).
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, the review table and the reference model, the tile's sign-off, the frozen outlines, the scaled parasitics, the regional clock tree, antennas across the hierarchy, the hand-off rules, and the project's own checks, each seen to fail on a bad input (25 cases, `tests/cases/run.sh`, on the outputs of run record 10).
+Closed at this commit:
+- The specification (the Hakone-CORR plan and interface), the review table (the Hakone-CORR design review) and the bit-exact reference model (`tb/hakone_model.sv`), with the third equalizer stage and its independent reading.
+- Both levels, signed off by one `make signoff` with `--record` (run record 11). `signoff/pending` is empty.
+- The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
+- The project's own checks on the final build: the floorplan check on both levels, the scan shift simulation through all twelve chains, the four-state check, flat timing in both modes and the clock targets at every corner.
+- The hand-off of both levels with its manifest (`make handoff`, built inside `make signoff`).
+- The bad-input cases of the project's own checks (25 cases, `tests/cases/run.sh`, all failing as intended on the outputs of run record 10).
 
-Open: the whole `signoff` run of the top's final build of run record 11, its own checks (flat timing, clock, scan, floorplan), `signoff run --release` and release 1.0.
+Open:
+- The build of record is clone B of run record 11, whose build folder began empty and was brought forward stage by stage as inputs changed. Clone A, made at commit 2a2755c with an empty build folder, produced byte-identical clock tree and routed databases, but it was stopped at the ECO stage, which changed twice after it. No single `make signoff` has run from an empty build folder at commit 112e3a5.
+- Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
+- The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um. Of the cells added after synthesis, 5,825 are tie cells, one per tied pin, which could be shared (`runs/10_regional_clock_tree.rst`, "Cell accounting").
+- The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
+- Comments in `flow/hakone_corr/clock.tcl` and `eco.tcl` give older figures for the reset fault of run record 10 (1.9 ns) and the `col_bus` lateness (0.25 ns against 0.2 ns in the flow guide). They were left as they are because any change to a stage script reruns the build. About a third of the code comments are bare labels, against the project's style of about three quarters.
+
+## Release 1.0
+
+Release 1.0 is commit 981cc56. It carries the build of commit 112e3a5, whose ECO change is the last change to the flow. Commit 981cc56 adds the figures of the `--record` runs of run record 11 to `runs/signoff.csv`, and the commits after it change only records and documents.
+
+| Level | Verdict | Excerpt |
+|---|---|---|
+| `corr_tile` | SIGNOFF PASS, 27 checks passed | `runs/excerpts/signoff_corr_tile_4.txt` |
+| `hakone_corr` | SIGNOFF PASS, 29 checks passed | `runs/excerpts/signoff_hakone_corr_5.txt` |
+
+`signoff/pending` is empty at the release. `signoff run --release` at commit 981cc56 gave SIGNOFF PASS for `corr_tile` (28 checks passed, the record compared, `runs/excerpts/release_corr_tile.txt`). The top's `--release` run from the same commit had not finished when this was written.
 
 ## RTL freeze
 
@@ -57,7 +92,7 @@ make signoff              # everything above, signoff on the tile and on the top
 make build/corr_tile/place.odb THREADS=4
 ```
 
-`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database and its scan shift simulation, the four-state check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 11 the tile took about 25 minutes to its views and the top about three and a half hours from synthesis to its final database on 4 threads. The two `signoff` runs take about 10 minutes (tile) and 70 to 86 minutes (top) more. The flow is described in the Hakone-CORR flow.
+`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database and its scan shift simulation, the four-state check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 11 the tile took about 30 minutes to its views and the top about three hours from synthesis to its final database on 4 threads, beside other runs. The two `signoff` runs took about 10 minutes (tile) and 70 minutes (top) more. The flow is described in the Hakone-CORR flow.
 
 The hand-off of each level (`make handoff`, in `build/<level>/handoff/`) is its GDS, LEF abstract with antenna figures on every pin (the top's with its L outline on the `OVERLAP` layer), slow, typical and fast Liberty models, each written in an OpenROAD run with that corner alone, the netlist, one SPEF per corner with the capacitance scaled as sign-off scales it, a stand-alone SDC per mode, and a manifest with each file's size, checksum, commit and run.
 
