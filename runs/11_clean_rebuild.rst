@@ -164,7 +164,9 @@ The project's checks in ``make signoff`` all passed on this build.
 
 The reset into ``u_tile3``, which missed in run record 10, now has +1.489 ns of setup at the slow corner in ``func``. The shift setup of +1.546 ns in flat timing is below sign-off's +1.855 ns, because the flat run times the tiles' own netlists, where sign-off reads their Liberty views.
 
-``signoff run --release`` at commit 981cc56 gave SIGNOFF PASS for the tile (``excerpts/release_corr_tile.txt``). The top's ``--release`` run from the same commit had not finished when this was written.
+``signoff run --release`` at commit 981cc56 gave SIGNOFF PASS for the tile (``excerpts/release_corr_tile.txt``). ``signoff run --release`` from the same commit gave SIGNOFF PASS for the top, 30 checks passed with the record compared (``excerpts/release_hakone_corr.txt``). At a release of over 10,000 cells it leaves out the kit's extra DRC rules, which the ``--record`` run had passed.
+
+``tests/cases/run.sh`` on the outputs of this build showed all 25 bad-input cases failing as intended (``excerpts/cases_11.txt``).
 
 
 Not checked

@@ -43,7 +43,7 @@ Closed at this commit:
 - The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
 - The project's own checks on the final build: the floorplan check on both levels, the scan shift simulation through all twelve chains, the four-state check, flat timing in both modes and the clock targets at every corner.
 - The hand-off of both levels with its manifest (`make handoff`, built inside `make signoff`).
-- The bad-input cases of the project's own checks (25 cases, `tests/cases/run.sh`, all failing as intended on the outputs of run record 10).
+- The bad-input cases of the project's own checks (25 cases, `tests/cases/run.sh`, all failing as intended on the outputs of run record 11, `runs/excerpts/cases_11.txt`).
 
 Open:
 - The build of record is clone B of run record 11, whose build folder began empty and was brought forward stage by stage as inputs changed. Clone A, made at commit 2a2755c with an empty build folder, produced byte-identical clock tree and routed databases, but it was stopped at the ECO stage, which changed twice after it. No single `make signoff` has run from an empty build folder at commit 112e3a5.
@@ -61,7 +61,7 @@ Release 1.0 is commit 981cc56. It carries the build of commit 112e3a5, whose ECO
 | `corr_tile` | SIGNOFF PASS, 27 checks passed | `runs/excerpts/signoff_corr_tile_4.txt` |
 | `hakone_corr` | SIGNOFF PASS, 29 checks passed | `runs/excerpts/signoff_hakone_corr_5.txt` |
 
-`signoff/pending` is empty at the release. `signoff run --release` at commit 981cc56 gave SIGNOFF PASS for `corr_tile` (28 checks passed, the record compared, `runs/excerpts/release_corr_tile.txt`). The top's `--release` run from the same commit had not finished when this was written.
+`signoff/pending` is empty at the release. `signoff run --release` at commit 981cc56 gave SIGNOFF PASS for `corr_tile` (28 checks passed, the record compared, `runs/excerpts/release_corr_tile.txt`) and for `hakone_corr` (30 checks passed, the record compared, `runs/excerpts/release_hakone_corr.txt`). At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `--record` run of run record 11 had passed.
 
 ## RTL freeze
 
