@@ -50,11 +50,11 @@ Open:
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um. Of the cells added after synthesis, 5,825 are tie cells, one per tied pin, which could be shared (`runs/10_regional_clock_tree.rst`, "Cell accounting").
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
-- Comments in `flow/hakone_corr/clock.tcl` and `eco.tcl` give older figures for the reset fault of run record 10 (1.9 ns) and the `col_bus` lateness (0.25 ns against 0.2 ns in the flow guide). They were left as they are because any change to a stage script reruns the build. About a third of the code comments are bare labels, against the project's style of about three quarters.
+- Comments in `flow/hakone_corr/clock.tcl` and `eco.tcl` give older figures for the reset fault of run record 10 (1.9 ns) and the `col_bus` lateness (0.25 ns against 0.2 ns in the Hakone-CORR flow). They were left as they are because any change to a stage script reruns the build. About a third of the code comments are bare labels, against the project's style of about three quarters.
 
 ## Release 1.0
 
-Release 1.0 is commit 981cc56. It carries the build of commit 112e3a5, whose ECO change is the last change to the flow. Commit 981cc56 adds the figures of the `--record` runs of run record 11 to `runs/signoff.csv`, and the commits after it change only records and documents.
+Release 1.0 is commit 981cc56 (tag `v1.0`). It carries the build of commit 112e3a5, whose ECO change is the last change to the flow. Commit 981cc56 adds the figures of the `--record` runs of run record 11 to `runs/signoff.csv`, and the commits after it change only records and documents.
 
 | Level | Verdict | Excerpt |
 |---|---|---|
