@@ -77,7 +77,7 @@ You need these tools on `PATH`: `signoff` (the sign-off command of this machine,
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed, the longest step 828 s) at commit a3b4ee5 in a fresh clone with an empty `HOME`, beside a flow run on the same machine.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed, in about 17 minutes, the longest step 850 s) at commit 67a9a15 in a fresh clone with an empty `HOME`.
 
 CI does not judge the top's layout. Its early run on the top's netlist has no tile views yet, so paths through the tiles are left out, and the floorplan check sees only the tile. The top's floorplan, keep-outs and macro orientation are judged by the floorplan check in `make signoff`.
 
