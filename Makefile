@@ -13,7 +13,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .SECONDEXPANSION:
 
-# RTL from each level's design file, else every file in rtl/
+# RTL files of each level
 design_file_$(TILE) := designs/$(TILE).json
 design_file_$(TOP) := design.json
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -21,41 +21,40 @@ rtl_files = $(if $(wildcard $(design_file_$(1))),$(call json_files,$(design_file
 RTL_$(TILE) = $(call rtl_files,$(TILE))
 RTL_$(TOP) = $(call rtl_files,$(TOP))
 
-# functional constraints, and every file that they source
+# constraints of every mode
 SDC_$(TILE) ?= constraints/$(TILE).func.sdc
 SDC_$(TOP) ?= constraints/$(TOP).func.sdc
 sdc_files = $(SDC_$(1)) $(filter-out $(SDC_$(1)),$(wildcard constraints/$(1).*.sdc))
 
-# views of a routed level: its abstract and one timing model per corner
+# abstract and timing views
 CORNERS := slow typ fast
 level_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 TILE_VIEWS := $(call level_views,$(TILE))
 TOP_VIEWS := $(call level_views,$(TOP))
 
-# The top is placed and routed against the routed tile's views, and its GDS
-# takes in the tile's.
+# top uses the tile's views
 VIEWS_$(TOP) := $(TILE_VIEWS)
 GDS_$(TOP) := $(BUILD)/$(TILE)/final.gds
 
-# hand-off: GDS, abstract, Liberty and SPEF by corner, netlist, SDC by mode,
-# and the manifest that lists them
+# hand-off files and manifest
 MODES := func shift
 handoff_files = $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .lef .v \
   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),.$(mode).sdc))
 handoff_manifest = $(BUILD)/$(1)/handoff/$(1).manifest
 
-# Name this make run by its start and process, and log it against every
-# hand-off file that it writes, for the manifest.
+# run name for the manifest
 MAKE_RUN := $(shell date -u +%Y-%m-%dT%H:%M:%SZ)-$(shell echo $$PPID)
 MAKE_COMMAND := make $(or $(MAKECMDGOALS),all)
 note_run = printf '%s\t%s\t%s\n' '$(MAKE_RUN)' '$(MAKE_COMMAND)' '$(notdir $@)' >> $(BUILD)/$(1)/logs/handoff_runs.tsv
 STA ?= sta
 
+# flow library and stage commands
 LIBRARY := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/scan.tcl flow/lib/report.tcl
 stage_env = FLOW_BLOCK=$* FLOW_OUT=$(BUILD)/$* FLOW_SDC=$(SDC_$*)
 openroad_run = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/$(1).tcl \
   > $(BUILD)/$*/logs/$(1).log 2>&1 || { tail -n 4 $(BUILD)/$*/logs/$(1).log; exit 1; }
 
+# stage targets
 .PHONY: all ci ci-$(TILE) ci-$(TOP) synth floorplan place cts grt route final gds views images images-routed handoff signoff FORCE
 all: place views images
 synth: $(BUILD)/$(TILE)/synth.v $(BUILD)/$(TOP)/synth.v
@@ -71,10 +70,9 @@ images: $(BUILD)/$(TILE)/reports/place.png $(BUILD)/$(TOP)/reports/place.png
 images-routed: $(BUILD)/$(TILE)/reports/final.png $(BUILD)/$(TOP)/reports/final.png
 handoff: $(call handoff_manifest,$(TILE)) $(call handoff_manifest,$(TOP))
 
-# Every level to GDS and its hand-off, then sign-off of the tile and the top,
-# each recording its figures in runs/signoff.csv, and the project's own
-# checks on their outputs and on the RTL. Every step runs, and the target fails at the end
-# if any step failed.
+# Sign off both levels, recording figures in runs/signoff.csv, then run the
+# project's own checks on their outputs and on the RTL. Every step runs, and
+# the target fails at the end if any step failed.
 signoff: handoff images-routed
 	@failed=0; \
 	signoff run signoff/$(TILE).toml --record --out $(BUILD)/signoff/$(TILE) || failed=1; \
@@ -89,13 +87,13 @@ signoff: handoff images-routed
 	tests/clock/run.sh || failed=1; \
 	exit $$failed
 
-# CI stops after global placement of the tile, the main partition
+# CI through global placement
 ci: ci-$(TILE)
 ci-$(TILE): $(BUILD)/$(TILE)/gpl.odb
 ci-$(TOP): $(BUILD)/$(TOP)/gpl.odb
 
-# Each stage reruns when the content of its inputs or its settings change.
-# stamp.sh rewrites the hash file only then, so file dates never count.
+# Rerun a stage when its inputs' content or settings change. stamp.sh
+# rewrites the hash file only then, so file dates never count.
 $(BUILD)/%/synth.inputs.sha: $$(RTL_$$*) flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/abc_delay.script flow/lib/abc_area.script flow/%/setup.tcl FORCE
 	@test -n "$(RTL_$*)" || { echo "synth: no RTL files for $*" >&2; exit 1; }
 	@STAMP_SETTINGS="$(RTL_$*)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
@@ -139,7 +137,7 @@ $(BUILD)/%/image.inputs.sha: $(BUILD)/%/place.odb flow/lib/image.tcl $(LIBRARY) 
 $(BUILD)/%/final_image.inputs.sha: $(BUILD)/%/final.odb flow/lib/image.tcl $(LIBRARY) flow/%/setup.tcl FORCE
 	@flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
 
-# synthesis
+# synthesize a level
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs.sha
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "synth: $*"
@@ -147,14 +145,14 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs.sha
 	@sed -n '/Chip area/p' $(BUILD)/$*/reports/synth_stat_unbuffered.txt
 	@awk '/ cells$$/ {print "synth: " $$1 " cells without buffers"; exit}' $(BUILD)/$*/reports/synth_stat_unbuffered.txt
 
-# floorplan, scan flops and power grid
+# floorplan, scan and grid
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs.sha
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "floorplan: $*"
 	$(stage_env) $(call openroad_run,floorplan)
 	@grep -E '^floorplan:' $(BUILD)/$*/logs/floorplan.log
 
-# placement with repair and timing reports
+# place and repair
 $(BUILD)/%/place.odb: $(BUILD)/%/place.inputs.sha
 	@echo "place: $*"
 	$(stage_env) $(call openroad_run,place)
@@ -166,13 +164,13 @@ $(BUILD)/%/gpl.odb: $(BUILD)/%/gpl.inputs.sha
 	$(stage_env) $(call openroad_run,gpl)
 	@grep -E '^gpl:' $(BUILD)/$*/logs/gpl.log
 
-# clock tree, with setup and hold repair against the built tree
+# clock tree and repair
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs.sha
 	@echo "cts: $*"
 	$(stage_env) $(call openroad_run,cts)
 	@grep -E '^cts: (setup|hold|cells|clock_clk_slow)' $(BUILD)/$*/logs/cts.log
 
-# global route with repair on its parasitics
+# global route and repair
 $(BUILD)/%/grt.odb: $(BUILD)/%/grt.inputs.sha
 	@echo "grt: $*"
 	$(stage_env) $(call openroad_run,grt)
@@ -184,13 +182,13 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.inputs.sha
 	$(stage_env) $(call openroad_run,route)
 	@grep -E '^route: (setup|hold|router|antenna|cells)' $(BUILD)/$*/logs/route.log
 
-# scripted edits on the routed database
+# scripted ECO edits
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs.sha
 	@echo "eco: $*"
 	$(stage_env) $(call openroad_run,eco)
 	@grep -E '^eco:' $(BUILD)/$*/logs/eco.log
 
-# final database, DEF, netlist and parasitics
+# write the final database
 $(BUILD)/%/final.odb: $(BUILD)/%/final.inputs.sha
 	@echo "final: $*"
 	$(stage_env) $(call openroad_run,final)
@@ -199,13 +197,13 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.inputs.sha
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(foreach corner,$(CORNERS),$(BUILD)/%/final_$(corner).spef): $(BUILD)/%/final.odb
 	@test -f $@
 
-# GDS with the cells', SRAMs' and tiles' layouts merged
+# merge layouts into GDS
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.inputs.sha
 	@echo "gds: $*"
 	FLOW_BLOCK=$* FLOW_OUT=$(BUILD)/$* tclsh flow/lib/gds.tcl > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -n 4 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@grep -E 'written' $(BUILD)/$*/logs/gds.log
 
-# abstract and timing views of a routed level, one session each
+# views, one session each
 define views_rule
 .PHONY: handoff-$(1)
 handoff-$(1): $(call handoff_manifest,$(1))
@@ -220,7 +218,7 @@ $(call level_views,$(1)) &: $(BUILD)/$(1)/views.inputs.sha
 	  grep -E '^views:' $$$$log; \
 	done
 
-# Each mode's constraints, written flat and then read by sta alone from an
+# Write each mode's constraints flat, then read them with sta alone from an
 # empty folder, which fails on anything that needs this checkout.
 $(BUILD)/$(1)/handoff/$(1).%.sdc: $(BUILD)/$(1)/sdc.inputs.sha $(BUILD)/$(1)/handoff/$(1).v
 	@mkdir -p $(BUILD)/$(1)/handoff
@@ -246,15 +244,14 @@ $(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/final.v
 $(BUILD)/$(1)/handoff/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
 	@mkdir -p $$(@D) && cp $$< $$@ && $$(call note_run,$(1))
 
-# The manifest is written afresh on every run, with the commit of the
-# checkout and the run that wrote each file.
+# write the manifest every run
 $(call handoff_manifest,$(1)): $(call handoff_files,$(1)) flow/lib/manifest.py FORCE
 	python3 flow/lib/manifest.py --level $(1) --runs $(BUILD)/$(1)/logs/handoff_runs.tsv \
 	  --run '$(MAKE_RUN)' --command '$(MAKE_COMMAND)' $$@ $(call handoff_files,$(1))
 endef
 $(foreach level,$(TILE) $(TOP),$(eval $(call views_rule,$(level))))
 
-# layout picture, from a GUI session drawn off screen
+# draw the layout off screen
 $(BUILD)/%/reports/place.png: $(BUILD)/%/image.inputs.sha
 	@echo "image: $*"
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$* FLOW_OUT=$(BUILD)/$* \

@@ -7,7 +7,7 @@ out=build/ci
 rm -rf $out
 mkdir -p $out/status
 
-# run one step, keep its log and its verdict
+# run one logged step
 step() {
   local name=$1
   shift
@@ -24,9 +24,7 @@ step() {
   fi
 }
 
-# tile flow through global placement, which stops on unconstrained endpoints,
-# unmatched constraints, illegal macros and unconnected supplies, then the
-# floorplan and scan targets and the early sign-off run on its placement
+# tile lane through early sign-off
 tile_lane() {
   step tile_flow make THREADS=$threads build/corr_tile/gpl.odb || return
   step tile_floorplan env FP_BLOCK=corr_tile FP_ODB=build/corr_tile/gpl.odb FP_START_ODB=build/corr_tile/floorplan.odb \
@@ -34,13 +32,13 @@ tile_lane() {
   step tile_early signoff run -j $threads signoff/corr_tile.toml --early build/corr_tile/gpl.odb --out $out/tile_early
 }
 
-# constraints of the top on its synthesized netlist
+# top synthesis and early run
 top_lane() {
   step top_synth make THREADS=$threads build/hakone_corr/synth.v || return
   step top_early signoff run -j $threads signoff/hakone_corr.toml --early build/hakone_corr/synth.v --out $out/top_early
 }
 
-# Run the lanes side by side, each with its own threads.
+# run the lanes in parallel
 step top_function signoff run -j $threads signoff/hakone_corr.toml --only lock,design,bench,coverage,mutants --out $out/top_function &
 step tile_function signoff run -j $threads signoff/corr_tile.toml --only lock,design,bench,mutants --out $out/tile_function &
 step xprop tests/xprop/run.sh &
@@ -48,7 +46,7 @@ tile_lane &
 top_lane &
 wait
 
-# count the verdicts, and fail any step that never reported one
+# count verdicts, missing ones fail
 passed=0
 failed=0
 failures=""

@@ -1,7 +1,7 @@
 # corr_tile clock tree
 
-# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
-# take 8 sinks at most.
+# Cluster at most 8 sinks, because the Liberty fanout limit of 8 holds on
+# clock nets too.
 set_cts_config -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 \
@@ -9,6 +9,6 @@ set_cts_config -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -distance_between_buffers 100
 set_wire_rc -clock -layer Metal4
 
-# No dummy loads, because the builder finds no layout for its dummy
+# Use no dummy loads, because the builder finds no layout for its dummy
 # inverter on this kit (CTS-0118).
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load

@@ -25,14 +25,15 @@ foreach inst [$db_block getInsts] {
 puts [format "floorplan: %.0f um2 of cells with scan flip-flops, core %.2f x %.2f um at %.1f%%, die %.2f x %.2f um" \
   $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] $die_width $die_height]
 
+# initialize the core
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_space_x $core_space_y \
     [expr {$core_space_x + $core_width}] [expr {$core_space_y + $core_height}]]
 make_signal_tracks
 
-# Place column bit i at the same height on both sides, near the north end,
-# so that the tiles chain west to east with straight wires.
+# Place column bit i at the same height on both edges near the north end, so
+# that the tiles chain west to east with straight wires.
 set column_layer [[ord::get_db_tech] findLayer $column_pin_layer]
 set column_size [list 1.0 [microns [$column_layer getWidth]]]
 set column_top [expr {floor(($die_height - $column_pin_inset) / 0.42) * 0.42}]
@@ -45,7 +46,7 @@ foreach port [get_ports col_in*] {
     -location [list $die_width $y] -pin_size $column_size -force_to_die_boundary
 }
 
-# group every other pin on the north edge, from the north-west corner
+# group other pins north-west
 set north_layer [[ord::get_db_tech] findLayer $north_pin_layer]
 set north_size [list [microns [$north_layer getWidth]] 1.0]
 set x $north_pin_inset
@@ -60,7 +61,7 @@ foreach pattern {clk rst_n scan_en test_mode scan_in* scan_out* row_in* eqc_vali
 }
 puts [format "floorplan: north pin group ends %.1f um from the north-west corner" $x]
 
-# check that every port has a place
+# check every port is placed
 foreach bterm [$db_block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
     error "floorplan: port [$bterm getName] has no place"

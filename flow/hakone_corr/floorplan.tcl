@@ -50,6 +50,7 @@ set corr_mem [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist {u_fold\W+u_corr_mem\W+
 set eq_mem [find_macro RM_IHPSG13_1P_256x48_c2_bm_bist {u_eq_mem\W+u_macro}]
 set memories [list $bank_north $bank_south $corr_mem $eq_mem]
 
+# macro sizes
 foreach name {bank_north corr_mem eq_mem} {
   set master [[set $name] getMaster]
   set ${name}_width [microns [$master getWidth]]
@@ -81,7 +82,7 @@ set tile_clearance $row_height
 set die_width [expr {$west_channel + 4 * $tile_width + 3 * $tile_channel}]
 set corridor_bottom [snap_up [expr {$tile_height + $tile_clearance}] $row_height]
 
-# notch
+# notch size
 set notch_width_share 0.3
 set notch_height_share 0.4
 set notch_width [snap_down [expr {$notch_width_share * $die_width}] $site_width]
@@ -133,7 +134,7 @@ initialize_floorplan -die_area $outline -core_area $outline -site $site
 
 make_signal_tracks
 
-# place the tiles west to east, all R0
+# place tiles west to east
 set index 0
 foreach inst $tiles {
   set x [expr {$west_channel + $index * ($tile_width + $tile_channel)}]
@@ -155,12 +156,13 @@ set bank_x [expr {$notch_x - $bank_width}]
 place_macro -macro_name [$bank_north getName] -location [list $bank_x [expr {$core_top - $bank_height}]] -orientation R0 -exact
 place_macro -macro_name [$bank_south getName] -location [list $bank_x [expr {$corridor_top + $sram_halo}]] -orientation MX -exact
 
+# check the bank channel
 set bank_channel [expr {$core_top - 2 * $bank_height - $corridor_top - $sram_halo - 2 * $sram_halo}]
 if {$bank_channel < 10 * $row_height} {
   error "the channel between the visibility banks is only $bank_channel um"
 }
 
-# coefficient memories west of the north bank
+# place the coefficient memories
 set corr_x [expr {$bank_x - $sram_gap - $corr_mem_width}]
 set eq_x [expr {$corr_x - $sram_gap - $eq_mem_width}]
 if {$eq_x - $sram_halo < 0} {
@@ -184,8 +186,7 @@ foreach inst $tiles {
 }
 cut_rows
 
-# Pin centres sit half a pin length inside the edge, and inward is +1 or -1
-# along the axis across the edge.
+# pin rows and columns
 set pin_length 0.8
 set pin_width 0.2
 
@@ -211,7 +212,7 @@ proc port_bits {pattern} {
   return [lsort -dictionary [lmap term [get_ports $pattern] {get_full_name $term}]]
 }
 
-# samples on the west edge of the arm, element 15 at the north end
+# samples west, element 15 north
 set smp_ports [port_bits smp_data*]
 set smp_step [expr {4 * 0.42}]
 set smp_start [snap_up [expr {($corridor_top + $die_height - [llength $smp_ports] * $smp_step) / 2}] 0.42]
@@ -223,7 +224,7 @@ place_pin_column $smp_ports Metal3 0 1 $smp_start $smp_step
 set tim_ports [port_bits tim_*]
 place_pin_column $tim_ports Metal3 0 1 [snap_up [expr {$corridor_bottom + $corridor_height / 2}] 0.42] $smp_step
 
-# readout on the notch's west edge, between the banks
+# readout between the banks
 set ro_ports [concat [port_bits ro_data*] [port_bits ro_valid] [port_bits ro_last] [port_bits ro_ready]]
 set ro_low [expr {$corridor_top + $sram_halo + $bank_height}]
 set ro_high [expr {$core_top - $bank_height}]
@@ -248,7 +249,8 @@ place_pin_row $house_ports Metal4 $house_start $house_step $notch_y -1
 # the trunk splits into nearly equal halves along the corridor.
 set clock_x [snap_down [expr {[microns [[$corr_mem getBBox] xMax]] + $sram_halo}] 0.48]
 place_pin_row [port_bits clk] Metal4 $clock_x 0 $die_height -1
-# every port has its pin
+
+# check every port's pin
 set unplaced {}
 foreach bterm [$top_block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {

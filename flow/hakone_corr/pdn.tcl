@@ -18,8 +18,7 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 2.2 -pitch 37.8 -offset 13.6
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# Cross the memories' upright Metal4 supply pins with Metal5, and drop those
-# straps onto the TopMetal1 straps that pass over the macro.
+# Metal5 straps over the SRAMs
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -32,7 +31,7 @@ add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 19.6 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# The tiles' own grid ends in Metal5 straps, so the top only drops vias onto them.
+# drop vias onto tile straps
 define_pdn_grid -macro -name tile -cells corr_tile -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
 

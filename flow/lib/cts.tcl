@@ -10,15 +10,15 @@ source flow/$block/clock.tcl
 estimate_parasitics -placement
 detailed_placement
 
-# Re-read the constraints against the built tree, so that the clocks are
-# propagated and the port budgets move to the mean register arrival.
+# Read the constraints again on the built tree, so that the clocks are
+# propagated and the port budgets count from the mean register arrival.
 set ::clock_tree_built 1
 read_constraints
 cut_scan_enable_paths
 estimate_parasitics -placement
 report_stage cts_before_repair
 
-# Repair setup at the slow corner and hold at the fast one, both corners loaded.
+# repair setup, then hold
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

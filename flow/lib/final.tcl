@@ -20,7 +20,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $out/final.v
 
-# one SPEF per corner, as sign-off scales them
+# extract one SPEF per corner
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_by_corner final
 

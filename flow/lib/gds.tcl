@@ -5,7 +5,7 @@ set block $::env(FLOW_BLOCK)
 source flow/$block/setup.tcl
 set out $::env(FLOW_OUT)
 
-# LEFs to read the DEF, and the layouts that fill its cells
+# collect LEF and GDS files
 set lef_files [list $tech_lef $cell_lef]
 set gds_files [list $cell_gds]
 foreach macro $macros {
@@ -17,6 +17,7 @@ foreach hard_block $hard_blocks {
   lappend gds_files build/$hard_block/final.gds
 }
 
+# stream with KLayout
 puts "gds: streaming $out/final.def"
 set status [catch {exec klayout -zz -r flow/lib/gds.py \
   -rd def_file=$out/final.def \

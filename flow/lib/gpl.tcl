@@ -14,14 +14,14 @@ proc stop_on_failures {failures} {
 
 set failures {}
 
-# every endpoint constrained
+# check unconstrained endpoints
 tee -variable messages {check_setup -unconstrained_endpoints}
 if {[regexp {There (is|are) ([0-9]+) unconstrained endpoint} $messages match verb count]} {
   lappend failures "$count unconstrained endpoints"
 }
 
-# Test a point against the core outline, edges included. The core can be
-# an L, so the test walks the outline's edges.
+# Test a point against the core, edges included, by walking the outline's
+# edges, because the core can be an L.
 proc inside_core {x y corners} {
   set crossings 0
   set count [llength $corners]
@@ -38,7 +38,7 @@ proc inside_core {x y corners} {
   return [expr {$crossings % 2}]
 }
 
-# macros fixed, on the grid, inside the core and apart
+# check macro placement
 set db_block [ord::get_db_block]
 set outline [[$db_block getCoreAreaPolygon] getPoints]
 set corners {}
@@ -88,11 +88,12 @@ foreach inst [$db_block getInsts] {
 puts "gpl: [llength $macros_placed] macros checked"
 stop_on_failures $failures
 
+# place and save
 place_globally
 write_db $out/gpl.odb
 
-# Cells are not on rows yet, so check the grid's own shapes here and
-# each cell's supply pins by connection.
+# Check the grid's shapes and each cell's supply pins by connection,
+# because cells are not on rows yet.
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "supply $net: $message"

@@ -4,8 +4,7 @@ source flow/lib/load.tcl
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "place"}]
 read_db $out/$stage.odb
 
-# Show the placement as cell outlines with the register groups in highlight
-# colours, and the routed level with its wires and no fill.
+# choose the layers by stage
 gui::set_display_controls "Misc/Scale bar" visible true
 if {$stage eq "place"} {
   gui::set_display_controls "Layers/*" visible false
@@ -22,6 +21,7 @@ if {$stage eq "place"} {
   gui::set_display_controls "Nets/Ground" visible false
 }
 
+# save the die image
 set die [[ord::get_db_block] getDieArea]
 set margin 10.0
 save_image -width 1000 -area [list [expr {-$margin}] [expr {-$margin}] \

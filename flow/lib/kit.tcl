@@ -15,20 +15,20 @@ set layer_map $platform_dir/sg13g2.map
 set klayout_tech $platform_dir/sg13g2.lyt
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 
-# SRAM corners are named by their own temperatures
+# The SRAM corners are named by the macros' own temperatures.
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 
-# Cells kept out of mapping and repair. The clock gates are instantiated by
+# Keep these out of mapping and repair. The clock gates are instantiated by
 # hand, and sighold is a bus keeper.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# antenna diode and fill, without decap cells
+# antenna diode, fill without decaps
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# tie cells, clock gate and row site
+# ties, clock gate, row site
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set clock_gate_cell sg13g2_slgcp_1

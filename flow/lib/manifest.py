@@ -30,7 +30,7 @@ parser.add_argument('manifest')
 parser.add_argument('files', nargs='+')
 arguments = parser.parse_args()
 
-# commit, marked when the checkout differs from it
+# read the commit, marking changes
 try:
     commit = git('rev-parse', 'HEAD').strip()
     if git('status', '--porcelain').strip():
@@ -38,7 +38,7 @@ try:
 except (OSError, subprocess.CalledProcessError) as error:
     sys.exit(f'manifest: cannot read the commit: {error}')
 
-# The last line of each file in the run log names the make run that wrote it.
+# The last line for a file in the run log names the make run that wrote it.
 made_by = {}
 commands = {arguments.run: arguments.command}
 try:
@@ -52,6 +52,7 @@ try:
 except OSError as error:
     sys.exit(f'manifest: cannot read the run log: {error}')
 
+# size and hash each file
 rows = []
 for path in arguments.files:
     name = os.path.basename(path)

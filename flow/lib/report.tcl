@@ -1,6 +1,6 @@
 # Stage reports
 
-# core area from its outline, which can be an L
+# core area of any outline
 proc core_area_um2 {} {
   set outline [[[ord::get_db_block] getCoreAreaPolygon] getPoints]
   set area 0.0
@@ -13,8 +13,8 @@ proc core_area_um2 {} {
   return [expr {abs($area) / 2}]
 }
 
-# Clock arrival at this level's registers and at the macros' clock pins, by
-# corner, as sign-off measures it (the midpoint of early and late arrival).
+# Clock arrival at the registers and the macros' clock pins by corner, taken
+# as sign-off takes it, midway between early and late arrival.
 proc clock_figures {} {
   set figures {}
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
@@ -59,6 +59,7 @@ proc clock_figures {} {
   return $figures
 }
 
+# cell count, area and utilization
 proc cell_figures {} {
   set cell_count 0
   set cell_area 0.0
@@ -85,7 +86,7 @@ proc cell_figures {} {
     [format "cell_utilization_pct %.1f" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]]
 }
 
-# Write the timing reports and the summary of a stage, and print the summary.
+# write a stage's reports
 proc report_stage {stage {extra {}}} {
   set reports $::out/reports
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \

@@ -11,7 +11,7 @@ proc route_details {} {
     -verbose 1
 }
 
-# Count the router's markers from its report, one per violation line.
+# count router violations
 proc drc_count {} {
   if {![file exists $::reports/route_drc.rpt]} {
     return 0
@@ -19,10 +19,11 @@ proc drc_count {} {
   return [regexp -all -line {^\s*violation type:} [exec cat $::reports/route_drc.rpt]]
 }
 
+# route the design
 route_details
 puts "route: [drc_count] router violations after the first route"
 
-# Repair antennas with diodes and route again, up to three rounds.
+# repair antennas, three rounds
 set rounds 0
 while {$rounds < 3 && [check_antennas] > 0} {
   repair_antennas $antenna_cell -iterations 5
@@ -31,11 +32,12 @@ while {$rounds < 3 && [check_antennas] > 0} {
 }
 set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
 
-# Fill the rows with plain fill cells. Decap cells break M1.b on this kit.
+# Fill with plain fill cells, because decap cells break M1.b on this kit.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# stop on unrouted nets
 if {![design_is_routed]} {
   write_db $out/route_failed.odb
   error "route: the design has unrouted nets, database in route_failed.odb"
@@ -44,8 +46,8 @@ if {![design_is_routed]} {
 write_db $out/route.odb
 puts "route: $design written to $out/route.odb"
 
-# Extract only after the database is written, because extract_parasitics
-# drops the router's patches. The ECO stage reads this SPEF.
+# Extract only after writing the database, because extract_parasitics drops
+# the router's patches. The ECO stage reads this SPEF.
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_by_corner route
 report_stage route [list "router_violations [drc_count]" "antenna_nets $antenna_nets" "antenna_rounds $rounds"]

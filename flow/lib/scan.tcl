@@ -1,7 +1,7 @@
 # Scan chain stitching
 
-# A chain must not end on the first stage of a synchronizer, because its
-# scan output would then sample an asynchronous signal.
+# Keep a synchronizer's first stage off the end of a chain, because the scan
+# output would then sample an asynchronous signal.
 proc is_sync_first_stage {name} {
   return [regexp {(^|[./])(stage1|async1|sync1)([^A-Za-z0-9]|$)} $name]
 }
@@ -16,7 +16,7 @@ proc scan_flops {} {
   return $flops
 }
 
-# Follow a net forward through the port buffers to the net that feeds the chain.
+# skip port buffers forward
 proc net_after_buffers {net} {
   while {$net ne "NULL"} {
     set sinks {}
@@ -33,11 +33,11 @@ proc net_after_buffers {net} {
   return $net
 }
 
-# Follow a scan output back through its port buffers to the pin that the last
-# flop of the chain must drive: a buffer's input or the port itself. Stop at a
-# net that feeds any other pin. Placement's repair buffers can sit between the
-# old last flop and the port buffer and serve the logic too, and moving such a
-# buffer's input to the new last flop changed the function (run record 10).
+# Find the pin that the last flop must drive, the port or a port buffer's
+# input, and stop at a net that feeds any other pin. Placement's repair
+# buffers can sit between the old last flop and the port buffer and serve the
+# logic too, and moving such a buffer's input to the new last flop changed the
+# function (run record 10).
 proc chain_tail_term {bterm} {
   set term $bterm
   set net [$bterm getNet]
@@ -71,9 +71,9 @@ proc flop_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order flops in a serpentine over horizontal bands, starting with the band
-# nearest start_y. The band height that minimizes the chain length is about
-# sqrt(3 A / n) for n flops spread over an area A.
+# Order flops in a serpentine over horizontal bands from the band nearest
+# start_y. A band height of about sqrt(3 A / n) for n flops over an area A
+# gives the shortest chain.
 proc serpentine_order {flops start_y} {
   set points {}
   foreach inst $flops {
@@ -113,11 +113,7 @@ proc ends_on_sync_first_stage {inst} {
   return [expr {[is_sync_first_stage [$inst getName]] || ($q ne "NULL" && [is_sync_first_stage [$q getName]])}]
 }
 
-# Link the scan flops into the chains of scan_chains, each a triple of scan
-# input port, scan output port and clock. With order "name" the flops of a
-# clock go in name order, which is used before placement. With order
-# "location" each clock's flops are split west to east into its chains, and
-# each chain runs in a serpentine from the end nearest its scan input.
+# stitch by name or location
 proc stitch_scan_chains {{order name}} {
   set db_block [ord::get_db_block]
   set flops [scan_flops]
@@ -125,7 +121,7 @@ proc stitch_scan_chains {{order name}} {
     return
   }
 
-  # scan enable to every flop
+  # connect scan enable
   set enable_net [net_after_buffers [[$db_block findBTerm $::scan_enable_port] getNet]]
   foreach inst $flops {
     set enable [$inst findITerm SCE]
@@ -135,7 +131,7 @@ proc stitch_scan_chains {{order name}} {
     }
   }
 
-  # flops of each clock
+  # group flops by clock
   set chain_clocks [lsort -unique [lmap {in_port out_port clock} $::scan_chains {set clock}]]
   set remaining [dict create]
   foreach inst $flops {
@@ -155,6 +151,7 @@ proc stitch_scan_chains {{order name}} {
     error "scan: [dict size $remaining] scan flops are clocked by none of $chain_clocks, for example [lindex [dict keys $remaining] 0]"
   }
 
+  # split flops into chains
   foreach clock $chain_clocks {
     set ports {}
     foreach {in_port out_port chain_clock} $::scan_chains {
@@ -183,7 +180,7 @@ proc stitch_scan_chains {{order name}} {
         set chain [serpentine_order $chain [[[lindex [$in_term getBPins] 0] getBBox] yMin]]
       }
 
-      # Move a synchronizer's first stage away from the end of the chain.
+      # move synchronizers off the end
       set end [expr {[llength $chain] - 1}]
       while {$end > 0 && [ends_on_sync_first_stage [lindex $chain $end]]} {
         set moved [lindex $chain $end]
@@ -195,6 +192,7 @@ proc stitch_scan_chains {{order name}} {
         error "scan: every flop of the chain to $out_port is a synchronizer's first stage"
       }
 
+      # link the scan data pins
       set previous_net [net_after_buffers [$in_term getNet]]
       foreach inst $chain {
         set scan_data [$inst findITerm SCD]
@@ -209,7 +207,7 @@ proc stitch_scan_chains {{order name}} {
         set previous_net [$q getNet]
       }
 
-      # Move the scan output from its tie cell or its old last flop.
+      # reconnect the scan output
       set tail [chain_tail_term $out_term]
       set old_net [$tail getNet]
       if {$old_net ne $previous_net} {

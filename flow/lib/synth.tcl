@@ -1,4 +1,4 @@
-# Synthesis
+# Logic synthesis
 
 yosys -import
 source flow/lib/kit.tcl
@@ -11,7 +11,7 @@ foreach cell $dont_use_cells {
   lappend dont_use_args -dont_use $cell
 }
 
-# read cells and macros as black boxes
+# read cell and macro libraries
 read_liberty -lib $cell_lib(slow)
 foreach macro $macros {
   read_liberty -lib [sram_lib $macro slow]
@@ -38,14 +38,14 @@ foreach block $hard_blocks {
   }
 }
 
-# generic synthesis, flat
+# generic flat synthesis
 synth -top $design -flatten -noabc
 opt -purge
 
 # name flops after their registers
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
-# map flops on the slow corner
+# map flops at slow corner
 dfflibmap -liberty $cell_lib(slow) {*}$dont_use_args
 opt
 
@@ -55,7 +55,7 @@ setundef -zero
 splitnets
 opt_clean -purge
 
-# tie constants and split port feedthroughs
+# tie constants, split feedthroughs
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
@@ -72,5 +72,6 @@ set buffers [llength [tee -q -s result.string select -list t:sg13g2_buf_*]]
 set flops [llength [tee -q -s result.string select -list t:sg13g2_df*]]
 set gates [llength [tee -q -s result.string select -list t:$clock_gate_cell]]
 
+# write the netlist
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
 puts "synth: $design written with $buffers buffers, $flops flops and $gates clock gates"

@@ -5,9 +5,9 @@ set view $::env(FLOW_VIEW)
 set views $out/views
 file mkdir $views
 
-# The abstract writer keeps the bounding box of an L-shaped die and fills its
-# notch with obstructions. Give the level above the real outline on the
-# OVERLAP layer, and cut the notch out of every obstruction.
+# Put the real outline on OVERLAP and cut the notch out of every
+# obstruction, because the abstract writer keeps the bounding box of an
+# L-shaped die and fills its notch with obstructions.
 proc notch_of {corners} {
   if {[llength $corners] != 6} {
     error "views: an outline of [llength $corners] corners is not an L"
@@ -19,8 +19,7 @@ proc notch_of {corners} {
   set low_y [tcl::mathfunc::min {*}$ys]
   set high_y [tcl::mathfunc::max {*}$ys]
 
-  # The notch lies between the one corner that touches no edge of the
-  # bounding box and the one bounding-box corner that the outline misses.
+  # find the notch corners
   foreach corner $corners {
     lassign $corner x y
     if {$x != $low_x && $x != $high_x && $y != $low_y && $y != $high_y} {
@@ -39,7 +38,7 @@ proc notch_of {corners} {
   return [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
 }
 
-# pieces of a rectangle outside another one
+# subtract one rectangle from another
 proc subtract_rect {rect cut} {
   lassign $rect x0 y0 x1 y1
   lassign $cut cx0 cy0 cx1 cy1
@@ -82,7 +81,7 @@ proc describe_outline {lef outline} {
   set lines [split [read $file] \n]
   close $file
 
-  # cut the notch out of the obstructions, and drop layers left empty
+  # cut the notch from obstructions
   set kept {}
   set in_obs 0
   set layer_line ""
@@ -117,7 +116,7 @@ proc describe_outline {lef outline} {
     lappend kept $line
   }
 
-  # add the outline after the OBS keyword
+  # add the outline polygon
   set at [lsearch -exact $kept "  OBS"]
   if {$at < 0} {
     error "views: $lef has no OBS section for the outline"
@@ -130,8 +129,7 @@ proc describe_outline {lef outline} {
   puts "views: L outline written, notch [join $notch { }] cut out of $cut obstructions"
 }
 
-# Gate and diffusion areas of every pin of the cells, SRAMs and hardened
-# blocks, from their LEFs
+# read antenna areas from LEFs
 proc antenna_areas {lefs} {
   set areas [dict create]
   foreach lef $lefs {
@@ -153,10 +151,10 @@ proc antenna_areas {lefs} {
   return $areas
 }
 
-# The abstract writer leaves out antenna figures, so the level above could
-# not check the nets that end on this level's pins. Give each signal pin the
-# gate area of the cells that it reaches inside and the diffusion area of its
-# drivers and diodes, summed over the pins on its net.
+# Add antenna figures to each signal pin, because the abstract writer leaves
+# them out and the level above could not check the nets that end on this
+# level's pins. A pin gets the gate area that it reaches inside and the
+# diffusion area of its drivers and diodes, summed over its net.
 proc describe_antennas {lef areas} {
   set pin_lines [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -194,7 +192,7 @@ proc describe_antennas {lef areas} {
     dict set pin_lines [$bterm getName] $lines
   }
 
-  # add the lines after each pin's USE statement
+  # insert after each USE statement
   set file [open $lef]
   set lines [split [read $file] \n]
   close $file
@@ -221,12 +219,12 @@ proc describe_antennas {lef areas} {
   puts "views: antenna figures written for $written pins"
 }
 
-# abstract for the level above, or one timing view
+# abstract or timing view
 if {$view eq "lef"} {
-  # Bloat the real shapes by one pitch rather than block every layer that
-  # holds a shape. With whole layers blocked, the global cells at the tiles'
-  # column pins had no capacity, and the top's global route overflowed by
-  # 1,395 in the channels between the tiles.
+  # Bloat the real shapes by one pitch rather than block whole layers. With
+  # whole layers blocked, the global cells at the tiles' column pins had no
+  # capacity, and the top's global route overflowed by 1,395 in the channels
+  # between the tiles.
   read_db $out/final.odb
   write_abstract_lef -bloat_factor 1 $views/$design.lef
   describe_outline $views/$design.lef [[ord::get_db_block] getDieAreaPolygon]
@@ -244,7 +242,7 @@ if {$view eq "lef"} {
   # clock port's driver into every arc of the model.
   proc set_driving_cell {args} {}
 
-  # one corner per session, on the routed layout with its parasitics
+  # one corner per session
   read_db $out/final.odb
   read_timing_views $view
   set ::clock_tree_built 1

@@ -14,7 +14,7 @@ proc fail {message} {
   exit 1
 }
 
-# Find the notch's inner corner, the one point of the L on no edge of the bounding box.
+# find the notch's inner corner
 proc inner_corner {block} {
   set die [$block getDieArea]
   set points [[$block getDieAreaPolygon] getPoints]
@@ -31,7 +31,7 @@ proc inner_corner {block} {
 
 switch $edit {
   tile_east {
-    # Move u_tile1 30 um east, which widens the channel to u_tile0.
+    # move u_tile1 30 um east
     set inst [$block findInst u_tile1]
     if {$inst eq "NULL"} {
       fail "no u_tile1 in $in_file"
@@ -45,7 +45,7 @@ switch $edit {
   }
 
   cell_in_notch {
-    # Put the first standard cell in the middle of the notch.
+    # standard cell in the notch
     lassign [inner_corner $block] corner_x corner_y
     set x [expr {($corner_x + [$die xMax]) / 2}]
     set y [expr {($corner_y + [$die yMax]) / 2}]
@@ -91,7 +91,7 @@ switch $edit {
   }
 
   col_out_moved {
-    # Move col_out[0] 2 um south along the east edge, off the offset of col_in[0].
+    # move col_out[0] 2 um south
     set bterm [$block findBTerm {col_out[0]}]
     if {$bterm eq "NULL"} {
       fail "no col_out\[0\] in $in_file"
@@ -113,14 +113,14 @@ switch $edit {
   }
 
   die_rectangle {
-    # Draw the die as its bounding box, which fills the notch.
+    # fill the notch
     lassign [inner_corner $block] corner_x corner_y
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     puts "bad floorplan: die drawn as the rectangle [expr {double([$die dx]) / $micron}] x [expr {double([$die dy]) / $micron}] um, notch from x [expr {double($corner_x) / $micron}] y [expr {double($corner_y) / $micron}] um filled"
   }
 
   die_taller {
-    # Move every corner on the north edge 10 um north.
+    # raise north edge 10 um
     set old_points [[$block getDieAreaPolygon] getPoints]
     set points [odb::new_Points]
     set top [$die yMax]
@@ -139,7 +139,7 @@ switch $edit {
   }
 
   corridor_row_removed {
-    # Remove the top row of the corridor, the highest that reaches under the notch.
+    # remove the top corridor row
     lassign [inner_corner $block] corner_x corner_y
     set top 0
     foreach row [$block getRows] {
@@ -161,7 +161,7 @@ switch $edit {
   }
 
   scan_out_cut {
-    # Disconnect the port scan_out[8] from the chain that it ends.
+    # disconnect scan_out[8]
     set bterm [$block findBTerm {scan_out[8]}]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       fail "no connected scan_out\[8\] in $in_file"
@@ -178,5 +178,6 @@ switch $edit {
   }
 }
 
+# write the bad floorplan
 write_db $out_file
 puts "bad floorplan: wrote $out_file"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Netlist with a delay chain in its clock
+# Netlist with a late clock
 
 import argparse
 import re
@@ -35,7 +35,7 @@ for name in chain + links + [late_net]:
     if re.search(rf"\b{name}\b", text):
         fail(f"{args.netlist[0]} already has {name}")
 
-# Reconnect the loads of the port, or the one instance pin, to the chain's output.
+# move loads onto the chain
 if "/" in args.pin:
     instance, pin = args.pin.split("/")
     statement = re.compile(rf"^ \S+ {re.escape(instance)} \(.*?;", re.M | re.S)
@@ -59,7 +59,7 @@ else:
     if moved == 0:
         fail(f"nothing in {args.netlist[0]} is connected to {source_net}")
 
-# Declare the new nets after the port list and add the chain before endmodule.
+# declare nets, add the chain
 header_end = text.find(");\n")
 module_end = text.rfind("endmodule")
 if header_end < 0 or module_end < 0:
@@ -72,13 +72,15 @@ instances = "".join(f" {args.cell} {name} (.A({net_in}),\n    .X({net_out}));\n"
                     for name, net_in, net_out in zip(chain, inputs, outputs))
 text = text[:header_end] + declarations + text[header_end:module_end] + instances + text[module_end:]
 
+# write the netlist
 with open(args.netlist[1], "w") as file:
     file.write(text)
 print(f"late clock: {args.cells} x {args.cell} in front of {args.pin}, {moved} loads moved from {source_net} to {late_net}, "
       f"wrote {args.netlist[1]}")
 
 
-# Small parasitics for a new net, so that no loaded driver is left unannotated
+# Give a new net small parasitics, so that no loaded driver is left
+# unannotated.
 def new_net(name, driver, load, load_cell):
     if driver == args.pin:
         driver_connection = f"*P {driver} I"
@@ -96,7 +98,7 @@ for spef_in, spef_out in args.spef:
         fail(f"cannot read {spef_in}: {error}")
     index_of = {name: f"*{index}" for index, name in re.findall(r"^\*(\d+) (\S+)$", spef, re.M)}
 
-    # Find the D_NET of the net that the chain now sits on.
+    # find the clock net's D_NET
     net_token = index_of.get(source_net, source_net)
     found = re.search(rf"^\*D_NET {re.escape(net_token)} .*?^\*END\n", spef, re.M | re.S)
     if not found:
@@ -104,7 +106,7 @@ for spef_in, spef_out in args.spef:
     body = found.group(0)
 
     if "/" in args.pin:
-        # The chain's input takes the instance pin's place on the old net.
+        # chain input replaces the pin
         instance, pin = args.pin.split("/")
         old_node = f"{index_of.get(instance, instance)}:{pin}"
         body, count = re.subn(rf"(?<=\s){re.escape(old_node)}(?=\s)", f"{chain[0]}:A", body)
@@ -126,7 +128,7 @@ for spef_in, spef_out in args.spef:
         added.append(new_net(name, f"{net_in}:X", f"{net_out}:A", args.cell))
     spef = spef[:found.start()] + body + spef[found.end():] + "\n" + "".join(added)
 
-    # Give the old net its new name in the name map.
+    # rename the old net
     if "/" not in args.pin and net_token != source_net:
         spef, renamed = re.subn(rf"^{re.escape(net_token)} {re.escape(source_net)}$", f"{net_token} {late_net}",
                                 spef, count=1, flags=re.M)

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bad inputs for the floorplan, hand-off SDC, clock, flat timing, cell accounting, scan and four-state checks
+# Bad-input cases for the checks
 
 cd "$(dirname "$0")/../.."
 start=$SECONDS
@@ -17,7 +17,7 @@ note() {
   echo "cases: $*"
 }
 
-# Keep one result line per case, and count every case that did not fail as intended.
+# record one case result
 report() {
   local name=$1 item=$2 verdict=$3
   results+=("$(printf '%-28s %-32s %s' "$name" "$item" "$verdict")")
@@ -49,7 +49,7 @@ judge() {
   fi
 }
 
-# Print the first lines that a check marked FAIL.
+# print the first failures
 show_failures() {
   grep -hE '^ *FAIL' "$@" | head -n 12 | sed 's/^ */    /'
 }
@@ -97,7 +97,7 @@ tile_setup=flow/corr_tile/setup.tcl
 run_floorplan hakone_corr $top_odb $top_setup $out/floorplan/hakone_corr_original.log
 run_floorplan corr_tile $tile_odb $tile_setup $out/floorplan/corr_tile_original.log
 
-# Write one bad floorplan, check it and judge its item.
+# run one floorplan case
 floorplan_case() {
   local name=$1 block=$2 edit=$3 item=$4 odb=$5 setup=$6
   local original_log=$out/floorplan/${block}_original.log
@@ -125,7 +125,7 @@ floorplan_case top_scan_out_cut hakone_corr scan_out_cut "scan chain ends" $top_
 floorplan_case tile_col_out_moved corr_tile col_out_moved "pins col_in west, col_out east" $tile_odb $tile_setup
 floorplan_case tile_die_taller corr_tile die_taller "die size" $tile_odb $tile_setup
 
-# Check the tile's own floorplan against a copy of its settings at 60%.
+# check a 60% utilization setting
 name=tile_utilization_setting
 item=utilization
 setup_copy=$out/floorplan/corr_tile_setup.tcl
@@ -142,7 +142,7 @@ fi
 
 # hand-off SDC check
 
-# The check prints its items in the floorplan check's columns.
+# SDC items in floorplan columns
 run_sdc() {
   local sdc=$1 log=$2
   note "hand-off SDC check of $sdc, log in $log"
@@ -155,7 +155,7 @@ sdc_original=build/corr_tile/handoff/corr_tile.func.sdc
 mkdir -p $out/sdc
 run_sdc $sdc_original $out/sdc/original.log
 
-# Judge one bad copy of the tile's functional SDC on each of its items.
+# judge one bad SDC
 sdc_case() {
   local name=$1 bad=$out/sdc/$1.sdc item
   shift
@@ -185,9 +185,9 @@ sdc_case sdc_input_free constrained
 
 # clock and flat timing inputs
 
-# Sign-off writes its parasitics under the full corner name
-# (slow_1p08V_125C.spef), while the scripts replace {corner} by the short
-# name, so link each file under the short one.
+# Link each sign-off SPEF under the short corner name, because sign-off
+# writes the full name (slow_1p08V_125C.spef) and the scripts replace
+# {corner} by the short one.
 link_parasitics() {
   local level=$1 dir=$2 corner files
   for corner in $corners; do
@@ -233,7 +233,7 @@ make_late u_tile2/clk $top_netlist $out/late_tile2 hakone_corr || late_tile2_ok=
 
 # clock checks
 
-# The script reads "PASS|FAIL item, corner" from each corner's table.
+# clock items by corner
 clock_items() {
   local dir=$1 item=$2 corner
   for corner in $corners; do
@@ -266,10 +266,10 @@ fi
 
 # flat timing checks
 
-# Column groups from the summary line of each session, failed by the
-# script's own FAIL line on their slack.
-# Groups are the column paths between neighbours, or with "ports" the paths
-# between the top and each tile.
+# Read each group's setup and hold from the summary line of a session, and
+# fail it on the script's own FAIL line for its slack. Groups are the column
+# paths between neighbours, or with "ports" the paths between the top and
+# each tile.
 flat_items() {
   local dir=$1 kind=${2:-column} corner group check log line value groups
   for corner in $corners; do
@@ -329,9 +329,9 @@ fi
 
 # cell accounting
 
-# Count the tile's placed database against its synthesis netlist, then
-# against a copy of the netlist in which three gates have other names, so
-# that they fit no class, and count a cut copy of the database.
+# Count the tile's placed database against its netlist, then against a copy
+# with three gates renamed so that they fit no class, and count a cut copy of
+# the database.
 cells_cases() {
   local dir=$out/cells odb=build/corr_tile/place.odb synth=build/corr_tile/synth.v item status
   mkdir -p $dir
@@ -409,7 +409,7 @@ scan_cases
 
 # four-state simulation
 
-# Leave out one reset at a time, which must leave outputs unknown.
+# skip each reset in turn
 xprop_cases() {
   local dir=$out/xprop item="outputs known after reset" status name argument
   mkdir -p $dir
@@ -431,7 +431,7 @@ xprop_cases() {
 
 xprop_cases
 
-# results
+# print the results
 echo
 printf '%-28s %-32s %s\n' Case "Item that must fail" Result
 printf '%s\n' "${results[@]}"

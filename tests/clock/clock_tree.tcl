@@ -1,4 +1,4 @@
-# Clock insertion delay and skew across the flat macro
+# Flat clock tree check
 
 source [file join [file dirname [info script]] .. flat_timing read_flat.tcl]
 
@@ -15,7 +15,7 @@ proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
 
-# Part of the macro that a register belongs to
+# macro part of a register
 proc part {name} {
   if {[regexp {^(u_tile[0-3])/} $name -> tile]} {
     return $tile
@@ -60,7 +60,7 @@ if {[dict size $arrival] == 0} {
 }
 puts "clock: $corner corner, [dict size $arrival] registers and [dict size $memory_arrival] SRAM clock pins on clk"
 
-# every register, and each part of the macro
+# tabulate arrival by part
 set sorted [lsort -real -stride 2 -index 1 $arrival]
 lassign [lrange $sorted 0 1] earliest_pin earliest
 lassign [lrange $sorted end-1 end] latest_pin latest
@@ -95,8 +95,7 @@ if {[dict size $memory_arrival]} {
   lappend lines [format "%-8s %9d %9s %9s %9s" SRAMs [dict size $memory_arrival] [ns [lindex $memory_times 0]] [ns [lindex $memory_times end]] "not held"]
 }
 
-# Neighbouring tiles, in both directions, since the column bus needs hold
-# and setup across each boundary.
+# compare neighbouring tiles both ways
 lappend lines "" "Tile to tile"
 for {set k 0} {$k < 3} {incr k} {
   set west u_tile$k
@@ -112,6 +111,7 @@ for {set k 0} {$k < 3} {incr k} {
   }
   lappend lines [format "  %s - %s  %s ns, %s" $west $east [ns $worst] $pair]
 }
+
 # Column registers bit by bit, capture minus launch. A positive figure eats
 # into the hold margin of the column bus and a negative one into its setup.
 lappend lines "" "Column bus, capture minus launch over the 66 bits"
@@ -144,12 +144,13 @@ proc judge {item value limit} {
   return [format "%-4s %-28s %s ns, limit %s ns" [expr {$ok ? "PASS" : "FAIL"}] $item $value $limit]
 }
 
-# Insertion is held at the slow corner and skew at every corner.
+# judge insertion and skew
 if {$corner eq "slow"} {
   lappend lines [judge "insertion delay, slow" [ns $latest] $insertion_limit]
 }
 lappend lines [judge "skew, $corner" [ns $skew] $skew_limit]
 
+# write the corner's table
 set report [open $out/clock_$corner.txt w]
 puts $report "Clock clk, $corner corner"
 foreach line $lines {

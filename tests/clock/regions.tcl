@@ -1,12 +1,11 @@
-# Clock arrivals of hakone_corr by region
+# Clock arrivals by region
 
 source flow/lib/load.tcl
 set stage $::env(CLOCK_STAGE)
 set corners {slow typ fast}
 set slew_limit_ps 150.0
 
-# Load the stage with all three corners. A placed stage is timed on
-# placement parasitics, a routed one on those of a fresh global route.
+# load all three corners
 read_db $out/$stage.odb
 read_timing_views $corners
 set ::clock_tree_built 1
@@ -24,7 +23,7 @@ if {$stage eq "cts"} {
   estimate_parasitics -global_routing
 }
 
-# Write the netlist and the estimated parasitics for the flat clock check.
+# write netlist and parasitics
 if {[info exists ::env(CLOCK_WRITE)]} {
   file mkdir $::env(CLOCK_WRITE)
   write_verilog $::env(CLOCK_WRITE)/$design.v
@@ -33,8 +32,7 @@ if {[info exists ::env(CLOCK_WRITE)]} {
 }
 set db_block [ord::get_db_block]
 
-# Walk up from a register's clock net to the tap or gate feed of its region,
-# and note whether a clock gate lies on the way.
+# find a register's clock region
 proc region_of {net} {
   set gated 0
   while {1} {
@@ -62,7 +60,7 @@ proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
 
-# arrival of every register at each corner, midway between early and late
+# mean register arrival per corner
 puts "regions: timing every register"
 set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
 set parts [dict create]
@@ -84,7 +82,7 @@ dict for {pin times} $registers {
   }
 }
 
-# range of a tile's own insertion, from the clock tree arcs of its view
+# tile insertion from its view
 proc insertion_range {corner} {
   set library [exec cat build/corr_tile/views/corr_tile_$corner.lib]
   set values {}
@@ -109,7 +107,7 @@ foreach key [lsort -unique [lmap key [dict keys $parts] {lrange $key 0 1}]] {
   lappend lines [join $cells " "]
 }
 
-# macro clock pins, each tile with its registers' span
+# macro clock pins
 lappend lines "" [format "%-28s %s" "Macro pin" [join [lmap corner $corners {format "%-23s" $corner}] " "]]
 set macro_low [dict create]
 set macro_high [dict create]
@@ -148,7 +146,7 @@ foreach corner $corners {
     [ns [tcl::mathfunc::min {*}$values]] [ns [tcl::mathfunc::max {*}$values]] [ns $low] [ns $high] [ns [expr {$high - $low}]]]
 }
 
-# clock slew at the typical corner on every register clock pin
+# typical clock slew per register
 set slews {}
 set over 0
 set worst 0.0
@@ -171,7 +169,7 @@ foreach item [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
   lappend lines [format "      %.1f ps at %s" {*}$item]
 }
 
-# clock buffers by kind, and clock nets over the fanout limit
+# count clock buffers and fanout
 set kinds [dict create]
 set over_fanout 0
 foreach net [$db_block getNets] {
@@ -197,6 +195,7 @@ foreach net [$db_block getNets] {
 }
 lappend lines "clock buffers: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]; $over_fanout clock nets over fanout 8"
 
+# write the report
 set report [open $out/reports/${stage}_clock_regions.txt w]
 foreach line $lines {
   puts $line

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Clock insertion delay and skew of Hakone-CORR
+# Clock insertion and skew check
 
 cd "$(dirname "$0")/../.."
 
@@ -31,6 +31,7 @@ EOF
   exit 2
 }
 
+# read the options
 while [ $# -gt 0 ]; do
   case $1 in
     --top-dir) top_dir=$2; shift ;;
@@ -50,7 +51,8 @@ done
 
 top_netlist=${top_netlist:-$top_dir/layout/final.v}
 tile_netlist=${tile_netlist:-$tile_dir/layout/final.v}
-# Sign-off names its SPEF files after the kit's corners.
+
+# kit corner names for SPEF
 corner_spef='parasitics/{kit_corner}.spef'
 kit_corner() {
   case $1 in
@@ -72,7 +74,7 @@ case " $corners " in
   *) echo "FAIL the slow corner is not among \"$corners\", so insertion delay is not measured"; failed=1 ;;
 esac
 
-# one session for each corner in functional mode, side by side
+# time each corner in parallel
 for corner in $corners; do
   if [ $parasitics -eq 1 ]; then
     top_file=${top_spef//\{corner\}/$corner}
@@ -94,7 +96,7 @@ for corner in $corners; do
 done
 wait
 
-# results of each corner
+# collect each corner's results
 for corner in $corners; do
   log=$out/clock_$corner.log
   echo "clock: $corner"
@@ -111,7 +113,7 @@ for corner in $corners; do
   fi
 done
 
-# summary of every corner
+# write the summary
 summary=$out/clock.txt
 {
   echo "Clock tree of hakone_corr with four corr_tile instances"

@@ -1,4 +1,4 @@
-# Flat timing between the tiles and the top level
+# Flat timing across the tiles
 
 source [file join [file dirname [info script]] read_flat.tcl]
 
@@ -12,10 +12,10 @@ proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
 
-# Time one group and keep a row of its worst setup and hold. Expected is the
-# exact number of startpoints and of endpoints, or "some". A group without
-# paths fails, since it has not been timed. With within, every path must
-# start and end under the two instances given.
+# Time one group and keep its worst setup and hold. Expected is the exact
+# number of startpoints and of endpoints, or "some", and a group without
+# paths fails as untimed. With within, every path must start and end under
+# the two instances given.
 proc time_group {name expected limit within args} {
   set row [list $name]
   foreach {side check} {max setup min hold} {
@@ -94,7 +94,7 @@ for {set k 0} {$k < 3} {incr k} {
   time_group "$west -> $east column" 66 1000 [list $west $east] -through $bus
 }
 
-# top level to each tile and back
+# top to tiles and back
 foreach tile $tiles {
   set skip [expr {$tile eq "u_tile0" ? "none" : "col_in"}]
   time_group "top -> $tile" some 100000 {} -through [tile_pins $tile input $skip]
@@ -108,7 +108,7 @@ time_group "any path" some 20 {}
 
 close $details
 
-# excerpt
+# write the excerpt
 set excerpt [open $out/excerpt_${mode}_$corner.txt w]
 puts $excerpt "Mode $mode, $corner corner"
 puts $excerpt [format "%-26s %9s %9s %9s %9s" Group "Setup ns" Endpoints "Hold ns" Endpoints]

@@ -21,7 +21,7 @@ proc need_file {path what} {
   }
 }
 
-# Run a command and return what it printed, so that its warnings can be counted.
+# capture a command's output
 proc captured {args} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $args} message]
@@ -33,7 +33,8 @@ proc captured {args} {
   return $text
 }
 
-# Unloaded drivers, such as unused SRAM outputs, get no parasitics and are skipped.
+# Skip unloaded drivers, such as unused SRAM outputs, which get no
+# parasitics.
 proc has_loads {name} {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
@@ -53,11 +54,12 @@ proc has_loads {name} {
   return 0
 }
 
+# count warnings matching a pattern
 proc warnings {text pattern} {
   return [regexp -all -line "^(\\\[WARNING|Warning).*$pattern" $text]
 }
 
-# read cells and SRAMs of the corner
+# read the corner's libraries
 if {![info exists cell_lib($corner)]} {
   error "unknown corner $corner"
 }
@@ -69,7 +71,7 @@ foreach memory $memories {
   read_liberty [sram_lib $memory $corner]
 }
 
-# Link the tile's netlist under every instance, so that nothing stays a black box.
+# link tiles, no black boxes
 need_file $tile_netlist "tile netlist"
 need_file $top_netlist "top netlist"
 read_verilog $tile_netlist
@@ -86,7 +88,7 @@ foreach tile $tiles {
 }
 puts "flat: linked $top_netlist with $tile_netlist under [llength $tiles] tiles"
 
-# read parasitics, the tile's once for each instance
+# list SPEF files per instance
 set spef_files {}
 if {$top_spef ne "" || $tile_spef ne ""} {
   need_file $top_spef "top SPEF"

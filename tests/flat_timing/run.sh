@@ -35,6 +35,7 @@ EOF
   exit 2
 }
 
+# read the options
 while [ $# -gt 0 ]; do
   case $1 in
     --top-dir) top_dir=$2; shift ;;
@@ -56,7 +57,8 @@ done
 
 top_netlist=${top_netlist:-$top_dir/layout/final.v}
 tile_netlist=${tile_netlist:-$tile_dir/layout/final.v}
-# Sign-off names its SPEF files after the kit's corners.
+
+# kit corner names for SPEF
 corner_spef='parasitics/{kit_corner}.spef'
 kit_corner() {
   case $1 in
@@ -72,8 +74,7 @@ mkdir -p $out
 rm -f $out/excerpt_*.txt $out/paths_*.rpt
 failed=0
 
-# One session for each mode and corner, as sign-off times them. The four
-# sessions run side by side, one thread each.
+# time each mode and corner
 for mode in $modes; do
   for corner in $corners; do
     if [ $parasitics -eq 1 ]; then
@@ -97,7 +98,7 @@ for mode in $modes; do
 done
 wait
 
-# results of each session
+# collect each session's results
 for mode in $modes; do
   for corner in $corners; do
     log=$out/${mode}_$corner.log
@@ -114,7 +115,7 @@ for mode in $modes; do
   done
 done
 
-# excerpt of every session
+# write the excerpt
 excerpt=$out/flat_timing.txt
 {
   echo "Flat timing of hakone_corr with four corr_tile instances"

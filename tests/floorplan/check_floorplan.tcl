@@ -13,13 +13,14 @@ proc result {item ok measured} {
   }
 }
 
-# Run one item, and fail it on any error, so that nothing unread passes.
+# any error fails the item
 proc check {item body} {
   if {[catch {uplevel 1 $body} message]} {
     result $item 0 "cannot check: [lindex [split $message \n] 0]"
   }
 }
 
+# geometry helpers
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -63,7 +64,7 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# Free stretches of a row, between hard blockages and macros
+# free spans of a row
 proc free_spans {row blocked} {
   lassign [box_list [$row getBBox]] x0 y0 x1 y1
   set spans {}
@@ -87,6 +88,7 @@ proc free_spans {row blocked} {
   return $free
 }
 
+# cell kinds
 proc is_filler {master} {
   return [regexp {^sg13g2_(fill|decap)} [$master getName]]
 }
@@ -99,15 +101,15 @@ proc is_scan_flop {master} {
   return [regexp {^sg13g2_sdf} [$master getName]]
 }
 
-# Flops that sample another domain first: hk_sync's stage1, and the first
-# stages of hk_reset_sync.
+# Synchronizer first stages sample another domain (stage1 of hk_sync and the
+# first stages of hk_reset_sync).
 proc is_sync_first_stage {name} {
   return [regexp {(^|[./])(stage1|async1|sync1)([^A-Za-z0-9]|$)} $name]
 }
 
 puts "floorplan check: $block_name, $odb_file"
 
-# settings of the flow
+# read the flow settings
 set settings [interp create]
 check "settings $setup_file" {
   if {![file exists $setup_file]} {
@@ -133,11 +135,12 @@ set sram_halo 20.0
 set channel_limit 20.0
 set pin_reach 200.0
 
-# outline frozen with the RTL, in um
+# frozen outline in um
 array set frozen_die {corr_tile {686.88 699.30} hakone_corr {2833.92 1486.38}}
 set frozen_notch {850.08 597.24}
 set frozen_corridor 185.22
 
+# read the database
 if {[catch {read_db $odb_file} message]} {
   puts "FAIL read $odb_file: $message"
   exit 1
@@ -147,7 +150,7 @@ set tech [[ord::get_db] getTech]
 set die [box_list [$block getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 
-# distinct corners of the die outline
+# distinct die corners
 set die_corners {}
 set points [[$block getDieAreaPolygon] getPoints]
 for {set index 0} {$index < [$points size]} {incr index} {
@@ -172,6 +175,7 @@ check "die size" {
     [um $width] [um $height] [llength $die_corners] $frozen_width $frozen_height]
 }
 
+# split cells and macros
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -194,7 +198,7 @@ foreach inst $macros {
   lappend blocked [box_list [$inst getBBox]]
 }
 
-# starting utilization over the free row area
+# utilization over free rows
 proc starting_utilization {start_block} {
   set blocked {}
   foreach blockage [$start_block getBlockages] {
@@ -243,11 +247,10 @@ check utilization {
     [expr {100 * $measured}] $area $free [file tail $start_file] $setting(core_utilization) [expr {100 * $goal}] [expr {100 * $utilization_tolerance}]]
 }
 
-# top level: notch, tiles and memories
+# top-level checks
 if {$block_name eq "hakone_corr"} {
 
-  # The die must be exactly the frozen L, the bounding box less the notch at
-  # its north-east corner, counted from the south-west corner.
+  # frozen L and its notch
   lassign $frozen_die($block_name) frozen_width frozen_height
   lassign $frozen_notch frozen_notch_width frozen_notch_height
   set outline_x1 [expr {$die_x0 + [dbu $frozen_width]}]
@@ -261,7 +264,7 @@ if {$block_name eq "hakone_corr"} {
       [list $notch_x $notch_y] [list $notch_x $outline_y1] [list $die_x0 $outline_y1]]
     set ok [expr {[lsort $die_corners] eq [lsort $expected]}]
 
-    # Describe the notch that the die has, if any.
+    # describe the actual notch
     set missing {}
     foreach x [list $die_x0 $die_x1] {
       foreach y [list $die_y0 $die_y1] {
@@ -418,7 +421,7 @@ if {$block_name eq "hakone_corr"} {
       [llength $heights] [um [expr {$top - $bottom}]] [um $bottom] [um $top] $gaps $narrow [um $tile_top] $frozen_corridor]
   }
 
-  # SRAM halos, measured from each macro's outline
+  # SRAM halos from macro outlines
   foreach inst $macros {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       continue
@@ -540,7 +543,7 @@ if {$block_name eq "hakone_corr"} {
   }
 }
 
-# tile: column pins west and east, the rest in the north-west group
+# tile pin checks
 if {$block_name eq "corr_tile"} {
   check "pins col_in west, col_out east" {
     set mismatched {}
@@ -611,6 +614,7 @@ if {$block_name eq "corr_tile"} {
   }
 }
 
+# top supply pins
 if {$block_name eq "hakone_corr"} {
   check "supply pins" {
     set layers {}
@@ -624,6 +628,7 @@ if {$block_name eq "hakone_corr"} {
   }
 }
 
+# every pin placed
 check "pins placed" {
   set missing {}
   set count 0
@@ -674,7 +679,7 @@ check "signal layers" {
   result "signal layers" $ok "setting $setting(signal_top_layer), database $stored_name, [llength $above] pins or nets above $goal"
 }
 
-# scan
+# scan flops
 check "scan flip-flops" {
   set plain {}
   set flops 0
@@ -691,7 +696,7 @@ check "scan flip-flops" {
 
 # Trace each scan output back through buffers to the flop that ends its
 # chain. Every output must reach a scan flop or a tile, and the chains of
-# this level must be those of the flow's settings.
+# this level must match the flow's settings.
 check "scan chain ends" {
   set chains 0
   set through_tiles 0
@@ -747,6 +752,7 @@ check "scan chain ends" {
   result "scan chain ends" $ok "$chains chains of this level against $expected in the settings, $through_tiles from tiles, $outputs scan outputs, [llength $untraced] not ending on a scan flop or tile [lrange $untraced 0 3], [llength $bad] ending on a synchronizer's first stage $bad"
 }
 
+# report the verdict
 if {$failures > 0} {
   puts "floorplan check: $failures FAIL"
   exit 1

@@ -14,7 +14,7 @@ proc result {item ok measured} {
   }
 }
 
-# Run one item, and fail it on any error, so that nothing unread passes.
+# any error fails the item
 proc check {item body} {
   if {[catch {uplevel 1 $body} message]} {
     result $item 0 "cannot check: [lindex [split $message \n] 0]"
@@ -32,7 +32,7 @@ proc finish {} {
 
 puts "sdc check: $level, $sdc"
 
-# commands of the SDC standard, as write_sdc uses them
+# plain SDC commands
 set sdc_commands {
   current_design set_units create_clock create_generated_clock group_path
   set_clock_gating_check set_clock_groups set_clock_latency set_clock_sense
@@ -48,7 +48,7 @@ set sdc_commands {
   set_voltage set_level_shifter_strategy set_level_shifter_threshold
 }
 
-# Split the file into commands, joining continued lines.
+# split into commands
 set commands {}
 check "file" {
   set file [open $sdc]
@@ -77,8 +77,7 @@ check "file" {
   result "file" [expr {[llength $commands] > 0}] "[llength $commands] commands"
 }
 
-# Allow plain SDC commands only, which rules out source, variables and
-# procedures of the flow or of sign-off.
+# allow plain SDC only
 check "commands" {
   set others {}
   foreach command $commands {
@@ -93,7 +92,7 @@ check "commands" {
   result "commands" [expr {[llength $others] == 0}] "[llength $others] not plain SDC [lrange $others 0 2]"
 }
 
-# A word that starts like a file path points at this machine.
+# refuse file paths
 check "paths" {
   set found {}
   foreach command $commands {
@@ -105,7 +104,7 @@ check "paths" {
   result "paths" [expr {[llength $found] == 0}] "[llength $found] with a file path [lrange $found 0 2]"
 }
 
-# timing views of the kit, the SRAMs and the hardened blocks, slow corner
+# find the slow timing views
 set libraries {}
 check "views" {
   set settings [interp create]
@@ -138,6 +137,7 @@ proc ::source {args} {
   error "source $args refused"
 }
 
+# link the netlist
 set linked 0
 check "netlist" {
   foreach library $libraries {
@@ -149,6 +149,7 @@ check "netlist" {
   result "netlist" 1 "$level linked from [file tail $netlist] in $scratch"
 }
 
+# read the SDC in sta
 set read 0
 check "read in sta" {
   if {!$linked} {
@@ -198,6 +199,7 @@ check "constrained" {
     $clocks [llength [all_inputs]] $bounded [llength [all_outputs]] [expr {$clean ? "check_setup clean" : [lrange $problems 0 5]}]]
 }
 
+# remove the scratch folder
 cd /
 file delete -force $scratch
 finish

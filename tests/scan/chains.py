@@ -32,7 +32,7 @@ class Module:
         return net
 
     def bits(self, name):
-        # list a bus in bit order, MSB first
+        # bus bits, MSB first
         if name in self.widths:
             high, low = self.widths[name]
             step = -1 if high >= low else 1
@@ -47,7 +47,7 @@ def normalize(token):
 
 
 def parse_expression(tokens, position, module):
-    # read a net, a bus, a constant or a concatenation
+    # net, bus, constant or concatenation
     token = tokens[position]
     if token == ")":
         return [], position
@@ -141,7 +141,7 @@ def parse_netlists(paths):
 
 
 def pin_bits(modules, cell, pin, nets):
-    # expand the buses of a hard block's pins
+    # expand hard-block pin buses
     if cell in modules and len(nets) > 1:
         bits = modules[cell].bits(pin)
         return dict(zip(bits, nets))
@@ -156,7 +156,7 @@ class Tracer:
         self.indexed = {}
         self.covered = {}
 
-    # index every pin by its net
+    # index pins by net
     def index(self, module):
         if module.name in self.indexed:
             return self.indexed[module.name]
@@ -176,7 +176,7 @@ class Tracer:
         return sinks, outputs
 
     def forward(self, module, net, follow_inverters=True):
-        # collect the nets behind buffers, with their inversion
+        # nets behind buffers, with polarity
         sinks, outputs = self.index(module)
         reached = {net: 0}
         queue = [net]
@@ -223,7 +223,7 @@ class Tracer:
         last = None
         problems = []
         while True:
-            # find the one scan data pin, tile or scan output that follows
+            # find the next chain step
             reached = self.forward(module, net)
             steps = []
             for reached_net, polarity in reached.items():
@@ -255,7 +255,7 @@ class Tracer:
             if name in seen:
                 raise TraceError(f"loops back to {name} after {length} flops")
             seen.add(name)
-            # step over a flop, or through a tile's own chain
+            # step over flop or tile
             if kind == "flop":
                 pins = module.by_name[name][1]
                 sce = module.canonical(pins["SCE"][0]) if pins.get("SCE") else None
@@ -302,6 +302,8 @@ def trace(arguments):
     if "scan_in" not in top.widths or "scan_out" not in top.widths:
         print(f"scan: {arguments.level} has no scan_in and scan_out buses")
         return 1
+
+    # trace every chain
     tracer = Tracer(modules, cell_ports)
     chains = []
     for index in range(top.widths["scan_in"][0] + 1):
@@ -313,6 +315,7 @@ def trace(arguments):
         chains.append(entry)
         state = entry.get("error") or f"{entry['length']} flops, ending on {entry['last']}"
         print(f"scan: traced chain {index}: {state}")
+
     # Every scan flop must be on a chain. A flop that a swapped SCD has cut
     # out of its chain leaves a chain that is continuous but short.
     orphans = []
@@ -336,12 +339,16 @@ def report(arguments):
     with open(arguments.json) as handle:
         traced = json.load(handle)
     chains = traced["chains"]
+
+    # read the shifted lengths
     shifted = {}
     with open(arguments.log) as handle:
         for line in handle:
             match = re.match(r"^scan_tb: chain (\d+) length (-?\d+) errors (\d+)$", line.strip())
             if match:
                 shifted[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+
+    # judge each chain
     failures = 0
     for entry in chains:
         index = entry["chain"]

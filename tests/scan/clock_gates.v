@@ -8,7 +8,7 @@ module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
 
   reg enable;
 
-  // open the latch while the clock is low
+  // latch enable while clock low
   always @(CLK or GATE or SCE)
     if (!CLK)
       enable <= GATE | SCE;

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Scan shift simulation of a stitched netlist
+# Scan shift simulation
 set -o pipefail
 cd "$(dirname "$0")/../.."
 
@@ -20,7 +20,7 @@ fail() {
   exit 1
 }
 
-# netlists of the level and of its hard tiles
+# collect the netlists
 netlists=($netlist)
 defines=()
 if [ "$level" = hakone_corr ]; then
@@ -33,10 +33,10 @@ done
 mkdir -p $out || fail "cannot create $out"
 echo "scan: $level from ${netlists[*]}"
 
-# Build the cell models from the typical Liberty. read_liberty leaves out
-# the clock gates, whose function is a state table, so they have their own
-# models. The SRAMs are empty shells, because in shift every flop takes its
-# SCD input and nothing reads their outputs.
+# Build the cell models from the typical Liberty. The clock gates get their
+# own models, because read_liberty leaves out their state-table function,
+# and the SRAMs are empty shells, because in shift every flop takes its SCD
+# input and nothing reads their outputs.
 echo "scan: building cell models in $out"
 macros=$(grep -ho '^ *RM_IHPSG13_[A-Za-z0-9_]*' "${netlists[@]}" | sort -u)
 sram_views=$(for macro in $macros; do echo $sram_libs/${macro}_typ_1p20V_25C.lib; done)
@@ -47,13 +47,13 @@ yosys -q -l $out/cells.log -p "
   $(for view in $sram_views; do echo "read_liberty -lib $view;"; done)
   write_verilog -noattr -blackboxes $out/srams.v" || fail "yosys could not write the cell models"
 
-# trace every chain by its SCD and SCE pins
+# trace the chains
 echo "scan: tracing the chains"
 python3 $tests/chains.py trace --level $level --cells $out/cells.v \
   --json $out/chains.json --lengths $out/lengths.txt "${netlists[@]}" \
   || fail "the netlist could not be traced"
 
-# compile the netlists with the testbench
+# compile with Verilator
 echo "scan: compiling with Verilator"
 rm -rf $out/obj
 timeout 900 verilator --binary --timing --timescale 1ns/1ps -j 4 -O1 --top-module scan_tb \
@@ -62,10 +62,10 @@ timeout 900 verilator --binary --timing --timescale 1ns/1ps -j 4 -O1 --top-modul
   $out/cells.v $out/srams.v $tests/clock_gates.v "${netlists[@]}" $tests/scan_tb.sv \
   > $out/build.log 2>&1 || { tail -n 20 $out/build.log; fail "Verilator build failed or timed out"; }
 
-# shift with scan_en and test_mode at 1 and both resets inactive
+# run the shift simulation
 echo "scan: simulating"
 timeout 600 $out/obj/scan_tb +lengths=$out/lengths.txt | tee $out/sim.log \
   || fail "the simulation failed or timed out"
 
-# compare the shifted chains with the traced ones
+# compare shifted and traced chains
 python3 $tests/chains.py report --json $out/chains.json --log $out/sim.log | tee $out/report.txt

@@ -25,7 +25,7 @@ module scan_tb;
   bit pattern [CHAINS][PATTERN];
   int span;
 
-  // both clocks at 25 MHz, in phase
+  // both clocks at 25 MHz
   always #(PERIOD / 2) clk = ~clk;
   always #(PERIOD / 2) reg_clk = ~reg_clk;
 
@@ -116,8 +116,7 @@ module scan_tb;
     span += MARGIN;
   endtask
 
-  // Drive scan_in after the falling edge and sample scan_out there, half a
-  // period clear of the rising edge on both sides.
+  // shift at the falling edge
   task automatic shift(input logic [CHAINS-1:0] value);
     @(negedge clk);
     scan_in = value;
@@ -137,7 +136,7 @@ module scan_tb;
     // flush zeros through every chain
     repeat (span) shift('0);
 
-    // measure each length with a single marker
+    // measure lengths with a marker
     $display("scan_tb: measuring lengths");
     shift('1);
     for (int cycle = 1; cycle <= span; cycle++) begin
@@ -148,7 +147,7 @@ module scan_tb;
       end
     end
 
-    // flush the pattern and compare it one chain length later
+    // shift and compare the pattern
     $display("scan_tb: flushing the pattern");
     repeat (span) shift('0);
     for (int cycle = 0; cycle < PATTERN + span; cycle++) begin
@@ -169,6 +168,7 @@ module scan_tb;
       end
     end
 
+    // report each chain
     for (int chain = 0; chain < CHAINS; chain++)
       $display("scan_tb: chain %0d length %0d errors %0d", chain, measured[chain], errors[chain]);
     $display("scan_tb: done after %0d cycles", 4 * span + PATTERN + 1);

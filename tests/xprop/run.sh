@@ -1,18 +1,18 @@
 #!/bin/bash
-# Four-state simulation of hakone_corr after reset, in Icarus Verilog
+# Four-state reset simulation
 set -e
 cd "$(dirname "$0")/../.."
 out=build/xprop
 mkdir -p $out
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# copy the RTL without its concurrent assertions, which Icarus does not parse
+# Copy the RTL without its concurrent assertions, which Icarus does not parse.
 mkdir -p $out/rtl
 for file in rtl/*.sv; do
   perl -0pe 's/(\w+\s*:\s*)?\bassert\s+property\b.*?;[ \t]*\n//gs' $file > $out/$file
 done
 
-# compile the RTL with the kit's memory models and a model of the clock gate cell
+# compile with Icarus
 echo "xprop: compiling"
 iverilog -g2012 -DFUNCTIONAL -o $out/xprop.vvp -s xprop_tb \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -23,7 +23,7 @@ iverilog -g2012 -DFUNCTIONAL -o $out/xprop.vvp -s xprop_tb \
   $out/rtl/hakone_pkg.sv $(ls $out/rtl/*.sv | grep -v hakone_pkg.sv) \
   tests/xprop/xprop_tb.sv
 
-# run with both resets, or with those named in the arguments left out
+# simulate, skipping named resets
 echo "xprop: simulating $*"
 vvp -n $out/xprop.vvp "$@" | tee $out/xprop.log
 grep -q "XPROP PASS" $out/xprop.log

@@ -1,4 +1,4 @@
-// Four-state check of the outputs after reset
+// Four-state reset testbench
 
 `timescale 1ns/1ps
 
@@ -51,7 +51,7 @@ module xprop_tb;
     forever #25 reg_clk = ~reg_clk;
   end
 
-  // report each output that is unknown
+  // report unknown outputs
   task automatic check_outputs(string when);
     if ($isunknown(ro_valid)) begin unknown++; $display("XPROP %s: ro_valid is %b", when, ro_valid); end
     if ($isunknown(ro_last)) begin unknown++; $display("XPROP %s: ro_last is %b", when, ro_last); end
@@ -61,6 +61,7 @@ module xprop_tb;
     if ($isunknown(reg_rdata)) begin unknown++; $display("XPROP %s: reg_rdata is %h", when, reg_rdata); end
   endtask
 
+  // run the reset sequence
   initial begin
     skip_core = $test$plusargs("skip_core_reset");
     skip_reg = $test$plusargs("skip_reg_reset");
@@ -74,7 +75,7 @@ module xprop_tb;
     if (skip_reg)
       $display("XPROP register-port reset left unknown");
 
-    // hold both resets for 10 clk and 2 reg_clk cycles
+    // hold the resets, then release
     repeat (10) @(negedge clk);
     repeat (2) @(negedge reg_clk);
     check_outputs("during reset");
@@ -86,12 +87,14 @@ module xprop_tb;
       reg_rst_n = 1;
     $display("XPROP resets released at %0t", $realtime);
 
-    // sample every clk cycle for 64 cycles once the synchronizers have settled
+    // sample 64 cycles after settling
     repeat (8) @(negedge reg_clk);
     for (int i = 0; i < 64 && unknown < 20; i++) begin
       @(negedge clk);
       check_outputs($sformatf("cycle %0d after reset", i));
     end
+
+    // report the verdict
     if (unknown == 0)
       $display("XPROP PASS: no output is X or Z after reset");
     else
