@@ -1,13 +1,6 @@
 # hakone_corr clock tree
 
-set database [ord::get_db]
-set db_block [ord::get_db_block]
-set clock_port [$db_block findBTerm clk]
-set root_net [$clock_port getNet]
-set trunk_master [$database findMaster sg13g2_buf_16]
-set tap_master [$database findMaster sg13g2_buf_8]
-set clock_fanout_limit 8
-
+# location of a pin, or of its instance
 proc iterm_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -29,6 +22,7 @@ proc pin_centre {iterms} {
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
+# input pins on a net
 proc input_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -43,7 +37,297 @@ proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
+# loads behind a net and the buffers on the way
+proc loads_through_buffers {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [input_pins $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend buffers $inst
+      lassign [loads_through_buffers [[$inst findITerm X] getNet]] further_loads further_buffers
+      lappend loads {*}$further_loads
+      lappend buffers {*}$further_buffers
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+# halve loads along the wider side down to the limit
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex [iterm_xy $load] 0}]
+  set ys [lmap load $loads {lindex [iterm_xy $load] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap load $loads {list $load [lindex [iterm_xy $load] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
+  set second [lmap item [lrange $sorted $half end] {lindex $item 0}]
+  return [concat [load_groups $first $limit] [load_groups $second $limit]]
+}
+
+# nearest free site for a cell centred on a point
+proc row_point {master x y} {
+  set width [$master getWidth]
+  set best {}
+  set best_distance inf
+  foreach box $::row_boxes {
+    lassign $box origin low bottom high top
+    set first [expr {$origin + int(ceil(double($low - $origin) / $::site_width)) * $::site_width}]
+    set last [expr {$origin + (($high - $width - $origin) / $::site_width) * $::site_width}]
+    if {$last < $first} {
+      continue
+    }
+    set left [expr {$origin + int(round(double($x - $width / 2 - $origin) / $::site_width)) * $::site_width}]
+    set left [expr {min(max($left, $first), $last)}]
+    set distance [expr {abs($left + $width / 2 - $x) + abs(($bottom + $top) / 2 - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $left $bottom]
+    }
+  }
+  return $best
+}
+
+# region of the top that holds a point
+proc region_of_point {x y} {
+  if {$y < $::corridor_top} {
+    set k 0
+    foreach split $::corridor_splits {
+      if {$x >= $split} {
+        incr k
+      }
+    }
+    return corridor_$k
+  }
+  if {$x >= $::bank_west} {
+    return bank_channel
+  }
+  if {$x >= $::arm_split} {
+    return arm_middle
+  }
+  return arm_west
+}
+
+# clock buffer near a point, returning its output net
+proc add_clock_buffer {name master input_net x y} {
+  set inst [odb::dbInst_create $::db_block $master $name]
+  $inst setLocation {*}[row_point $master $x $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $::db_block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm X] connect $output_net
+  return $output_net
+}
+
+# buffered run between two points, vertical leg first
+proc clock_run {name input_net from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil($length / double([dbu $::trunk_step]))))}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / $count}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y1 > $y0 ? $y0 + $along : $y0 - $along}]
+    } else {
+      set x [expr {$x1 > $x0 ? $x0 + $along - $rise : $x0 - $along + $rise}]
+      set y $y1
+    }
+    set net [add_clock_buffer ${name}_$i $::trunk_master $net $x $y]
+  }
+  return $net
+}
+
+# legalize and report clock cell moves
+proc legalize_clock_cells {} {
+  set before [dict create]
+  foreach inst [$::db_block getInsts] {
+    if {[string match {clkbuf_*} [$inst getName]] || [string match {clock_*} [$inst getName]] ||
+        [[$inst getMaster] getName] eq $::clock_gate_cell} {
+      dict set before $inst [$inst getLocation]
+    }
+  }
+  detailed_placement
+  set farthest 0
+  set far 0
+  dict for {inst location} $before {
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance > [dbu 20.0]} {
+      incr far
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_name [format "%s from %.1f %.1f" [$inst getName] [microns $x] [microns $y]]
+    }
+  }
+  puts [format "clock: legalization moved %d clock cells over 20 um, the farthest %.1f um (%s)" \
+    $far [microns $farthest] [expr {$farthest > 0 ? $farthest_name : "none"}]]
+}
+
+# Estimate again and update the arrivals, which the queries below only read.
+proc update_timing {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# arrival at a pin at the slow corner, midway between early and late, in ns
+proc arrival_ns {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk slow]} {
+    error "clock: no arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {[dict get $arrival clk slow] * 1e9}]
+}
+
+proc mean_arrival_ns {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival_ns $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# pad chain in front of some pins of one net, replacing any old one
+proc set_pads {name pins masters old_pads} {
+  if {[llength $old_pads] > 0} {
+    set net [[[lindex $old_pads 0] findITerm A] getNet]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    foreach pad $old_pads {
+      set output_net [[$pad findITerm X] getNet]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output_net
+    }
+  }
+  set net [[lindex $pins 0] getNet]
+  lassign [iterm_xy [lindex $pins 0]] x y
+  set pads {}
+  set index 0
+  foreach master $masters {
+    set net [add_clock_buffer ${name}_$index [$::database findMaster $master] $net $x $y]
+    lappend pads [[$net getFirstOutput] getInst]
+    incr index
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  return $pads
+}
+
+# Pad groups of pins, each {name inputs sinks offset}, until the mean
+# arrival of each group's sinks at the slow corner, plus its offset, meets
+# the target within 15 ps. A miss smaller than a step is left to the trim
+# buffer, and one it cannot take up stays.
+proc balance {groups target} {
+  for {set round 0} {$round < 8} {incr round} {
+    update_timing
+    set changed 0
+    set arrivals {}
+    foreach group $groups {
+      lassign $group name inputs sinks offset
+      set arrival [expr {[mean_arrival_ns $sinks] + $offset}]
+      lappend arrivals $arrival
+      set miss [expr {$target - $arrival}]
+      if {abs($miss) <= 0.015} {
+        continue
+      }
+
+      # time each part of the chain in place
+      set pads [expr {[dict exists $::group_pads $name] ? [dict get $::group_pads $name] : {}}]
+      set delays $::nominal_delays
+      set part_delays [dict create]
+      set chain_delay 0.0
+      set last_index [expr {[llength $pads] - 1}]
+      set index 0
+      foreach pad $pads {
+        set output_arrival [arrival_ns [$pad findITerm X]]
+        set input_arrival [arrival_ns [$pad findITerm A]]
+        if {$index == 0} {
+          set part first
+        } elseif {$index == $last_index} {
+          set part last
+        } elseif {$index == $last_index - 1} {
+          set part trim
+        } elseif {[[$pad getMaster] getName] eq $::pad_bulk} {
+          set part bulk
+        } else {
+          set part step
+        }
+        dict lappend part_delays $part [expr {$output_arrival - $input_arrival}]
+        set chain_delay [expr {$chain_delay + $output_arrival - $input_arrival}]
+        incr index
+      }
+      dict for {part values} $part_delays {
+        dict set delays $part [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      }
+
+      # plan the bulk and step counts
+      set rest [expr {$chain_delay + $miss - [dict get $delays first] - [dict get $delays last] - [dict get $delays trim]}]
+      set plan_bulk [expr {max(0, int(floor(($rest - 0.05) / [dict get $delays bulk])))}]
+      set rest [expr {$rest - $plan_bulk * [dict get $delays bulk]}]
+      set plan [list $plan_bulk [expr {max(0, int(round($rest / [dict get $delays step])))}]]
+
+      # trim first, then a step more or less
+      if {[llength $pads] > 0} {
+        set masters [lmap pad $pads {[$pad getMaster] getName}]
+        set bulk [llength [lsearch -all $masters $::pad_bulk]]
+        set steps [expr {[llength $masters] - 3 - $bulk}]
+        if {abs($miss) < 0.6 * [dict get $delays step] || $plan eq [list $bulk $steps]} {
+          set position [expr {[lsearch $::trim_order [lindex $masters end-1]] + ($miss > 0 ? 1 : -1)}]
+          if {$position >= 0 && $position < [llength $::trim_order]} {
+            [lindex $pads end-1] swapMaster [$::database findMaster [lindex $::trim_order $position]]
+            incr changed
+            continue
+          }
+          if {abs($miss) < 0.6 * [dict get $delays step]} {
+            continue
+          }
+          set plan [list $bulk [expr {max(0, $steps + ($miss > 0 ? 1 : -1))}]]
+          if {$plan eq [list $bulk $steps]} {
+            continue
+          }
+        }
+      }
+
+      # rebuild the chain
+      set masters [concat $::pad_first [lrepeat [lindex $plan 0] $::pad_bulk] \
+        [lrepeat [lindex $plan 1] $::pad_step] sg13g2_buf_2 $::pad_last]
+      dict set ::group_pads $name [set_pads clock_pad_[regsub -all {\W+} $name _] $inputs $masters $pads]
+      incr changed
+    }
+    puts [format "clock: round %d, %d groups from %.3f to %.3f ns against %.3f ns, %d chains changed" \
+      $round [llength $groups] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
+# database and limits
+set database [ord::get_db]
+set db_block [ord::get_db_block]
+set clock_fanout_limit 8
+
 # take the macro clock pins off clk
+set clock_port [$db_block findBTerm clk]
+set root_net [$clock_port getNet]
 set tile_pins {}
 set sram_pins {}
 foreach iterm [$root_net getITerms] {
@@ -89,67 +373,6 @@ foreach row [$db_block getRows] {
     lassign $piece low high
     lappend row_boxes [list [$box xMin] $low [$box yMin] $high [$box yMax]]
   }
-}
-
-# nearest free site for a cell centred on a point
-proc row_point {master x y} {
-  set width [$master getWidth]
-  set best {}
-  set best_distance inf
-  foreach box $::row_boxes {
-    lassign $box origin low bottom high top
-    set first [expr {$origin + int(ceil(double($low - $origin) / $::site_width)) * $::site_width}]
-    set last [expr {$origin + (($high - $width - $origin) / $::site_width) * $::site_width}]
-    if {$last < $first} {
-      continue
-    }
-    set left [expr {$origin + int(round(double($x - $width / 2 - $origin) / $::site_width)) * $::site_width}]
-    set left [expr {min(max($left, $first), $last)}]
-    set distance [expr {abs($left + $width / 2 - $x) + abs(($bottom + $top) / 2 - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [list $left $bottom]
-    }
-  }
-  return $best
-}
-
-# Place a clock buffer near a point, driven by a net, and return its output net.
-proc add_clock_buffer {name master input_net x y} {
-  set inst [odb::dbInst_create $::db_block $master $name]
-  $inst setLocation {*}[row_point $master $x $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $::db_block ${name}_net]
-  $output_net setSigType CLOCK
-  [$inst findITerm X] connect $output_net
-  return $output_net
-}
-
-# Buffer a run from one point to another, vertically first, with the last
-# buffer at the end, and return its last net. Buffers 400 um apart take
-# fewer stages than the builder's 150 um and keep the run's slew under
-# 100 ps at the slow corner.
-set trunk_step 400.0
-proc clock_run {name input_net from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set rise [expr {abs($y1 - $y0)}]
-  set length [expr {$rise + abs($x1 - $x0)}]
-  set count [expr {max(1, int(ceil($length / double([dbu $::trunk_step]))))}]
-  set net $input_net
-  for {set i 1} {$i <= $count} {incr i} {
-    set along [expr {$length * $i / $count}]
-    if {$along <= $rise} {
-      set x $x0
-      set y [expr {$y1 > $y0 ? $y0 + $along : $y0 - $along}]
-    } else {
-      set x [expr {$x1 > $x0 ? $x0 + $along - $rise : $x0 - $along + $rise}]
-      set y $y1
-    }
-    set net [add_clock_buffer ${name}_$i $::trunk_master $net $x $y]
-  }
-  return $net
 }
 
 # find the notch corner
@@ -201,29 +424,6 @@ for {set k 0} {$k < [llength $tile_pins]} {incr k} {
 puts [format "clock: corridor %.2f to %.2f um, arm split at %.2f um, banks from %.2f um" \
   [microns $corridor_bottom] [microns $corridor_top] [microns $arm_split] [microns $bank_west]]
 
-proc region_of_point {x y} {
-  if {$y < $::corridor_top} {
-    set k 0
-    foreach split $::corridor_splits {
-      if {$x >= $split} {
-        incr k
-      }
-    }
-    return corridor_$k
-  }
-  if {$x >= $::bank_west} {
-    return bank_channel
-  }
-  if {$x >= $::arm_split} {
-    return arm_middle
-  }
-  return arm_west
-}
-
-proc region_of {iterm} {
-  return [region_of_point {*}[iterm_xy $iterm]]
-}
-
 # sort the registers and clock gates on clk by region
 set region_registers [dict create]
 set gates {}
@@ -236,13 +436,13 @@ foreach iterm [$root_net getITerms] {
   if {$master eq $clock_gate_cell} {
     lappend gates $inst
   } elseif {[$inst findITerm CLK] eq $iterm && ![is_buffer $inst]} {
-    dict lappend region_registers [region_of $iterm] $iterm
+    dict lappend region_registers [region_of_point {*}[iterm_xy $iterm]] $iterm
   } else {
     error "clock: [$inst getName]/[[$iterm getMTerm] getName] on clk is neither a register nor a clock gate"
   }
 }
 
-# Clone each clock gate once for every further region that its registers
+# Copy each clock gate once for every further region that its registers
 # reach, and place each copy at the centre of its own registers. The region
 # with most of them keeps the original.
 set region_gates [dict create]
@@ -254,7 +454,7 @@ foreach gate $gates {
     if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
       error "clock: [$gate getName] drives another clock gate"
     }
-    dict lappend loads [region_of $iterm] $iterm
+    dict lappend loads [region_of_point {*}[iterm_xy $iterm]] $iterm
   }
   set home [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {region iterms} $loads {llength $iterms}]] 0]
   dict for {region iterms} $loads {
@@ -282,20 +482,22 @@ foreach gate $gates {
   puts "clock: [$gate getName] serves [dict size $loads] regions ([join [dict keys $loads] {, }])"
 }
 
-# Put the root buffer on the first free row below the clock pin, in the gap
-# between the correction memory and the north bank.
+# place the root buffer below the clock pin
+set trunk_master [$database findMaster sg13g2_buf_16]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set root_point [row_point $trunk_master [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$port_box yMin]]
 set root_out [add_clock_buffer clock_root $trunk_master $root_net {*}$root_point]
+
+# Space the trunk buffers 400 um apart. This takes fewer stages than the
+# builder's 150 um and keeps the slew under 100 ps at the slow corner.
+set trunk_step 400.0
 
 # run down to a junction in the corridor
 set junction_point [list [lindex $root_point 0] [expr {($corridor_bottom + $corridor_top) / 2}]]
 set junction_net [clock_run clock_junction $root_out $root_point $junction_point]
 
-# Run a trunk to each region, the arm's from the root and the corridor's
-# from the junction, ending in a hub at the centre of the region's registers
-# and clock gates. The hub drives a tap for the registers and a feed for the
-# clock gates.
+# run a trunk to a hub in each region
+set tap_master [$database findMaster sg13g2_buf_8]
 set tree_nets {}
 set groups {}
 set hubs [dict create]
@@ -307,17 +509,17 @@ foreach region $regions {
     continue
   }
   if {[string match corridor_* $region]} {
-    set start $junction_point
+    set start_point $junction_point
     set start_net $junction_net
   } else {
-    set start $root_point
+    set start_point $root_point
     set start_net $root_out
   }
   set hub_point [pin_centre [concat $registers $gate_pins]]
-  set hub_net [clock_run clock_$region $start_net $start $hub_point]
+  set hub_net [clock_run clock_$region $start_net $start_point $hub_point]
   dict set hubs $region [list $hub_net $hub_point]
 
-  # register tap
+  # add the register tap
   if {[llength $registers] > 0} {
     set tap_net [add_clock_buffer clock_tap_$region $tap_master $hub_net {*}[pin_centre $registers]]
     foreach iterm $registers {
@@ -328,7 +530,7 @@ foreach region $regions {
     lappend groups [list registers_$region [[[$tap_net getFirstOutput] getInst] findITerm A] $tap_net 0.0 $region]
   }
 
-  # clock gate feed
+  # add the clock gate feed
   if {[llength $gate_pins] > 0} {
     set feed_net [add_clock_buffer clock_gates_$region $tap_master $hub_net {*}[pin_centre $gate_pins]]
     foreach iterm $gate_pins {
@@ -341,6 +543,8 @@ foreach region $regions {
   }
   puts "clock: $region has [llength $registers] registers and [llength $gate_pins] clock gates"
 }
+
+# list the gated nets
 foreach item $gated_nets {
   lassign $item net region
   set gate [[$net getFirstOutput] getInst]
@@ -388,28 +592,10 @@ set_cts_config -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
   -dont_use_dummy_load
 
-# Halve a list of loads along its wider side until every group has at most
-# the limit.
-proc load_groups {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex [iterm_xy $load] 0}]
-  set ys [lmap load $loads {lindex [iterm_xy $load] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index 1 [lmap load $loads {list $load [lindex [iterm_xy $load] $axis]}]]
-  set half [expr {[llength $sorted] / 2}]
-  set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
-  set second [lmap item [lrange $sorted $half end] {lindex $item 0}]
-  return [concat [load_groups $first $limit] [load_groups $second $limit]]
-}
-
 # Split every tree buffer over the fanout limit. The builder gives the roots
 # of some small gated trees 16 loads. Each extra group of loads gets a copy
 # of the buffer on the same input net, so no register gains a level.
-set split 0
+set split_count 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set added 0
   foreach net [$db_block getNets] {
@@ -430,12 +616,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
       incr added
     }
   }
-  incr split $added
+  incr split_count $added
   if {$added == 0} {
     break
   }
 }
-puts "clock: $split buffers added to keep the trees within the fanout limit"
+puts "clock: $split_count buffers added to keep the trees within the fanout limit"
 
 # Move every tree buffer to the centre of its loads before legalization,
 # the leaves first and then level by level up to the roots. The builder lays
@@ -461,242 +647,29 @@ for {set pass 0} {$pass < 8} {incr pass} {
     break
   }
 }
-
-# Legalize, and report how far the clock cells moved.
-proc legalize_clock_cells {} {
-  set before [dict create]
-  foreach inst [$::db_block getInsts] {
-    if {[string match {clkbuf_*} [$inst getName]] || [string match {clock_*} [$inst getName]] ||
-        [[$inst getMaster] getName] eq $::clock_gate_cell} {
-      dict set before $inst [$inst getLocation]
-    }
-  }
-  detailed_placement
-  set farthest 0
-  set far 0
-  dict for {inst location} $before {
-    lassign $location x y
-    lassign [$inst getLocation] new_x new_y
-    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
-    if {$distance > [dbu 20.0]} {
-      incr far
-    }
-    if {$distance > $farthest} {
-      set farthest $distance
-      set farthest_name [format "%s from %.1f %.1f" [$inst getName] [microns $x] [microns $y]]
-    }
-  }
-  puts [format "clock: legalization moved %d clock cells over 20 um, the farthest %.1f um (%s)" \
-    $far [microns $farthest] [expr {$farthest > 0 ? $farthest_name : "none"}]]
-}
 legalize_clock_cells
 
-# Mean insertion of a hardened block's registers at the slow corner, from
-# the clock tree arcs of its timing view.
-proc block_insertion_ns {block} {
-  set library [exec cat build/$block/views/${block}_slow.lib]
-  set values {}
-  foreach kind {min max} {
-    set start [string first "timing_type : ${kind}_clock_tree_path;" $library]
-    if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $library match value]} {
-      error "clock: the timing view of $block has no ${kind}_clock_tree_path"
-    }
-    lappend values $value
+# read the tile insertion from its timing view
+set tile_block [lindex $hard_blocks 0]
+set tile_library [exec cat build/$tile_block/views/${tile_block}_slow.lib]
+set tile_insertions {}
+foreach kind {min max} {
+  set arc_start [string first "timing_type : ${kind}_clock_tree_path;" $tile_library]
+  if {$arc_start < 0 ||
+      ![regexp -start $arc_start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $tile_library match insertion]} {
+    error "clock: the timing view of $tile_block has no ${kind}_clock_tree_path"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  lappend tile_insertions $insertion
 }
+set tile_insertion [expr {([lindex $tile_insertions 0] + [lindex $tile_insertions 1]) / 2}]
 
 # A tile pin is due the tile's own insertion before the registers, and an
 # SRAM pin leads them by sram_clock_lead.
-set tile_insertion [block_insertion_ns [lindex $hard_blocks 0]]
 foreach pin $tile_pins {
   lappend groups [list [[$pin getInst] getName] $pin $pin $tile_insertion ""]
 }
 foreach pin $sram_pins {
   lappend groups [list [[$pin getInst] getName] $pin $pin $sram_clock_lead ""]
-}
-
-# register clock pins behind a net, through the tree's buffers
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [input_pins $net] {
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-# arrival at a pin at the slow corner, midway between early and late, in ns
-proc arrival_ns {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrival clk slow]} {
-    error "clock: no arrival of clk at [get_full_name $pin]"
-  }
-  return [expr {[dict get $arrival clk slow] * 1e9}]
-}
-
-proc mean_arrival_ns {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [arrival_ns $iterm]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-# Estimate again and update the arrivals, which the queries above only read.
-proc update_timing {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-
-# A pad chain starts with a sg13g2_buf_4 and ends with a sg13g2_buf_8, so
-# that its load on the shared net and its drive into the group stay the
-# same whatever lies between. Delay cells give the bulk, buffers the steps
-# and one trim buffer the last few picoseconds. The nominal delays in ns at
-# the slow corner serve only until a chain can be timed in place.
-set pad_first sg13g2_buf_4
-set pad_last sg13g2_buf_8
-set pad_bulk sg13g2_dlygate4sd3_1
-set pad_step sg13g2_buf_2
-set trim_order {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set nominal_delays [dict create first 0.10 last 0.12 bulk 0.60 step 0.10 trim 0.10]
-set pad_floor 0.40
-
-# Put a chain of pads in front of some pins of one net, replacing any chain
-# there, and return the chain's instances.
-proc set_pads {name pins masters old_pads} {
-  if {[llength $old_pads] > 0} {
-    set net [[[lindex $old_pads 0] findITerm A] getNet]
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $net
-    }
-    foreach pad $old_pads {
-      set output_net [[$pad findITerm X] getNet]
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $output_net
-    }
-  }
-  set net [[lindex $pins 0] getNet]
-  lassign [iterm_xy [lindex $pins 0]] x y
-  set pads {}
-  set index 0
-  foreach master $masters {
-    set net [add_clock_buffer ${name}_$index [$::database findMaster $master] $net $x $y]
-    lappend pads [[$net getFirstOutput] getInst]
-    incr index
-  }
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  return $pads
-}
-
-# delay of each part of a chain as timed in place
-proc chain_delays {pads} {
-  set delays $::nominal_delays
-  set sums [dict create]
-  set last_index [expr {[llength $pads] - 1}]
-  set index 0
-  foreach pad $pads {
-    set delay [expr {[arrival_ns [$pad findITerm X]] - [arrival_ns [$pad findITerm A]]}]
-    if {$index == 0} {
-      set part first
-    } elseif {$index == $last_index} {
-      set part last
-    } elseif {$index == $last_index - 1} {
-      set part trim
-    } elseif {[[$pad getMaster] getName] eq $::pad_bulk} {
-      set part bulk
-    } else {
-      set part step
-    }
-    dict lappend sums $part $delay
-    incr index
-  }
-  dict for {part values} $sums {
-    dict set delays $part [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $delays
-}
-
-# bulk and step counts for a chain's delay
-proc chain_plan {delay delays} {
-  set rest [expr {$delay - [dict get $delays first] - [dict get $delays last] - [dict get $delays trim]}]
-  set bulk [expr {max(0, int(floor(($rest - 0.05) / [dict get $delays bulk])))}]
-  set rest [expr {$rest - $bulk * [dict get $delays bulk]}]
-  set steps [expr {max(0, int(round($rest / [dict get $delays step])))}]
-  return [list $bulk $steps]
-}
-
-proc chain_masters {bulk steps trim} {
-  return [concat $::pad_first [lrepeat $bulk $::pad_bulk] [lrepeat $steps $::pad_step] $trim $::pad_last]
-}
-
-# Pad groups of pins, each {name inputs sinks offset}, until the mean
-# arrival of each group's sinks at the slow corner, plus its offset, meets
-# the target within 15 ps. A miss smaller than a step is left to the trim
-# buffer, and one it cannot take up stays.
-proc balance {groups target} {
-  for {set round 0} {$round < 8} {incr round} {
-    update_timing
-    set changed 0
-    set values {}
-    foreach group $groups {
-      lassign $group name inputs sinks offset
-      set arrival [expr {[mean_arrival_ns $sinks] + $offset}]
-      lappend values $arrival
-      set miss [expr {$target - $arrival}]
-      if {abs($miss) <= 0.015} {
-        continue
-      }
-      set pads [expr {[dict exists $::pads $name] ? [dict get $::pads $name] : {}}]
-      set delays [chain_delays $pads]
-      if {[llength $pads] == 0} {
-        set masters [chain_masters {*}[chain_plan $miss $delays] sg13g2_buf_2]
-      } else {
-        set masters [lmap pad $pads {[$pad getMaster] getName}]
-        set bulk [llength [lsearch -all $masters $::pad_bulk]]
-        set steps [expr {[llength $masters] - 3 - $bulk}]
-        set delay 0.0
-        foreach pad $pads {
-          set delay [expr {$delay + [arrival_ns [$pad findITerm X]] - [arrival_ns [$pad findITerm A]]}]
-        }
-        set plan [chain_plan [expr {$delay + $miss}] $delays]
-
-        # trim first, then a step more or less
-        if {abs($miss) < 0.6 * [dict get $delays step] || $plan eq [list $bulk $steps]} {
-          set position [expr {[lsearch $::trim_order [lindex $masters end-1]] + ($miss > 0 ? 1 : -1)}]
-          if {$position >= 0 && $position < [llength $::trim_order]} {
-            [lindex $pads end-1] swapMaster [$::database findMaster [lindex $::trim_order $position]]
-            incr changed
-            continue
-          }
-          if {abs($miss) < 0.6 * [dict get $delays step]} {
-            continue
-          }
-          set plan [list $bulk [expr {max(0, $steps + ($miss > 0 ? 1 : -1))}]]
-          if {$plan eq [list $bulk $steps]} {
-            continue
-          }
-        }
-        set masters [chain_masters {*}$plan sg13g2_buf_2]
-      }
-      dict set ::pads $name [set_pads clock_pad_[regsub -all {\W+} $name _] $inputs $masters $pads]
-      incr changed
-    }
-    puts [format "clock: round %d, %d groups from %.3f to %.3f ns against %.3f ns, %d chains changed" \
-      $round [llength $groups] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target $changed]
-    if {$changed == 0} {
-      break
-    }
-  }
 }
 
 # time every group as it stands, the column bus registers aside
@@ -710,7 +683,7 @@ foreach group $groups {
   if {$source eq $input} {
     set sinks [list $input]
   } else {
-    set sinks [lmap iterm [tree_sinks $source] {
+    set sinks [lmap iterm [lindex [loads_through_buffers $source] 0] {
       expr {[string match col_bus* [[$iterm getInst] getName]] ? [continue] : $iterm}
     }]
   }
@@ -721,11 +694,24 @@ foreach group $groups {
   }
 }
 
+# A pad chain starts with a sg13g2_buf_4 and ends with a sg13g2_buf_8, so
+# that its load on the shared net and its drive into the group stay the
+# same whatever lies between. Delay cells give the bulk, buffers the steps
+# and one trim buffer the last few picoseconds. The nominal delays in ns at
+# the slow corner serve only until a chain can be timed in place.
+set pad_first sg13g2_buf_4
+set pad_last sg13g2_buf_8
+set pad_bulk sg13g2_dlygate4sd3_1
+set pad_step sg13g2_buf_2
+set trim_order {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set nominal_delays [dict create first 0.10 last 0.12 bulk 0.60 step 0.10 trim 0.10]
+
 # Take the latest group with the shortest chain as the target for all, and
 # delay each hub in common first with delay cells, so that the latest group
 # of its region keeps half a nanosecond or less of its own.
+set pad_floor 0.40
 set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] + $pad_floor}]
-set pads [dict create]
+set group_pads [dict create]
 dict for {region names} $region_groups {
   set latest [tcl::mathfunc::max {*}[lmap name $names {dict get $arrivals $name}]]
   set bulk [expr {int(($target - $latest - 0.5) / [dict get $nominal_delays bulk])}]
@@ -740,19 +726,21 @@ dict for {region names} $region_groups {
 balance $balanced $target
 legalize_clock_cells
 balance $balanced $target
+
+# report the groups
 update_timing
 foreach group $balanced {
   lassign $group name inputs sinks offset
-  set chain [expr {[dict exists $pads $name] ? [dict get $pads $name] : {}}]
+  set chain [expr {[dict exists $group_pads $name] ? [dict get $group_pads $name] : {}}]
   puts [format "clock: %-44s %.3f ns at the slow corner, %d pads" $name [expr {[mean_arrival_ns $sinks] + $offset}] \
     [llength $chain]]
 }
 
-# Clock the column bus registers about 0.25 ns late, behind two buffers on
-# each of their leaves. Their inputs come through the column equalizers'
-# products, sum and rounding, the deepest logic of the top, while their
-# outputs reach u_tile0's column pins over a short wire against a 3.8 ns
-# input budget, so the lag moves slack to where it is short.
+# Clock the column bus registers late, behind two buffers on each of their
+# leaves, to move slack to their inputs. These come through the column
+# equalizers' sum and rounding, the deepest logic of the top, while the
+# outputs reach u_tile0's column pins over a short wire against the tile's
+# 3.8 ns input budget.
 set column_pins [dict create]
 foreach inst [$db_block getInsts] {
   if {[string match {col_bus*_reg} [$inst getName]]} {
@@ -773,33 +761,20 @@ puts [format "clock: %d column bus registers moved from %.3f ns to %.3f-%.3f ns 
   [llength $column_arrivals] $column_before [tcl::mathfunc::min {*}$column_arrivals] \
   [tcl::mathfunc::max {*}$column_arrivals] $index]
 
-# Rebuild each reset net as a balanced tree. Placement buffered the core
-# reset as a chain of sg13g2_buf_1 cells, eight levels deep, which took 5.3 ns
-# and broke the one-period bound on rst_n in scan shift, where test_mode
-# passes the pin around its synchronizer.
+# Rebuild each reset net of over 64 loads as a balanced tree. In run record
+# 08 placement had buffered the core reset as a chain of sg13g2_buf_1 cells,
+# eight levels deep, which took 5.3 ns and broke the one-period bound on
+# rst_n in scan shift, where test_mode passes the pin around its synchronizer.
 set reset_tree_threshold 64
 
-# Give each reset-tree buffer 7 loads, one under the fanout limit, because the
-# route stage's antenna repair can add a diode to a tree net. In run record
-# 10 a diode took one net to 9 loads, and the ECO's split of it slowed the
-# reset into u_tile3 by 1.9 ns.
+# Give each reset-tree buffer 7 loads, one under the fanout limit, because
+# the route stage's antenna repair can add a diode to a tree net. In run
+# record 10 a diode took one net to 9 loads, and the ECO split it with a
+# weak buffer that made the reset into u_tile3 miss setup. With 7 loads no
+# split was needed in run record 11, and that reset meets setup with
+# +1.489 ns in flat timing.
 set reset_fanout [expr {$clock_fanout_limit - 1}]
 set reset_tree_master [$database findMaster sg13g2_buf_8]
-
-# loads behind a net and the buffers on the way
-proc loads_through_buffers {net loads_name buffers_name} {
-  upvar $loads_name loads
-  upvar $buffers_name buffers
-  foreach iterm [input_pins $net] {
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lappend buffers $inst
-      loads_through_buffers [[$inst findITerm X] getNet] loads buffers
-    } else {
-      lappend loads $iterm
-    }
-  }
-}
 
 # find the reset roots
 set reset_roots [dict create]
@@ -815,11 +790,10 @@ foreach inst [$db_block getInsts] {
   dict set reset_roots [$net getName] $net
 }
 
+# rebuild each large reset net
 set tree_count 0
 dict for {name root} $reset_roots {
-  set loads {}
-  set buffers {}
-  loads_through_buffers $root loads buffers
+  lassign [loads_through_buffers $root] loads buffers
   if {[llength $loads] <= $reset_tree_threshold} {
     continue
   }
@@ -836,7 +810,7 @@ dict for {name root} $reset_roots {
     }
   }
 
-  # group the loads by place, eight to a buffer
+  # group the loads by place, level by level
   set level 0
   while {[llength $loads] > $reset_fanout} {
     set inputs {}
@@ -858,8 +832,7 @@ dict for {name root} $reset_roots {
     incr level
   }
 
-  # Drive the top level from a strong buffer beside the root's driver,
-  # which on the core reset is an sg13g2_o21ai_1.
+  # drive the top level beside the root's driver
   set driver [$root getFirstOutput]
   set point [expr {$driver ne "NULL" ? [iterm_xy $driver] : [pin_centre $loads]}]
   set top_net [add_clock_buffer "reset_tree_${tree_count}_root" [$database findMaster sg13g2_buf_16] $root {*}$point]
@@ -872,9 +845,9 @@ dict for {name root} $reset_roots {
 }
 detailed_placement
 
-# Repair the enable and test enable nets, which the clones load beyond the
-# slew, capacitance and fanout limits. This comes last, because before the
-# trees are built the repair buffers the gated clock nets as signals.
+# Repair the enable and test enable nets, which the gate copies load beyond
+# the slew, capacitance and fanout limits. This comes last, because before
+# the trees are built the repair buffers the gated clock nets as signals.
 estimate_parasitics -placement
 repair_design
 detailed_placement
