@@ -49,7 +49,8 @@ note_run = printf '%s\t%s\t%s\n' '$(MAKE_RUN)' '$(MAKE_COMMAND)' '$(notdir $@)' 
 STA ?= sta
 
 # flow library and stage commands
-LIBRARY := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/scan.tcl flow/lib/report.tcl
+LIBRARY := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/scan.tcl flow/lib/report.tcl \
+  flow/lib/ties.tcl flow/lib/scan_enable.tcl flow/lib/spares.tcl
 stage_env = FLOW_BLOCK=$* FLOW_OUT=$(BUILD)/$* FLOW_SDC=$(SDC_$*)
 openroad_run = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/$(1).tcl \
   > $(BUILD)/$*/logs/$(1).log 2>&1 || { tail -n 4 $(BUILD)/$*/logs/$(1).log; exit 1; }

@@ -39,10 +39,10 @@ Every stage reads what the one before it wrote and saves a database of its own. 
      - removes the synthesis buffers, spreads the tie cells, sources ``floorplan.tcl``, swaps in scan flops and links the chains in name order, sources ``pdn.tcl`` and checks the grid
      - ``floorplan.odb``
    * - place
-     - buffers the ports, places timing-driven, relinks the chains by location, repairs the design, legalizes, repairs setup, legalizes again and reports
+     - buffers the ports, places timing-driven, relinks the chains by location, shares the tie cells, builds the scan enable tree, places the spare groups, repairs the design, legalizes, repairs setup, legalizes again, removes the tie cells left without a load and reports
      - ``place.odb``
    * - gpl
-     - the CI check: global placement, the chains relinked by location, and the checks listed below
+     - the CI check: global placement with the same edits up to the spare groups, and the checks listed below
      - ``gpl.odb``
    * - cts
      - sources ``clock.tcl``, reads the constraints again against the built tree, repairs setup and hold with both corners loaded, legalizes
@@ -144,6 +144,14 @@ Settings by stage
      - ``place_density``
      - 0.62
      - 0.60
+   * - place
+     - ``tie_span`` (half-perimeter of a shared tie net)
+     - 50 um
+     - 50 um
+   * - place
+     - ``spare_pitch``
+     - 140 um
+     - 180 um
    * - cts
      - ``sram_clock_lead``
      -
@@ -170,7 +178,7 @@ Scan flops are swapped in at the floorplan, before the grid, because ``scan_repl
 
 The floorplan links the chains in name order, so that every scan pin is driven and timed from the start. Right after global placement the place and gpl stages link them again by location. The flops of one clock are sorted west to east and split into that clock's chains in equal numbers, and each chain then runs in a serpentine over horizontal bands, starting from the band nearest its scan input. For ``n`` flops over an area ``A`` the band height is ``sqrt(3 A / n)``, which makes the serpentine shortest. Port buffers that placement has already added stay in front of the chain. When the relink moves a scan output to the new last flop, it walks back from the port only through buffers whose output feeds nothing else. Timing-driven placement can put a repair buffer on the old last flop's output that also feeds the logic, and in run record 10 moving that buffer's input changed the function of 62 registers.
 
-A chain never ends on the first stage of a synchronizer (a flop or output net named ``stage1``, ``async1`` or ``sync1``), because its scan output would then be a second destination of an asynchronous signal. Such a flop is moved back in the chain until a flop of another kind ends it. The tiles' chains 0 to 7 pass through the top unchanged. Every ``scan:`` line of the place log names a chain, its clock, its length and its last flop.
+A chain never ends on the first stage of a synchronizer (a flop or output net named ``stage1``, ``async1`` or ``sync1``), because its scan output would then be a second destination of an asynchronous signal. The last flop of another kind is then moved to the end of the chain. The tiles' chains 0 to 7 pass through the top unchanged. Every ``scan:`` line of the place log names a chain, its clock, its length and its last flop.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +192,57 @@ A chain never ends on the first stage of a synchronizer (a flop or output net na
    * - top
      - 8, 9 and 10 on ``clk``, 11 on ``reg_clk``
      - about 2,160 on ``clk``, 83 on ``reg_clk``
+
+Tie cells, scan enable and spare cells
+--------------------------------------
+
+Every flop of this kit has a reset pin, so a register without reset holds ``RESET_B`` on a tie-high cell (5,134 of the top's tied pins in run record 10). The floorplan gives each tied pin a tie cell of its own with ``repair_tie_fanout``, so that global placement puts each cell beside its load. Right after global placement ``flow/lib/ties.tcl`` lets nearby pins of one kind share a cell. A group grows from its west-most free pin, nearest pins first, up to the fanout limit of 8, while the bounding box of its pins stays within ``tie_span`` (50 um of half-perimeter). That is about the span of a clock leaf net of 8 flops (median half-perimeter 50 um in the tile and 67 um at the top in run record 11), so a shared tie takes no more wire per pin than the clock tree's leaves, which route clean on the same flops. A tie net carries no timing, and the kit's tie cells have no capacitance limit, so the fanout limit and the wire are the only bounds. The kept cell moves to the middle of its group. The cells left without a load are removed at the end of the place stage, after repair, because the resizer keeps its own list of drivers and crashed on one that had gone.
+
+``scan_en`` is held constant in every mode, so only slew, capacitance and fanout bind it. During global placement the net is kept from the placer's repair (``set_dont_touch``), and ``flow/lib/scan_enable.tcl`` then builds a tree from the flops' places. The loads are split into the fewest groups of 7 by halving along the longer side, one under the fanout limit because antenna repair can add a diode to a net, and each group gets a buffer at its centre. The levels above are built the same way. Each buffer is the smallest ``sg13g2_buf`` whose capacitance limit is four times its estimated load, taken as 0.2 fF/um over 1.5 times the group's half-perimeter and 5 fF a pin. The tree hangs on the port buffer.
+
+``flow/lib/spares.tcl`` places groups of spare cells for changes after tape-out, in which only the metal layers change. Each group holds, west to east in one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``sg13g2_inv_2``
+     - inverter
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - NAND2, NOR2
+   * - ``sg13g2_a21o_1``
+     - AND-OR, (A1 and A2) or B
+   * - ``sg13g2_xor2_1``
+     - XOR2
+   * - ``sg13g2_mux2_1``
+     - MUX2
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - buffers of two strengths
+   * - ``sg13g2_dfrbp_1``
+     - flop with reset
+   * - three ``sg13g2_tielo``
+     - hold the 18 inputs low, at most 8 each
+
+Every output is open. The groups stand on a grid of ``spare_pitch`` over the core, starting half a pitch in from its south-west corner. Each takes the row piece nearest its grid point, within a quarter pitch, that holds the whole group (46.08 um). Row pieces end at the placement blockages, which are the SRAM halos and the notch, and the top has no rows under the SRAMs or in the tile band, so no group lands on an SRAM, in a halo, in the notch or in a channel between tiles. A grid point without such a piece gets no group. The cells are placed after global placement, so that repair, the clock tree, routing and the ECO place around them. They are ``FIRM``, and every cell but the flop is ``dont_touch``, so that no repair resizes or removes them. The flop is left free, because a ``dont_touch`` flop stops the tree builder (ODB-0370). Its clock pin is on a tie net, so it is on no clock tree, and being a plain flop it is on no scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch
+     - Groups
+     - Cells
+   * - tile (each of the four copies)
+     - 140 um
+     - 25
+     - 300
+   * - top
+     - 180 um
+     - 45
+     - 540
+
+Spare cells are named ``spare_<group>_<cell>``, for example ``spare_12_nand2_1``, and their tie nets ``spare_<group>_low_<n>``. Groups are numbered west to east along each grid row, rows from the south. The place stage writes ``reports/spares.txt`` with each group's number, the lower-left corner of its first cell in um and its row orientation. To find the group nearest a point, take the entry with the smallest Manhattan distance, or in OpenROAD compare the locations of the instances that match ``spare_*_buf_2``. A metal-only change takes the cell's pins off its tie net (clear the net's ``dont_touch`` first) and wires them to the logic to be changed. The floorplan check fails on a group that is not whole, a spare that is not fixed, an input that is not tied, an output that drives a net, a spare scan flop or a spare on a clock net, or a share of spares outside 1 to 2% of the level's cells.
 
 Clock trees
 -----------

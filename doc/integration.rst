@@ -316,6 +316,11 @@ Memories
 
 Each memory sits behind a wrapper that ties every BIST input to 0, its bit mask to all ones and ``A_DLY`` to 1. The macro therefore offers no memory BIST, and scan does not reach the arrays. You can test the two coefficient memories through the register port (``COEF_ADDR``, ``CORR_DATA``, ``EQ_DATA_LO`` and ``EQ_DATA_HI``). The visibility banks can be read only in the frames of the readout.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a change after tape-out can be made in the metal layers alone. Each group holds an inverter, a NAND2, a NOR2, an AND-OR (``sg13g2_a21o_1``), an XOR2, a MUX2, buffers of two strengths (``sg13g2_buf_2`` and ``_8``), a flop with reset (``sg13g2_dfrbp_1``) and the three tie-low cells that hold its inputs. The outputs are open. The groups stand on a grid of 180 um over the top's rows and of 140 um in each tile, clear of the SRAMs, their halos, the notch and the channels, which gives 45 groups at the top and 25 in each of the four tiles, 145 groups in all. ``reports/spares.txt`` in each level's build folder lists them. A change inside a tile needs the tile's own metal masks, and since the four copies share one layout, it changes all four. Cell names, the grid and how to find the nearest group to a point are given in the Hakone-CORR flow, under "Tie cells, scan enable and spare cells".
+
 Sign-off status
 ---------------
 

@@ -140,7 +140,7 @@ The tile's abstract carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every
 Cell accounting
 ---------------
 
-``tests/cells/run.sh [--block LEVEL] [INPUT ...]`` counts every instance of the synthesized netlist and of each stage database of a level by class: synthesis logic, flip-flops and their scan area, clock gates and their copies per region, tie cells, port buffers, the repair buffers of placement, of slew, capacitance and fanout repair, of setup and of hold, the clock tree, the reset tree, antenna diodes, fill and macros. Classes go by instance name and master. An instance that fits no class is listed as ``UNCLASSIFIED`` and fails the run, as does a database that cannot be read. It prints a table per input and a table of classes by stage in ``build/cells/LEVEL/cells.txt``. It measures and judges no target.
+``tests/cells/run.sh [--block LEVEL] [INPUT ...]`` counts every instance of the synthesized netlist and of each stage database of a level by class: synthesis logic, flip-flops and their scan area, clock gates and their copies per region, tie cells, port buffers, the repair buffers of placement, of slew, capacitance and fanout repair, of setup and of hold, the clock tree, the reset tree, the scan enable tree, spare cells, antenna diodes, fill and macros. Classes go by instance name and master. An instance that fits no class is listed as ``UNCLASSIFIED`` and fails the run, as does a database that cannot be read. It prints a table per input and a table of classes by stage in ``build/cells/LEVEL/cells.txt``. It measures and judges no target.
 
 Hand-off constraints
 --------------------
@@ -197,7 +197,10 @@ Floorplan check
      - setting and database top signal layer Metal4 (tile) or Metal5 (top), and no signal pin or wire above it
    * - scan flip-flops
      - both
-     - every flip-flop is a scan flip-flop
+     - every flip-flop but the spares is a scan flip-flop
+   * - spare cells
+     - both
+     - Only with ``FP_START_ODB``, since spares come after global placement (a floorplan database reads N/A). Every group holds the same cells, each ``FIRM`` or fixed, every input on a tie cell and off any clock net, no output driving a net, no scan flop among them, and the spares 1 to 2% of the level's cells.
    * - scan chain ends
      - both
      - Every ``scan_out`` port traces back through buffers to a scan flip-flop or a tile. As many chains of this level end on a scan flip-flop as ``scan_chains`` names (2 for the tile, 4 at the top), and none ends on a synchronizer's first stage (``stage1``, ``async1``, ``sync1``). A level without chains fails.
@@ -217,7 +220,7 @@ The utilization item is a starting figure. On a placed or final database you sho
 Bad-input cases
 ---------------
 
-``tests/cases/run.sh`` shows that each of the project's own checks fails on a bad input. You run it from the repository's root without arguments. It writes every bad input under ``build/cases`` from the floorplan databases, the final netlists and the sign-off netlists and parasitics, and it leaves the originals as they are. Every check also runs once on the original input, and a case counts only if its item passes there and fails on the bad input. On the outputs of run record 11 all 25 cases failed as intended (``runs/excerpts/cases_11.txt``).
+``tests/cases/run.sh`` shows that each of the project's own checks fails on a bad input. You run it from the repository's root without arguments. It writes every bad input under ``build/cases`` from the floorplan databases, the tile's placed database, the final netlists and the sign-off netlists and parasitics, and it leaves the originals as they are. Every check also runs once on the original input, and a case counts only if its item passes there and fails on the bad input. On the outputs of run record 11 all 25 cases failed as intended (``runs/excerpts/cases_11.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +265,14 @@ Bad-input cases
      - floorplan, tile
      - the north edge moved 10 um north
      - die size
+   * - ``tile_spare_flop_clocked``
+     - floorplan, tile, placed
+     - the clock pin of the first spare flop moved to ``clk``
+     - spare cells
+   * - ``tile_spare_group_short``
+     - floorplan, tile, placed
+     - ``spare_0_nand2_1`` removed
+     - spare cells
    * - ``tile_utilization_setting``
      - floorplan, tile
      - a copy of the settings with ``core_utilization`` at 0.60

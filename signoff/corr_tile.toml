@@ -94,3 +94,18 @@ reason = "scan flip-flops and both chains are inserted by the flow after synthes
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's reset arrives already synchronized, so it has no reset bypass for test_mode to select"
+
+# Release 1.1 targets against release 1.0 (run record 11): no more cells
+# than its 19,889 plus the 300 spare cells that release 1.1 adds, less cell
+# area with the spares, and no more power in the sustained workload.
+[[goal]]
+figure = "placed_cells"
+max = 20189
+
+[[goal]]
+figure = "cell_area_um2"
+max = 304182
+
+[[goal]]
+figure = "power_mw"
+max = 24.504

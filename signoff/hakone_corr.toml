@@ -98,3 +98,17 @@ reason = "a corrected dump is at most 401,408 in each part and an integration ho
 module = "hk_reg_core"
 text = ["default: begin"]
 reason = "only the three unused codes of the handshake state lead to the default arm, and no input produces them"
+
+# Release 1.1 targets against release 1.0 (run record 11): cells at most 40,000,
+# spares included, less cell area, and no more power in the sustained workload.
+[[goal]]
+figure = "placed_cells"
+max = 40000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 813464
+
+[[goal]]
+figure = "power_mw"
+max = 137.863

@@ -30,6 +30,13 @@ set scan_chains {scan_in[0] scan_out[0] clk scan_in[1] scan_out[1] clk}
 # placement
 set place_density 0.62
 
+# Tied pins share a cell within 50 um of half-perimeter, about the span of a
+# clock leaf net of 8 flops.
+set tie_span 50.0
+
+# spare cell groups
+set spare_pitch 140.0
+
 # slew and capacitance repair at global route, no margin
 set design_margin 0
 

@@ -37,13 +37,14 @@ proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-# loads behind a net and the buffers on the way
+# Collect the loads behind a net and the buffers on the way. A buffer with an
+# open output, such as a spare, counts as a load.
 proc loads_through_buffers {net} {
   set loads {}
   set buffers {}
   foreach iterm [input_pins $net] {
     set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
+    if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
       lappend buffers $inst
       lassign [loads_through_buffers [[$inst findITerm X] getNet]] further_loads further_buffers
       lappend loads {*}$further_loads

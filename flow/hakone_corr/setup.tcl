@@ -29,6 +29,13 @@ set scan_chains {
 # placement
 set place_density 0.60
 
+# Tied pins share a cell within 50 um of half-perimeter, about the span of a
+# clock leaf net of 8 flops.
+set tie_span 50.0
+
+# spare cell groups
+set spare_pitch 180.0
+
 # clock tree: the SRAM clock pins lead their read registers
 set sram_clock_lead 0.3
 

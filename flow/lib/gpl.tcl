@@ -90,6 +90,7 @@ stop_on_failures $failures
 
 # place and save
 place_globally
+remove_unloaded_ties
 write_db $out/gpl.odb
 
 # Check the grid's shapes and each cell's supply pins by connection,

@@ -116,16 +116,80 @@ proc load_stage {stage} {
   set_dont_use $::dont_use_cells
 }
 
-# Spread the cells at the block's density, steered by timing.
+# Liberty's fanout limit, which binds every net on this kit
+set fanout_limit 8
+
+# Spread the cells at the block's density, steered by timing. The scan
+# enable is kept from the placer's repair, because it gets a tree of its own
+# once the flops have their places.
 proc place_globally {} {
   set_dont_use $::dont_use_cells
   buffer_ports
+  set scan_enable_net [net_after_buffers [[[ord::get_db_block] findBTerm $::scan_enable_port] getNet]]
+  set_dont_touch [get_nets [$scan_enable_net getName]]
   global_placement -density $::place_density -timing_driven -routability_driven
+  unset_dont_touch [get_nets [$scan_enable_net getName]]
 
   # Relink the chains by location now that the flops have their places.
   stitch_scan_chains location
+
+  source flow/lib/ties.tcl
+  source flow/lib/scan_enable.tcl
+  source flow/lib/spares.tcl
   global_connect
   estimate_parasitics -placement
+}
+
+proc remove_unloaded_ties {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni [list [lindex $::tie_high 0] [lindex $::tie_low 0]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  puts "ties: $removed tie cells without a load removed"
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Split pins into the fewest groups of at most limit, by place. Each cut
+# halves the groups along the longer side, so the groups come out nearly full.
+proc group_by_place {iterms limit} {
+  set count [llength $iterms]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  if {$groups <= 1} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {list $iterm {*}[pin_xy $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points] {lindex $point 0}]
+  set split [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [group_by_place [lrange $sorted 0 [expr {$split - 1}]] $limit] \
+    [group_by_place [lrange $sorted $split end] $limit]]
 }
 
 # Tracks on the cell grid: 0.48 um across and 0.42 um up on Metal1 to

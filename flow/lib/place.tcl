@@ -17,6 +17,7 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 global_connect
+remove_unloaded_ties
 check_placement -verbose
 
 # Finish the reports before failing on a supply, so that the run can be judged.

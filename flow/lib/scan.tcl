@@ -180,17 +180,15 @@ proc stitch_scan_chains {{order name}} {
         set chain [serpentine_order $chain [[[lindex [$in_term getBPins] 0] getBBox] yMin]]
       }
 
-      # move synchronizers off the end
-      set end [expr {[llength $chain] - 1}]
-      while {$end > 0 && [ends_on_sync_first_stage [lindex $chain $end]]} {
-        set moved [lindex $chain $end]
-        set chain [lreplace $chain $end $end]
-        set chain [linsert $chain [expr {$end - 1}] $moved]
-        incr end -1
+      # end the chain on its last flop that is no synchronizer's first stage
+      set last_plain [expr {[llength $chain] - 1}]
+      while {$last_plain >= 0 && [ends_on_sync_first_stage [lindex $chain $last_plain]]} {
+        incr last_plain -1
       }
-      if {[ends_on_sync_first_stage [lindex $chain end]]} {
+      if {$last_plain < 0} {
         error "scan: every flop of the chain to $out_port is a synchronizer's first stage"
       }
+      set chain [concat [lreplace $chain $last_plain $last_plain] [list [lindex $chain $last_plain]]]
 
       # link the scan data pins
       set previous_net [net_after_buffers [$in_term getNet]]

@@ -173,6 +173,42 @@ switch $edit {
     puts "bad floorplan: scan_out\[8\] moved from net [$net getName] to the new net [$spare getName]"
   }
 
+  spare_flop_clocked {
+    # put the first spare flop on the clock
+    set flop NULL
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_[0-9]+_df} [$inst getName]]} {
+        set flop $inst
+        break
+      }
+    }
+    set clock [[$block findBTerm clk] getNet]
+    if {$flop eq "NULL" || $clock eq "NULL"} {
+      fail "no spare flop or clock net in $in_file"
+    }
+    set pin [$flop findITerm CLK]
+    [$pin getNet] setDoNotTouch 0
+    $pin disconnect
+    $pin connect $clock
+    puts "bad floorplan: [$flop getName]/CLK moved to net [$clock getName]"
+  }
+
+  spare_group_short {
+    # remove the NAND2 of spare group 0
+    set inst [$block findInst spare_0_nand2_1]
+    if {$inst eq "NULL"} {
+      fail "no spare_0_nand2_1 in $in_file"
+    }
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+    odb::dbInst_destroy $inst
+    puts "bad floorplan: spare_0_nand2_1 removed"
+  }
+
   default {
     fail "unknown edit $edit"
   }

@@ -69,9 +69,9 @@ floorplan_items() {
 }
 
 run_floorplan() {
-  local block=$1 odb=$2 setup=$3 log=$4
+  local block=$1 odb=$2 setup=$3 log=$4 start=${5:-}
   note "floorplan check of $block on $odb, log in $log"
-  FP_BLOCK=$block FP_ODB=$odb FP_SETUP=$setup \
+  FP_BLOCK=$block FP_ODB=$odb FP_SETUP=$setup ${start:+FP_START_ODB=$start} \
     openroad -exit -no_init -threads 1 tests/floorplan/check_floorplan.tcl > $log 2>&1
   show_failures $log
 }
@@ -124,6 +124,20 @@ floorplan_case top_scan_out_cut hakone_corr scan_out_cut "scan chain ends" $top_
 # tile floorplan cases
 floorplan_case tile_col_out_moved corr_tile col_out_moved "pins col_in west, col_out east" $tile_odb $tile_setup
 floorplan_case tile_die_taller corr_tile die_taller "die size" $tile_odb $tile_setup
+
+# spare cell cases, on the placed tile
+tile_place_odb=build/corr_tile/place.odb
+run_floorplan corr_tile $tile_place_odb $tile_setup $out/floorplan/corr_tile_place.log $tile_odb
+for edit in spare_flop_clocked spare_group_short; do
+  name=tile_$edit
+  if ! make_floorplan $tile_place_odb $edit $out/floorplan/$name.odb; then
+    report $name "spare cells" "not built"
+    continue
+  fi
+  run_floorplan corr_tile $out/floorplan/$name.odb $tile_setup $out/floorplan/$name.check.log $tile_odb
+  judge $name "spare cells" "$(floorplan_items $out/floorplan/corr_tile_place.log "spare cells")" \
+    "$(floorplan_items $out/floorplan/$name.check.log "spare cells")"
+done
 
 # check a 60% utilization setting
 name=tile_utilization_setting

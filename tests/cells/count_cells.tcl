@@ -25,6 +25,8 @@ set classes {
   clock_tree     "clock tree builder (clkbuf_*, delaybuf_*)" {buffer inverter}
   clock_edits    "clock script (clock_*, *_split_N)"        {buffer delay}
   reset_tree     "reset tree (reset_tree_*)"                {buffer}
+  scan_enable    "scan enable tree (scan_enable_tree_*)"    {buffer}
+  spares         "spare cells (spare_*)"                    {*}
   pin_diodes     "pin diodes (input_diode_*, block_diode_*)" {antenna}
   antenna_repair "antenna repair diodes (ANTENNA_*)"        {antenna}
   fill           "fill cells"                               {fill}
@@ -50,6 +52,7 @@ set name_rules {
   {^(clkbuf|clkinv|delaybuf)_}                                 clock_tree
   {^clkload[0-9]+$}                                            clock_tree
   {^reset_tree_[0-9]+_([0-9]+_[0-9]+|root)$}                   reset_tree
+  {^scan_enable_tree_[0-9]+_[0-9]+$}                          scan_enable
   {^(input|block)_diode_[0-9]+$}                               pin_diodes
   {^ANTENNA_}                                                  antenna_repair
   {^FILLER_}                                                   fill
@@ -228,6 +231,11 @@ proc classify {name master kind} {
       return resized
     }
     return unclassified
+  }
+
+  # spare groups, their tie cells included
+  if {[regexp {^spare_[0-9]+_} $name]} {
+    return spares
   }
 
   # Tie cells are copied per load under names of their own.

@@ -88,7 +88,9 @@ proc insertion_range {corner} {
   set values {}
   foreach kind {min max} {
     set start [string first "timing_type : ${kind}_clock_tree_path;" $library]
-    regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $library match value
+    if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $library match value]} {
+      error "regions: no ${kind}_clock_tree_path value in corr_tile_$corner.lib"
+    }
     lappend values [expr {$value * 1e-9}]
   }
   return $values

@@ -683,15 +683,76 @@ check "signal layers" {
 check "scan flip-flops" {
   set plain {}
   set flops 0
+  set spare_flops 0
   foreach inst $cells {
-    if {[is_flop [$inst getMaster]]} {
-      incr flops
-      if {![is_scan_flop [$inst getMaster]]} {
-        lappend plain [$inst getName]
-      }
+    if {![is_flop [$inst getMaster]]} {
+      continue
+    }
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
+    incr flops
+    if {![is_scan_flop [$inst getMaster]]} {
+      lappend plain [$inst getName]
     }
   }
-  result "scan flip-flops" [expr {$flops > 0 && [llength $plain] == 0}] "$flops flip-flops, [llength $plain] without scan [lrange $plain 0 2]"
+  result "scan flip-flops" [expr {$flops > 0 && [llength $plain] == 0}] \
+    "$flops flip-flops, [llength $plain] without scan [lrange $plain 0 2], $spare_flops spare flops left out"
+}
+
+# Spare groups come after global placement, so a floorplan database has
+# none. Each group must hold the same cells, fixed, every input on a tie
+# cell, every output open, and no scan flop or clock net among them.
+check "spare cells" {
+  if {![info exists ::env(FP_START_ODB)]} {
+    puts [format "%-4s %-34s %s" N/A "spare cells" "floorplan database, spares are placed after global placement"]
+  } else {
+    set groups [dict create]
+    set faults {}
+    foreach inst $cells {
+      if {![regexp {^spare_([0-9]+)_} [$inst getName] match group]} {
+        continue
+      }
+      set master [$inst getMaster]
+      dict lappend groups $group [$master getName]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+        lappend faults "[$inst getName] [$inst getPlacementStatus]"
+      }
+      if {[is_scan_flop $master]} {
+        lappend faults "[$inst getName] scan flop"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+          if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] ||
+              [$net getSigType] eq "CLOCK"} {
+            lappend faults "[$inst getName]/[[$iterm getMTerm] getName] not tied"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match sg13g2_tie* [$master getName]] &&
+                  [$net getITermCount] + [$net getBTermCount] > 1} {
+          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+      }
+    }
+    set kinds {}
+    foreach masters [dict values $groups] {
+      if {[llength $masters] > [llength $kinds]} {
+        set kinds [lsort $masters]
+      }
+    }
+    dict for {group masters} $groups {
+      if {[lsort $masters] ne $kinds} {
+        lappend faults "group $group holds [llength $masters] cells"
+      }
+    }
+    set spare_count [llength [concat {*}[dict values $groups]]]
+    set share [expr {100.0 * $spare_count / max(1, [llength $cells])}]
+    set ok [expr {[dict size $groups] > 0 && [llength $faults] == 0 && $share >= 1.0 && $share <= 2.0}]
+    result "spare cells" $ok [format "%d groups of %d cells, %d cells, %.2f%% of %d cells (1 to 2%%), %d faults %s" \
+      [dict size $groups] [llength $kinds] $spare_count $share [llength $cells] [llength $faults] [lrange $faults 0 3]]
+  }
 }
 
 # Trace each scan output back through buffers to the flop that ends its
@@ -748,8 +809,17 @@ check "scan chain ends" {
     }
   }
   set expected [expr {[llength $setting(scan_chains)] / 3}]
-  set ok [expr {$expected > 0 && $chains == $expected && [llength $untraced] == 0 && [llength $bad] == 0}]
-  result "scan chain ends" $ok "$chains chains of this level against $expected in the settings, $through_tiles from tiles, $outputs scan outputs, [llength $untraced] not ending on a scan flop or tile [lrange $untraced 0 3], [llength $bad] ending on a synchronizer's first stage $bad"
+
+  # two chains pass through each tile
+  set tile_count 0
+  foreach inst $macros {
+    if {[[$inst getMaster] findMTerm {scan_out[1]}] ne "NULL"} {
+      incr tile_count
+    }
+  }
+  set ok [expr {$expected > 0 && $chains == $expected && $through_tiles == 2 * $tile_count &&
+    [llength $untraced] == 0 && [llength $bad] == 0}]
+  result "scan chain ends" $ok "$chains chains of this level against $expected in the settings, $through_tiles from tiles against [expr {2 * $tile_count}], $outputs scan outputs, [llength $untraced] not ending on a scan flop or tile [lrange $untraced 0 3], [llength $bad] ending on a synchronizer's first stage $bad"
 }
 
 # report the verdict
