@@ -417,6 +417,56 @@ Every run below is timed with 5% OCV and 0.21 ns of setup uncertainty. Setup is 
      - 0
      - 813,464
      - excerpts/signoff_hakone_corr_5.txt
+   * - release 1.1 flow, trial on release 1.0's floorplan and tile views
+     - hakone_corr
+     - place
+     - +0.038
+     - 0
+     - -0.694
+     - not run
+     - not run
+     - 688,656
+     - 12_release_1_1
+   * - the same
+     - hakone_corr
+     - cts
+     - +0.079
+     - 0
+     - +0.031
+     - not run
+     - not run
+     - 774,433
+     - 12_release_1_1
+   * - the same
+     - hakone_corr
+     - grt
+     - +0.012
+     - 0
+     - +0.005
+     - 0
+     - not run
+     - 776,472
+     - 12_release_1_1
+   * - release 1.1 tile, commit 1b351b1
+     - corr_tile
+     - route, final
+     - +0.187
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 295,705
+     - 12_release_1_1
+   * - whole sign-off run without ``--record``
+     - corr_tile
+     - SIGNOFF FAIL on ``record`` alone
+     - +0.187
+     - 
+     - +0.057
+     - 0
+     - 0
+     - 295,710
+     - 12_release_1_1
 
 The image stage draws the placed levels (``make images``) and the routed ones (``make images-routed``). The pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``. The routed tile of run record 10 is ``corr_tile_final.png``. The routed tops of run records 08, 09, 10 and 11 are ``hakone_corr_final_1.png``, ``hakone_corr_final_2.png``, ``hakone_corr_final.png`` and ``hakone_corr_final_11.png``. ``hakone_corr_final_small.png`` is the last of them at 600 pixels for the README. The pictures are the image stage's 1,000-pixel PNG files, reduced in size and colours with ImageMagick. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 

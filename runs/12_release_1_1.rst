@@ -1,0 +1,226 @@
+Release 1.1: shared tie cells, a scan enable tree and spare cells
+==================================================================
+
+Release 1.1 rebuilds both levels from the frozen RTL with four changes to the flow. Tied pins share tie cells, the scan enable gets a tree of its own in place of repair buffers, both levels carry spare cell groups for metal-only changes, and the tile's clock tree is built from smaller buffers. The top's clock script was rewritten first, on release 1.0's placed database. Every run below was made at ``THREADS=4``.
+
+Clock script rewrite
+--------------------
+
+``flow/hakone_corr/clock.tcl`` went from 899 lines and 22 procedures to 872 lines and 16, and now reads as the tree's steps. It was run on the placed top of run record 11, in a clone of commit 0181396 with only that file changed. The clock tree stage gave a ``cts.odb`` that ``cmp`` finds equal to run record 11's byte for byte, and a log that ``diff`` finds equal line for line (setup +0.284 ns, hold +0.014 ns at the fast corner, skew 0.455 ns at the slow corner, 43,702 cells). The flow's new edits came after that comparison.
+
+Decisions and the lines behind them
+-----------------------------------
+
+**Tie cells.** At the top, 5,351 pins sit on tie-high cells (5,134 of them ``RESET_B`` of flops without reset) and 476 on tie-low cells (the SRAMs' BIST inputs). A tie net carries no timing, and the kit's tie cells have no capacitance limit, so only the fanout limit of 8 and the wire bound the sharing. The wire was bounded by the half-perimeter of the pins' box, and the bound was taken from the clock leaf nets of run record 11, which drive 8 flops each and routed clean: their median half-perimeter is 50.4 um in the tile and 67.4 um at the top. A trial grouping on the final top of run record 11 gave these counts of tie-high cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half-perimeter bound
+     - 20 um
+     - 30 um
+     - 40 um
+     - 50 um
+     - 60 um
+   * - tie-high cells for 5,351 pins
+     - 2,156
+     - 1,450
+     - 1,071
+     - 842
+     - 742
+
+The flow takes 50 um. The tile has no tied pin.
+
+.. code-block:: text
+
+   ties: 5351 pins on sg13g2_tiehi share 863 cells
+   ties: 476 pins on sg13g2_tielo share 61 cells
+   ties: 4903 tie cells without a load removed
+
+The first version removed the unloaded tie cells right after sharing them, and the place stage's ``repair_design`` then stopped with signal 11 in ``RepairDesign::repairDriver``. A trial without the sharing ran through, so the resizer's own list of drivers still held the removed cells. The cells are now removed at the end of the stage, after repair.
+
+**Placement repair.** Timing-driven global placement keeps the buffers of its own ``repair_design`` (``keep resizer changes at: 1``). A tile trial that kept none of them (``-keep_resize_below_overflow 0``) left the work to the repair after placement, and it came out worse on both counts, so the default stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile, place stage
+     - Placer's repair kept
+     - Placer's repair dropped
+   * - buffers of the repair after placement
+     - 13 (``Inserted 13 buffers in 13 nets``)
+     - 1,159 (``Inserted 1159 buffers in 306 nets``)
+   * - cells
+     - 19,079
+     - 19,206
+   * - setup, slow (ns)
+     - +0.614
+     - +0.050
+
+The 306 nets are the logic's own nets over the fanout limit (row samples, controls and enables), which every trial repairs, so those buffers are asked for by the limit.
+
+**Scan enable.** Repair had buffered ``scan_en`` net by net, with 583 buffers in the tile and 2,188 at the top for 1,778 and 6,637 loads. The net is now kept from the placer's repair and built as a tree of 7 loads a buffer. A first version halved the loads down to the group size, and its upper levels came out with 4 loads a buffer (1,365 buffers at the top). Splitting into the fewest groups instead gave 298 buffers in the tile and 1,101 at the top.
+
+**Tile clock tree.** The builder picks its sink buffer against 0.01 of each buffer's capacitance limit by default, which gave an ``sg13g2_buf_16`` at every leaf (``CTS-0051 Sink buffer is sg13g2_buf_16``, 564 of them, 25,400 um2). Trials of the clock tree stage on one placed tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers, cap derate
+     - Cell area at cts (um2)
+     - Skew slow / fast (ns)
+     - Insertion max, slow (ns)
+     - Setup / hold (ns)
+   * - buf_4, 8, 16; 0.01 (release 1.0's setting)
+     - 305,623
+     - 0.182 / 0.091
+     - 1.463
+     - +0.417 / +0.047
+   * - buf_4, 8, 16; 0.1
+     - 301,172
+     - 0.191 / 0.105
+     - 1.463
+     - +0.418 / +0.054
+   * - buf_4, 8, 16; 0.3
+     - 299,245
+     - 0.194 / 0.106
+     - 1.464
+     - +0.428 / +0.050
+   * - buf_2, 4, 8; 0.1
+     - 298,266
+     - 0.188 / 0.108
+     - 1.505
+     - +0.413 / +0.053
+   * - buf_2, 4, 8; 0.3 (taken)
+     - 295,179
+     - 0.209 / 0.109
+     - 1.523
+     - +0.424 / +0.054
+
+A derate of 1.0 gave the same tree as 0.3. The top's tree was left as it is.
+
+**Faults found on the way.** The spare cells are ``dont_touch``, and ``global_connect`` skips such cells (``ODB-0383``), so the first placed tile had 25 groups without supplies. Their supplies are now connected before they are made ``dont_touch``. At the top the clock script traced reset roots through the spare buffers, whose outputs are open, and stopped (``invalid command name "NULL"``). A buffer with an open output now counts as a load there, which changes nothing on a database without spares.
+
+Repairs by level
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Tile
+     - Top
+     - Kept because
+   * - placer's timing-driven ``repair_design``
+     - kept
+     - kept
+     - dropping it cost 0.56 ns of setup and added cells (tile trial above)
+   * - ``repair_design`` after placement
+     - 13 buffers
+     - 22 buffers
+     - nets over the fanout limit left by the placer
+   * - scan enable buffering
+     - replaced by a tree, 298 buffers for 583
+     - replaced by a tree, 1,101 buffers for 2,188
+     -
+   * - tie cells
+     - none
+     - 924 cells for 5,827
+     -
+   * - global-route ``repair_design``
+     - no margin
+     - 20% margin
+     - the detailed router lengthens some nets beyond their estimate, where repair on the routed database finds nothing to insert (run record 11)
+   * - hold repair
+     - 0.05 ns margin
+     - 0.05 ns margin
+     - sign-off's fast hold was +0.078 ns (tile) and +0.040 ns (top) with it in release 1.0
+   * - port buffers
+     - 214
+     - 297 in release 1.0
+     - each port sees one buffer, which fixes the pin capacitance of the tile's views and keeps a long outside wire off the boundary register
+
+Tile
+----
+
+The tile of commit 1b351b1 was built from an empty tile folder in the development build and signed off there without ``--record``. Every check passed except ``record``, which compares the figures with release 1.0's ``runs/signoff.csv`` and failed on cell area, power and wire length, as it must when those figures move. The four goals passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Cells
+     - Cell area (um2)
+     - Clock skew slow (ns)
+   * - clock tree
+     - +0.424 (release 1.0: +0.386)
+     - +0.048 (+0.066)
+     - 19,766 (19,752)
+     - 294,927 (303,437)
+     - 0.205 (0.171)
+   * - global route
+     - +0.103 (+0.266)
+     - +0.051 (+0.077)
+     - 19,882 (19,864)
+     - 295,602 (304,046)
+     - 0.229 (0.161)
+   * - final
+     - +0.187 (+0.290)
+     - +0.056 (+0.069)
+     - 19,901 (19,889)
+     - 295,705 (304,182)
+     - 0.222 (0.152)
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       13 of 16 items passed, 0 s
+           fail cell_area_um2: 2.9571e+05, recorded as 3.0418e+05 (within 6.08e+03)
+           fail power_mw: 19.246, recorded as 24.504 (within 0.49)
+   figures: ... cell_area_um2=2.9571e+05 wire_length_um=6.8748e+05 power_mw=19.246 period_ns=7.142 setup_slack_ns=0.18738 hold_slack_ns=0.057
+
+The whole run is in ``excerpts/signoff_corr_tile_12_dev.txt``. Sign-off setup was +0.187 ns and hold +0.057 ns. Power in the sustained workload fell from 24.5 mW to 19.2 mW, most of it in the clock tree.
+
+The tile has 12 more cells than release 1.0 (``tests/cells/run.sh``). The spares add 300, and the scan enable tree of 298 buffers replaces 582 scan enable buffers of placement and design repair (269 and 313). Repair buffers on other nets rose by 3 (1,019 and 13 against 1,018 and 11), hold buffers by 3, antenna diodes fell by 6 and the clock tree lost 4 buffers.
+
+Top level, trial
+----------------
+
+Before the tile was rebuilt, the top's stages were run on release 1.0's floorplan with release 1.0's tile views, in a folder of their own, to judge the changes early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Cells
+     - Cell area (um2)
+     - Other
+   * - place
+     - +0.038 (release 1.0: +0.567)
+     -
+     - 35,788 (41,160)
+     - 688,656 (723,331)
+     - 45 spare groups, 540 cells
+   * - clock tree
+     - +0.079 (+0.284)
+     - +0.031 (+0.014)
+     - 38,239 (43,702)
+     - 774,433 (810,017)
+     - skew 0.439 ns (0.455)
+   * - global route
+     - +0.012 (-0.011)
+     - +0.005 (+0.050)
+     - 38,352 (43,769)
+     - 776,472 (811,233)
+     - 0 overflow
+
+Placement setup is lower than release 1.0's, because ``repair_timing`` after placement works only on negative slack and both runs met. The floorplan check passed every item on the trial's clock tree database, spares included.
+
+Not run yet
+-----------
+
+The ``make signoff`` of release 1.1 from an empty build folder in a fresh clone was started at commit 1b351b1 and had not finished when this record was written. The top's figures, its IR report and the project's own checks on the top therefore come with that run.

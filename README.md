@@ -4,7 +4,7 @@ Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It
 
 ![hakone_corr routed, run record 11](runs/hakone_corr_final_small.png)
 
-Both levels are **signed off**. In run record 11, `make signoff` gave SIGNOFF PASS for the tile `corr_tile` and for the top `hakone_corr`, from the build of commit 112e3a5 (`runs/excerpts/signoff_corr_tile_4.txt`, `runs/excerpts/signoff_hakone_corr_5.txt`). Release 1.0 is commit 981cc56 (see "Release 1.0" below).
+Both levels are **signed off** in release 1.0. In run record 11, `make signoff` gave SIGNOFF PASS for the tile `corr_tile` and for the top `hakone_corr`, from the build of commit 112e3a5 (`runs/excerpts/signoff_corr_tile_4.txt`, `runs/excerpts/signoff_hakone_corr_5.txt`). Release 1.0 is commit 981cc56 (see "Release 1.0" below). Release 1.1, which shares tie cells, gives the scan enable a tree, adds spare cells for metal-only changes and shrinks the tile's clock tree, is **not yet signed off or released** (see "Release 1.1" below). The table below gives release 1.0's figures.
 
 ## Targets and results
 
@@ -43,14 +43,16 @@ Closed at this commit:
 - The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
 - The project's own checks on the final build: the floorplan check on both levels, the scan shift simulation through all twelve chains, the four-state check, flat timing in both modes and the clock targets at every corner.
 - The hand-off of both levels with its manifest (`make handoff`, built inside `make signoff`).
-- The bad-input cases of the project's own checks (25 cases, `tests/cases/run.sh`, all failing as intended on the outputs of run record 11, `runs/excerpts/cases_11.txt`).
+- The bad-input cases of the project's own checks (25 cases, `tests/cases/run.sh`, all failing as intended on the outputs of run record 11, `runs/excerpts/cases_11.txt`). The two spare cell cases of release 1.1 failed as intended when run by hand on a placed tile of the trial in run record 12; `tests/cases/run.sh` has not been run with them.
+- The top's clock script reads as the tree's steps, and on release 1.0's placed top it gives a byte-identical clock tree database (run record 12). About four fifths of the comments in the flow and test scripts are bare labels.
 
 Open:
-- The build of record is clone B of run record 11, whose build folder began empty and was brought forward stage by stage as inputs changed. Clone A, made at commit 2a2755c with an empty build folder, produced byte-identical clock tree and routed databases, but it was stopped at the ECO stage, which changed twice after it. No single `make signoff` has run from an empty build folder at commit 112e3a5.
+- Release 1.1 is not signed off. Its flow is committed (commit 1b351b1 and after). Its tile passed every sign-off check in the development build except the comparison with release 1.0's recorded figures, and its top was run in a trial only up to global route. The whole `make signoff` from an empty build folder at commit 1b351b1 had not finished at this commit (run record 12).
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
-- The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um. Of the cells added after synthesis, 5,825 are tie cells, one per tied pin, which could be shared (`runs/10_regional_clock_tree.rst`, "Cell accounting").
+- The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
-- Comments in `flow/hakone_corr/clock.tcl` and `eco.tcl` give older figures for the reset fault of run record 10 (1.9 ns) and the `col_bus` lateness (0.25 ns against 0.2 ns in the Hakone-CORR flow). They were left as they are because any change to a stage script reruns the build. About a third of the code comments are bare labels, against the project's style of about three quarters.
+- The top's clock tree builder still picks `sg13g2_buf_16` for its leaves (1,384 cells, 62,800 um2 in release 1.0). The tile's tree took smaller buffers in release 1.1 and lost a third of its power. The top's tree was left as it is because its balancing is tuned to it.
+- Noticed and not changed: synthesis ties undriven nets to 0 (`setundef -zero`), which would hide an undriven RTL signal; `sg13g2_dfrbp_2` is kept out of mapping without a recorded reason; `tests/scan/clock_gates.v` and `tests/xprop/sg13g2_slgcp_1.v` hold the same clock gate model twice.
 
 ## Release 1.0
 
@@ -61,7 +63,22 @@ Release 1.0 is commit 981cc56 (tag `v1.0`). It carries the build of commit 112e3
 | `corr_tile` | SIGNOFF PASS, 27 checks passed | `runs/excerpts/signoff_corr_tile_4.txt` |
 | `hakone_corr` | SIGNOFF PASS, 29 checks passed | `runs/excerpts/signoff_hakone_corr_5.txt` |
 
-`signoff/pending` is empty at the release. `signoff run --release` at commit 981cc56 gave SIGNOFF PASS for `corr_tile` (28 checks passed, the record compared, `runs/excerpts/release_corr_tile.txt`) and for `hakone_corr` (30 checks passed, the record compared, `runs/excerpts/release_hakone_corr.txt`). At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `--record` run of run record 11 had passed.
+A later `make signoff` in a fresh clone of commit 0181396 (the flow of 112e3a5), with an empty build folder and `THREADS=4`, ended with SIGNOFF PASS at both levels and wrote `runs/signoff.csv` back unchanged, after 5 hours 34 minutes. `signoff/pending` is empty at the release. `signoff run --release` at commit 981cc56 gave SIGNOFF PASS for `corr_tile` (28 checks passed, the record compared, `runs/excerpts/release_corr_tile.txt`) and for `hakone_corr` (30 checks passed, the record compared, `runs/excerpts/release_hakone_corr.txt`). At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `--record` run of run record 11 had passed.
+
+## Release 1.1
+
+Release 1.1 rebuilds both levels from the frozen RTL. Tied pins within 50 um share a tie cell (5,827 tie cells at the top become 924), the scan enable is built as a tree grouped by place (298 buffers in the tile and 1,101 at the top, against 583 and 2,188), spare cell groups stand at a pitch of 140 um in the tile and 180 um at the top (25 and 45 groups of 12 cells), and the tile's clock tree takes smaller buffers. The targets are held as goals in each level's sign-off configuration.
+
+| Figure | Release 1.0 | Release 1.1 target | Release 1.1 so far |
+|---|---|---|---|
+| top cells in the final database, spares included | 43,978 | at most 40,000 | 38,352 at global route in a trial with release 1.0's tile views |
+| tile cells in the final database, spares included | 19,889 | no more, or the growth explained | 19,901: the 300 spares, less 284 scan enable buffers, and 4 more elsewhere |
+| `cell_area_um2`, tile | 304,182 | lower | 295,710 (tile sign-off without `--record`) |
+| `cell_area_um2`, top | 813,464 | lower | 776,472 at global route in the trial |
+| power in the sustained workload, tile | 24.5 mW | not higher | 19.2 mW |
+| power in the sustained workload, top | 137.9 mW | not higher | not measured yet |
+
+Every figure of the last column comes from run record 12 and names its run there. The release needs one `make signoff` from an empty build folder at the release commit, with SIGNOFF PASS at both levels and every own check passing, then `signoff run --release` on both levels.
 
 ## RTL freeze
 
