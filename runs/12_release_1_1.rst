@@ -217,8 +217,20 @@ Before the tile was rebuilt, the top's stages were run on release 1.0's floorpla
      - 38,352 (43,769)
      - 776,472 (811,233)
      - 0 overflow
+   * - detailed route
+     - +0.487 (+0.397)
+     - +0.015 (-0.026)
+     - 38,493 (43,881)
+     - 777,240 (811,842)
+     - 0 router violations, 27 slew, capacitance or fanout pins (61)
+   * - ECO
+     - +0.475 (+0.399)
+     - +0.042 (+0.039)
+     - 38,637 (43,978)
+     -
+     - 0 slew, capacitance or fanout pins, 28 drivers sized up
 
-Placement setup is lower than release 1.0's, because ``repair_timing`` after placement works only on negative slack and both runs met. The floorplan check passed every item on the trial's clock tree database, spares included.
+The pins over their limits at global route and after routing sit on the register-port data nets again (``front_wdata`` and ``front_address``). Their front end lies at the notch's south edge, some of its input logic is pulled into the channel between the banks, and a route between the two has to go round the west end of the lower bank, because the SRAM blocks Metal1 to Metal4 and Metal5 runs east to west. One such net, ``net10637``, has 7 loads within 392 um of half-perimeter and about 7,000 um of global route. The ECO's repair and size-up cleared them all in the trial. Placement setup is lower than release 1.0's, because ``repair_timing`` after placement works only on negative slack and both runs met. The floorplan check passed every item on the trial's clock tree database, spares included.
 
 Not run yet
 -----------

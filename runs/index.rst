@@ -447,6 +447,26 @@ Every run below is timed with 5% OCV and 0.21 ns of setup uncertainty. Setup is 
      - not run
      - 776,472
      - 12_release_1_1
+   * - the same
+     - hakone_corr
+     - route
+     - +0.487
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 777,240
+     - 12_release_1_1
+   * - the same
+     - hakone_corr
+     - eco
+     - +0.475
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 
+     - 12_release_1_1
    * - release 1.1 tile, commit 1b351b1
      - corr_tile
      - route, final
