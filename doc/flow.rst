@@ -247,7 +247,7 @@ Spare cells are named ``spare_<group>_<cell>``, for example ``spare_12_nand2_1``
 Clock trees
 -----------
 
-Both levels build their trees with the kit's fanout limit of 8 on clock nets too. Leaf clusters take 8 sinks at most, with ``sg13g2_buf_4``, ``_8`` and ``_16`` and a ``sg13g2_buf_16`` at the root. The builder's dummy loads are turned off, because it finds no layout for its dummy inverter on this kit (CTS-0118). After the tree the stage sets ``::clock_tree_built`` and reads the functional constraints again, so the clocks are propagated and the port budgets count from the mean register arrival. Setup is then repaired at the slow corner and hold at the fast corner with both corners loaded, with a hold margin of 0.05 ns.
+Both levels build their trees with the kit's fanout limit of 8 on clock nets too. Leaf clusters take 8 sinks at most, with a ``sg13g2_buf_16`` at the root. The top's builder takes ``sg13g2_buf_4``, ``_8`` and ``_16``. The tile's takes ``sg13g2_buf_2``, ``_4`` and ``_8`` and picks each against 0.3 of its capacitance limit (``-sink_buffer_max_cap_derate``), because at the default of 0.01 every leaf got a ``sg13g2_buf_16`` (25,400 um2 of the tile in release 1.0, run record 12). The builder's dummy loads are turned off, because it finds no layout for its dummy inverter on this kit (CTS-0118). After the tree the stage sets ``::clock_tree_built`` and reads the functional constraints again, so the clocks are propagated and the port budgets count from the mean register arrival. Setup is then repaired at the slow corner and hold at the fast corner with both corners loaded, with a hold margin of 0.05 ns.
 
 The tile's tree is the builder's own. On ``col_in`` the -0.5 ns minimum input delay makes the hold repair put about 0.5 ns of delay cells in front of the column register (two ``sg13g2_dlygate4sd3_1`` on each bit, with at least 0.05 ns of hold slack left at the fast corner).
 

@@ -145,7 +145,7 @@ Cell accounting
 Hand-off constraints
 --------------------
 
-``tests/handoff/check_sdc.tcl`` runs after ``flow/lib/sdc.tcl`` has written a mode's constraints for hand-off, in plain ``sta`` from an empty temporary folder, with ``source`` refused. It reads the hand-off netlist and the Liberty views and fails if the file holds anything but plain SDC commands, names a file path, raises a warning when read, or leaves an output without an output delay, a register without a clock or an input without an input delay or a ``set_max_delay`` bound. It judges ports only. The make rule of each hand-off SDC runs it and fails with it.
+``tests/handoff/check_sdc.tcl`` runs after ``flow/lib/sdc.tcl`` has written a mode's constraints for hand-off, in plain ``sta`` from an empty temporary folder, with ``source`` refused. It reads the hand-off netlist and the Liberty views and fails if the file holds anything but plain SDC commands, names a file path, raises a warning when read, or leaves an output without an output delay, a register without a clock or an input without an input delay or a ``set_max_delay`` bound. The spare flops (``spare_*``), whose clock pins are tied low, are the only registers allowed without a clock, and the line counts them. It judges ports only. The make rule of each hand-off SDC runs it and fails with it.
 
 Floorplan check
 ---------------
@@ -284,6 +284,10 @@ Bad-input cases
    * - ``sdc_port_free``
      - hand-off SDC, tile
      - no output delay on ``dmp_data[3]``
+     - constrained
+   * - ``sdc_clock_free``
+     - hand-off SDC, tile
+     - no ``create_clock``, so every flop but the spares is unclocked
      - constrained
    * - ``sdc_input_free``
      - hand-off SDC, tile

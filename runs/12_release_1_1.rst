@@ -59,7 +59,7 @@ The first version removed the unloaded tie cells right after sharing them, and t
 
 The 306 nets are the logic's own nets over the fanout limit (row samples, controls and enables), which every trial repairs, so those buffers are asked for by the limit.
 
-**Scan enable.** Repair had buffered ``scan_en`` net by net, with 583 buffers in the tile and 2,188 at the top for 1,778 and 6,637 loads. The net is now kept from the placer's repair and built as a tree of 7 loads a buffer. A first version halved the loads down to the group size, and its upper levels came out with 4 loads a buffer (1,365 buffers at the top). Splitting into the fewest groups instead gave 298 buffers in the tile and 1,101 at the top.
+**Scan enable.** Repair had buffered ``scan_en`` net by net, with 583 buffers in the tile and 2,188 at the top (port buffers included) for 1,778 and 6,637 loads. The net is now kept from the placer's repair and built as a tree of 7 loads a buffer. A first version halved the loads down to the group size, and its upper levels came out with 4 loads a buffer (1,365 buffers at the top). Splitting into the fewest groups instead gave 298 buffers in the tile and 1,101 at the top.
 
 **Tile clock tree.** The builder picks its sink buffer against 0.01 of each buffer's capacitance limit by default, which gave an ``sg13g2_buf_16`` at every leaf (``CTS-0051 Sink buffer is sg13g2_buf_16``, 564 of them, 25,400 um2). Trials of the clock tree stage on one placed tile:
 
@@ -117,7 +117,7 @@ Repairs by level
      - dropping it cost 0.56 ns of setup and added cells (tile trial above)
    * - ``repair_design`` after placement
      - 13 buffers
-     - 22 buffers
+     - 27 buffers (release run)
      - nets over the fanout limit left by the placer
    * - scan enable buffering
      - replaced by a tree, 298 buffers for 583
@@ -125,7 +125,7 @@ Repairs by level
      -
    * - tie cells
      - none
-     - 924 cells for 5,827
+     - 918 cells for 5,827 (release run)
      -
    * - global-route ``repair_design``
      - no margin
@@ -232,7 +232,133 @@ Before the tile was rebuilt, the top's stages were run on release 1.0's floorpla
 
 The pins over their limits at global route and after routing sit on the register-port data nets again (``front_wdata`` and ``front_address``). Their front end lies at the notch's south edge, some of its input logic is pulled into the channel between the banks, and a route between the two has to go round the west end of the lower bank, because the SRAM blocks Metal1 to Metal4 and Metal5 runs east to west. One such net, ``net10637``, has 7 loads within 392 um of half-perimeter and about 7,000 um of global route. The ECO's repair and size-up cleared them all in the trial. Placement setup is lower than release 1.0's, because ``repair_timing`` after placement works only on negative slack and both runs met. The floorplan check passed every item on the trial's clock tree database, spares included.
 
-Not run yet
+Release run
 -----------
 
-The ``make signoff`` of release 1.1 from an empty build folder in a fresh clone was started at commit 1b351b1 and had not finished when this record was written. The top's figures, its IR report and the project's own checks on the top therefore come with that run.
+``make THREADS=4 signoff`` ran in a fresh clone of commit 1b351b1 beside the locked limits, with its build folder empty at the start. Its tile is byte for byte the tile of the development build above (``cmp`` of ``final.odb`` and of the slow Liberty view), so the tile's figures above stand for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top level, stage
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Slew, cap, fanout pins (flow)
+     - Cells
+     - Cell area (um2)
+   * - place
+     - +0.131 (release 1.0: +0.567)
+     -
+     -
+     - 35,759 (41,160)
+     - 688,271 (723,330)
+   * - clock tree
+     - +0.101 (+0.284)
+     - +0.039 (+0.014)
+     - 0 (0)
+     - 38,203 (43,702)
+     - 774,687 (810,017)
+   * - global route, 0 overflow
+     - -0.072 (-0.011)
+     - +0.050 (+0.050)
+     - 18 (2)
+     - 38,326 (43,769)
+     - 776,874 (811,233)
+   * - detailed route, 0 router violations
+     - +0.134 (+0.397)
+     - +0.024 (-0.026)
+     - 29 (61)
+     - 38,503 (43,881)
+     - 777,837 (811,842)
+   * - ECO, 33 drivers sized up
+     - +0.120 (+0.399)
+     - +0.048 (+0.039)
+     - 1 (2)
+     - 38,575 (43,978)
+     - 778,998 (813,464)
+
+The one pin left after the ECO is ``clkbuf_4_4__f_reg_clk``, whose net holds six flops and four antenna diodes. The flow counts the diodes as fanout, and sign-off counts them as capacitance.
+
+.. code-block:: text
+
+   ties: 5351 pins on sg13g2_tiehi share 857 cells
+   ties: 476 pins on sg13g2_tielo share 61 cells
+   scan enable: tree of 5 levels, 1101 buffers
+   spares: 45 groups of 9 cells and 3 tie cells at a pitch of 180.0 um, 540 cells
+   ties: 4909 tie cells without a load removed
+
+Cell accounting
+---------------
+
+``tests/cells/run.sh`` classified every instance of each stage's database of both levels. The table gives the final databases against release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tile 1.0
+     - Tile 1.1
+     - Top 1.0
+     - Top 1.1
+   * - synthesis logic, flip-flops, clock gates and cells resized since synthesis
+     - 17,193
+     - 17,193
+     - 30,919
+     - 30,918
+   * - tie cells
+     - 0
+     - 0
+     - 5,827
+     - 918
+   * - port buffers
+     - 214
+     - 214
+     - 297
+     - 298
+   * - placement repair (``place*``)
+     - 1,287
+     - 1,019
+     - 2,731
+     - 1,751
+   * - design repair (``repair_design``)
+     - 324
+     - 13
+     - 1,217
+     - 86
+   * - scan enable tree
+     -
+     - 298
+     -
+     - 1,101
+   * - timing repair and hold buffers
+     - 173
+     - 176
+     - 594
+     - 540
+   * - clock tree builder, clock script and reset tree
+     - 561
+     - 557
+     - 2,269
+     - 2,238
+   * - spare cells
+     -
+     - 300
+     -
+     - 540
+   * - pin and antenna diodes
+     - 137
+     - 131
+     - 124
+     - 185
+   * - all, fill and macros aside
+     - 19,889
+     - 19,901
+     - 43,978
+     - 38,575
+   * - cell area (um2)
+     - 304,182
+     - 295,706
+     - 813,464
+     - 778,998
+
+Of release 1.0's repair buffers, 2,187 at the top and 582 in the tile were on ``scan_en``. The tree that replaces them has 1,101 and 298. The other repair buffers changed little (top 1,837 against 1,761, tile 1,032 against 1,029). The top's clock script inserted fewer pad chains (475 cells against 544) on a placement with fewer cells, and the extra antenna diodes sit on longer routes across the banks.

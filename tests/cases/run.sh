@@ -193,6 +193,10 @@ note "writing $out/sdc/sdc_port_free.sdc without the output delays of dmp_data[3
 grep -vF 'get_ports {dmp_data[3]}' $sdc_original > $out/sdc/sdc_port_free.sdc 2>/dev/null
 sdc_case sdc_port_free constrained
 
+note "writing $out/sdc/sdc_clock_free.sdc without its create_clock, which leaves every flop unclocked"
+grep -v '^create_clock' $sdc_original > $out/sdc/sdc_clock_free.sdc 2>/dev/null
+sdc_case sdc_clock_free constrained
+
 note "writing $out/sdc/sdc_input_free.sdc without the input delays of row_in[0]"
 awk '!(/^set_input_delay/ && index($0, "get_ports {row_in[0]}"))' $sdc_original > $out/sdc/sdc_input_free.sdc 2>/dev/null
 sdc_case sdc_input_free constrained

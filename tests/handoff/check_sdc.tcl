@@ -177,7 +177,21 @@ check "constrained" {
   sta::redirect_string_begin
   set clean [check_setup -verbose -no_output_delay -no_clock]
   set output [sta::redirect_string_end]
-  set problems [lmap line [split [string trim $output] \n] {string trim $line}]
+
+  # Spare flops have their clock pins tied low, so they alone may be unclocked.
+  set problems {}
+  set spare_clocks 0
+  foreach line [split [string trim $output] \n] {
+    set line [string trim $line]
+    if {[regexp {^spare_[0-9]+_df\S*/CLK$} $line]} {
+      incr spare_clocks
+    } elseif {$line ne "" && ![regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+      lappend problems $line
+    }
+  }
+  if {!$clean && $spare_clocks > 0 && [llength $problems] == 0} {
+    set clean 1
+  }
 
   sta::redirect_string_begin
   check_setup -verbose -no_input_delay
@@ -195,8 +209,8 @@ check "constrained" {
     }
   }
   set clocks [llength [all_clocks]]
-  result "constrained" [expr {$clean && $clocks > 0}] [format "%d clocks, %d inputs (%d bounded without input delay), %d outputs, %s" \
-    $clocks [llength [all_inputs]] $bounded [llength [all_outputs]] [expr {$clean ? "check_setup clean" : [lrange $problems 0 5]}]]
+  result "constrained" [expr {$clean && $clocks > 0}] [format "%d clocks, %d inputs (%d bounded without input delay), %d outputs, %d spare flop clocks, %s" \
+    $clocks [llength [all_inputs]] $bounded [llength [all_outputs]] $spare_clocks [expr {$clean ? "check_setup clean" : [lrange $problems 0 5]}]]
 }
 
 # remove the scratch folder

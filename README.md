@@ -67,7 +67,7 @@ A later `make signoff` in a fresh clone of commit 0181396 (the flow of 112e3a5),
 
 ## Release 1.1
 
-Release 1.1 rebuilds both levels from the frozen RTL. Tied pins within 50 um share a tie cell (5,827 tie cells at the top become 924), the scan enable is built as a tree grouped by place (298 buffers in the tile and 1,101 at the top, against 583 and 2,188), spare cell groups stand at a pitch of 140 um in the tile and 180 um at the top (25 and 45 groups of 12 cells), and the tile's clock tree takes smaller buffers. The targets are held as goals in each level's sign-off configuration.
+Release 1.1 rebuilds both levels from the frozen RTL. Tied pins within 50 um share a tie cell (5,827 tie cells at the top become 918), the scan enable is built as a tree grouped by place (298 buffers in the tile and 1,101 at the top, against 583 and 2,188), spare cell groups stand at a pitch of 140 um in the tile and 180 um at the top (25 and 45 groups of 12 cells), and the tile's clock tree takes smaller buffers. The targets are held as goals in each level's sign-off configuration.
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 so far |
 |---|---|---|---|
