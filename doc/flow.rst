@@ -296,7 +296,7 @@ ECO
 5. It removes the wires of each net whose pins changed or whose cells moved or changed, finishes the incremental global route, routes in detail, repairs antennas as the route stage does, and fills the rows.
 6. It writes ``eco.odb``, then extracts it by corner as the route stage does, so that its report shows what sign-off will read.
 
-The top's ``eco_edits`` repairs slew and capacitance with a 20% margin, then setup with gate sizing and pin swaps only, then hold with the usual margin. ``sg13g2_buf_1``, ``_2`` and the three delay cells are kept out of its design repair, because the ECO times the nets that it creates without wires until they are routed. In run record 10 it split a reset-tree net with a ``sg13g2_buf_1``, which drove 0.41 pF once routed (1.9 ns through that buffer) and took the reset into ``u_tile3`` from +0.142 ns at the route stage to -0.216 ns. The repair runs with ``test_mode`` free, because nets that ``test_mode`` holds constant in ``func`` are checked in ``shift`` by sign-off. After the repair, every driver above 75% of its capacitance limit is sized up, because ``repair_design`` buffers along estimated wires and the detailed router can lengthen nets that the ECO did not edit (run record 11). Setup is repaired with a margin of 0.05 ns on the route stage's scaled parasitics. Setup repair leaves out rebuffering, because the resizer found no global route for some nets of a routed database (RSZ-0074).
+The top's ``eco_edits`` first splits every clock leaf whose register pins see more than 0.15 ns of slew at the slow corner on the route stage's parasitics. The tree builder clusters flops by distance alone, so a leaf can hold flops on both sides of an SRAM, and its route then goes round the macro (two ``reg_clk`` leaves across the lower bank reached 246 ps at typical against sign-off's 150 ps in run record 12). The sinks are cut at the widest gap along the longer side of their box, and the group farther from the buffer gets a copy of it (``<buffer>_split_<n>``) on the same input net. The ECO then repairs slew and capacitance with a 20% margin, then setup with gate sizing and pin swaps only, then hold with the usual margin. ``sg13g2_buf_1``, ``_2`` and the three delay cells are kept out of its design repair, because the ECO times the nets that it creates without wires until they are routed. In run record 10 it split a reset-tree net with a ``sg13g2_buf_1``, which drove 0.41 pF once routed (1.9 ns through that buffer) and took the reset into ``u_tile3`` from +0.142 ns at the route stage to -0.216 ns. The repair runs with ``test_mode`` free, because nets that ``test_mode`` holds constant in ``func`` are checked in ``shift`` by sign-off. After the repair, every driver above 75% of its capacitance limit is sized up, because ``repair_design`` buffers along estimated wires and the detailed router can lengthen nets that the ECO did not edit (run record 11). Setup is repaired with a margin of 0.05 ns on the route stage's scaled parasitics. Setup repair leaves out rebuffering, because the resizer found no global route for some nets of a routed database (RSZ-0074).
 
 GDS
 ---

@@ -362,3 +362,35 @@ Cell accounting
      - 778,998
 
 Of release 1.0's repair buffers, 2,187 at the top and 582 in the tile were on ``scan_en``. The tree that replaces them has 1,101 and 298. The other repair buffers changed little (top 1,837 against 1,761, tile 1,032 against 1,029). The top's clock script inserted fewer pad chains (475 cells against 544) on a placement with fewer cells, and the extra antenna diodes sit on longer routes across the banks.
+
+Sign-off of the release run
+---------------------------
+
+The first pass stopped at the hand-off, because the project's check of the hand-off SDC counted the tile's 25 spare flops as registers without a clock (``There are 25 unclocked register/latch pins``). Their clock pins are tied low on purpose, so the check now allows spare flops alone, and the bad-input case ``sdc_clock_free`` shows that it still fails on unclocked flops (commit 156cede). ``make signoff`` was then run again in the same clone at that commit. Only the hand-off SDC steps ran again, because nothing else had changed, and the databases are those of the empty-build pass.
+
+The tile gave SIGNOFF PASS with ``--record``, 28 checks passed, the lock compared (``excerpts/signoff_corr_tile_5.txt``). The top failed one check, ``clocks``, on clock slew at the typical corner:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 365 s
+           fail slew/func/typ_1p20V_25C: 246.56 ps (at most 150), front_wdata[4]_reg/CLK; 3 of 6553 pins over
+           fail slew/shift/typ_1p20V_25C: 246.56 ps (at most 150), front_wdata[4]_reg/CLK; 3 of 6553 pins over
+
+The three pins sit on two leaves of the ``reg_clk`` tree. The builder clustered register-port flops from both sides of the lower bank into one leaf each (``clknet_4_6__leaf_reg_clk`` holds ``front_wdata[4]_reg`` above the bank and four ``reg_rdata`` flops below it), and the routes go round the bank's west end. The flow's timing of the final database gives 0.302, 0.208 and 0.208 ns of slew at the slow corner on those pins, and no other register pin above 0.138 ns. The ECO now splits every clock leaf with a register pin above 0.15 ns at the slow corner, cutting its sinks at the widest gap (commit after 156cede). On this run's routed database it moves ``front_wdata[4]_reg`` to a copy of its leaf buffer above the bank and two ``reg_rdata`` flops to a copy below it:
+
+.. code-block:: text
+
+   eco: clock net clknet_4_6__leaf_reg_clk split, 1 of 5 sinks moved to clkbuf_4_6__f_reg_clk_split_0
+   eco: clock net clknet_4_4__leaf_reg_clk split, 2 of 6 sinks moved to clkbuf_4_4__f_reg_clk_split_0
+
+Every other check of the top that had finished when this record was written passed, among them setup and hold in both modes at every corner (``slack``, 39 of 39), slew, capacitance and fanout (``electrical``), equivalence, the gate-level bench, LVS (13 of 13), power and IR drop.
+
+IR drop
+-------
+
+Static IR drop at the top was 0.12% on ``VDD`` (1.41 mV) and 0.11% on ``VSS`` (1.33 mV), with 116 mW in all. On both rails the worst points are the four tiles, each of which sign-off draws as one current of its whole power (19.2 mW) at its centre. Everything else stays under 1.04 mV. Run record 11 had its worst points at the tiles too, at 24.5 mW a tile, and 1.79 mV, so the drop there follows the tiles' power (1.41 / 1.79 = 0.79, against 19.2 / 24.5 = 0.79). Run record 09 read 0.65% with the same TopMetal2 sources, but its sign-off folder and databases no longer exist, so its worst point cannot be read. Between run records 09 and 11 the tile's outline was frozen (commit 197a83e), which moved its Metal5 supply pins under the top's TopMetal1 straps, and the top's clock tree was rebuilt by region (run record 10). Either can move the drop at the tiles, and neither was tried on its own.
+
+Not run yet
+-----------
+
+When this record was written, the ECO with the clock leaf split had not been run to the end on this run's routed database, the top's DRC had not finished, and the project's own checks on the top (floorplan, scan, four-state, flat timing and clock targets) had not run. Release 1.1 also needs one ``make signoff`` from an empty build folder at the release commit, since the ECO changed after this run started.

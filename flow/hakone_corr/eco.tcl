@@ -65,7 +65,102 @@ proc size_up_overloaded_drivers {} {
   puts "eco: $sized drivers sized up"
 }
 
+# Split each clock leaf whose register pins see more than 0.15 ns of slew at
+# the slow corner, about 120 ps at typical against sign-off's 150 ps. The
+# builder clusters flops by distance alone, and in run record 12 two reg_clk
+# leaves held flops on both sides of the lower bank. Their routes went round
+# the bank's west end and reached 0.30 ns (246 ps at typical).
+set eco_clock_slew_limit 0.15
+
+proc split_stretched_clock_leaves {} {
+  set db_block [ord::get_db_block]
+  set nets [dict create]
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[get_property $pin slew_max] > $::eco_clock_slew_limit} {
+        set net [$iterm getNet]
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+
+  dict for {name net} $nets {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      puts "eco: clock net $name is driven by [$driver getName], not a buffer, and is not split"
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} {
+      puts "eco: clock net $name has one sink and is not split"
+      continue
+    }
+
+    # Cut the sinks at the widest gap along the longer side, keep the group
+    # nearer the driver and give the other a copy of it.
+    set points [lmap iterm $sinks {list $iterm {*}[pin_xy $iterm]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    lassign [pin_xy [$driver findITerm X]] driver_x driver_y
+    set far {}
+    set far_distance -1
+    foreach group [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]] {
+      set xs [lmap point $group {lindex $point 1}]
+      set ys [lmap point $group {lindex $point 2}]
+      set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far [lmap point $group {lindex $point 0}]
+        set far_distance $distance
+        set far_centre [list $centre_x $centre_y]
+      }
+    }
+    set index 0
+    while {[$db_block findInst "[$driver getName]_split_$index"] ne "NULL"} {
+      incr index
+    }
+    set copy_name "[$driver getName]_split_$index"
+    set master [$driver getMaster]
+    set copy [odb::dbInst_create $db_block $master $copy_name]
+    $copy setLocation [expr {[lindex $far_centre 0] - [$master getWidth] / 2}] [lindex $far_centre 1]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $db_block ${copy_name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts "eco: clock net $name split, [llength $far] of [llength $sinks] sinks moved to $copy_name"
+  }
+}
+
 proc eco_edits {} {
+  split_stretched_clock_leaves
+
   # Free test_mode, so that the nets that it holds constant in func are
   # repaired for shift as well.
   unset_case_analysis [get_ports test_mode]

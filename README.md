@@ -47,7 +47,7 @@ Closed at this commit:
 - The top's clock script reads as the tree's steps, and on release 1.0's placed top it gives a byte-identical clock tree database (run record 12). About four fifths of the comments in the flow and test scripts are bare labels.
 
 Open:
-- Release 1.1 is not signed off. Its flow is committed (commit 1b351b1 and after). Its tile passed every sign-off check in the development build except the comparison with release 1.0's recorded figures, and its top was run in a trial to the ECO stage, with release 1.0's tile views. The whole `make signoff` from an empty build folder at commit 1b351b1 had not finished at this commit (run record 12).
+- Release 1.1 is not signed off. In its release run (run record 12) the tile gave SIGNOFF PASS with `--record` (`runs/excerpts/signoff_corr_tile_5.txt`), and the top failed on clock slew at the typical corner alone: 3 `reg_clk` register pins at up to 246.56 ps against 150 ps, on two leaves that the tree builder clustered across the lower bank. The ECO now splits such leaves. That change has not been run through sign-off, the top's DRC and the project's own checks on the top had not finished at this commit, and release 1.1 still needs one `make signoff` from an empty build folder at its release commit.
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
@@ -71,12 +71,12 @@ Release 1.1 rebuilds both levels from the frozen RTL. Tied pins within 50 um sha
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 so far |
 |---|---|---|---|
-| top cells in the final database, spares included | 43,978 | at most 40,000 | 38,637 after the ECO in a trial with release 1.0's tile views |
+| top cells in the final database, spares included | 43,978 | at most 40,000 | 38,575 (release run, flow count) |
 | tile cells in the final database, spares included | 19,889 | no more, or the growth explained | 19,901: the 300 spares, less 284 scan enable buffers, and 4 more elsewhere |
-| `cell_area_um2`, tile | 304,182 | lower | 295,710 (tile sign-off without `--record`) |
-| `cell_area_um2`, top | 813,464 | lower | 777,240 after routing in the trial |
-| power in the sustained workload, tile | 24.5 mW | not higher | 19.2 mW |
-| power in the sustained workload, top | 137.9 mW | not higher | not measured yet |
+| `cell_area_um2`, tile | 304,182 | lower | 295,710 (sign-off, release run) |
+| `cell_area_um2`, top | 813,464 | lower | 778,998 (release run, flow count) |
+| power in the sustained workload, tile | 24.5 mW | not higher | 19.2 mW (sign-off, release run) |
+| power in the sustained workload, top | 137.9 mW | not higher | 116 mW, the power that sign-off's IR check drew (release run) |
 
 Every figure of the last column comes from run record 12 and names its run there. The release needs one `make signoff` from an empty build folder at the release commit, with SIGNOFF PASS at both levels and every own check passing, then `signoff run --release` on both levels.
 
