@@ -383,7 +383,50 @@ The three pins sit on two leaves of the ``reg_clk`` tree. The builder clustered 
    eco: clock net clknet_4_6__leaf_reg_clk split, 1 of 5 sinks moved to clkbuf_4_6__f_reg_clk_split_0
    eco: clock net clknet_4_4__leaf_reg_clk split, 2 of 6 sinks moved to clkbuf_4_4__f_reg_clk_split_0
 
-Every other check of the top that had finished when this record was written passed, among them setup and hold in both modes at every corner (``slack``, 39 of 39), slew, capacitance and fanout (``electrical``), equivalence, the gate-level bench, LVS (13 of 13), power and IR drop.
+The whole run ended with SIGNOFF FAIL for the top, 29 checks passed and ``clocks`` failed (``excerpts/signoff_hakone_corr_6.txt``). DRC (0, without density), LVS (13 of 13), equivalence, the gate-level bench, IR drop, power and the six goals passed. ``make signoff`` therefore ended with exit status 2, after every step had run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top level, sign-off
+     - slow
+     - typical
+     - fast
+   * - setup, ``func`` (ns)
+     - +0.120
+     - +1.881
+     - +2.517
+   * - hold, ``func`` (ns)
+     - +0.142
+     - +0.085
+     - +0.039
+   * - setup, ``shift`` (ns)
+     - +2.129
+     - +3.964
+     - +5.061
+   * - hold, ``shift`` (ns)
+     - +0.186
+     - +0.108
+     - +0.039
+
+Power in the sustained workload was 116.4 mW, of which 77.1 mW are the four tiles at 19.2 mW each, and the final database holds 38,575 cells with 778,998 um2 of cells.
+
+The project's own checks in the same ``make signoff`` all passed (``excerpts/floorplan_scan_12.txt``, ``excerpts/checks_12.txt``): the floorplan check on both final databases, spares included; the scan shift through all 12 chains (2 of 881 in the tile; at the top 8 of 881 through the tiles, 2,156, 2,157, 2,157 and 83); the four-state check; flat timing, with setup +0.120 ns (func, slow) and +0.798 ns (shift, slow) and hold +0.047 ns (fast, both modes); and the clock targets, with insertion 2.949 ns and skew 0.438, 0.259 and 0.171 ns at the slow, typical and fast corners.
+
+The ECO with the leaf split was run on this run's routed database in a folder of its own, followed by the final stage and ``signoff run --only clocks,electrical,slack``:
+
+.. code-block:: text
+
+   eco: setup_slack_slow_ns 0.119
+   eco: hold_slack_fast_ns 0.048
+   eco: drv_violations 0
+   eco: cells 38577
+   PASS  electrical   19 of 19 items passed, 174 s
+   PASS  slack        39 of 39 items passed, 174 s
+   PASS  clocks       16 of 16 items passed, 306 s
+   figures: period_ns=7.142 setup_slack_ns=0.11886 hold_slack_ns=0.039811
+
+The other checks were not run on that database.
 
 IR drop
 -------
@@ -393,4 +436,4 @@ Static IR drop at the top was 0.12% on ``VDD`` (1.41 mV) and 0.11% on ``VSS`` (1
 Not run yet
 -----------
 
-When this record was written, the ECO with the clock leaf split had not been run to the end on this run's routed database, the top's DRC had not finished, and the project's own checks on the top (floorplan, scan, four-state, flat timing and clock targets) had not run. Release 1.1 also needs one ``make signoff`` from an empty build folder at the release commit, since the ECO changed after this run started.
+No ``make signoff`` has run from an empty build folder with the ECO's clock leaf split, so release 1.1 is not signed off. ``runs/signoff.csv`` still holds release 1.0's figures, because the release run's top did not pass. That run, ``signoff run --release`` on both levels and ``tests/cases/run.sh`` (28 cases, two of them new) on its outputs are still to come. The top's figures of this run stand for the layout before the split.

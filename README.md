@@ -2,7 +2,7 @@
 
 Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It correlates 8 row elements against 8 column elements (4-bit I and Q samples at 140 MHz), equalizes each element with a 2-tap complex FIR in three pipeline stages, forms 64 complex cross-products every cycle in four identical tiles, corrects each 1,024-cycle dump by a per-baseline calibration coefficient, integrates it into 32-bit words of two ping-pong SRAM banks, updates the calibration after every noise-on/noise-off pair, and sends each integration as a 258-word frame on a valid/ready readout port. It is built as a hard macro on IHP SG13G2. The tile `corr_tile` is hardened once and placed four times in the L-shaped top level `hakone_corr` with four SRAMs.
 
-![hakone_corr routed, run record 11](runs/hakone_corr_final_small.png)
+![hakone_corr routed, run record 12](runs/hakone_corr_final_small.png)
 
 Both levels are **signed off** in release 1.0. In run record 11, `make signoff` gave SIGNOFF PASS for the tile `corr_tile` and for the top `hakone_corr`, from the build of commit 112e3a5 (`runs/excerpts/signoff_corr_tile_4.txt`, `runs/excerpts/signoff_hakone_corr_5.txt`). Release 1.0 is commit 981cc56 (see "Release 1.0" below). Release 1.1, which shares tie cells, gives the scan enable a tree, adds spare cells for metal-only changes and shrinks the tile's clock tree, is **not yet signed off or released** (see "Release 1.1" below). The table below gives release 1.0's figures.
 
@@ -47,7 +47,7 @@ Closed at this commit:
 - The top's clock script reads as the tree's steps, and on release 1.0's placed top it gives a byte-identical clock tree database (run record 12). About four fifths of the comments in the flow and test scripts are bare labels.
 
 Open:
-- Release 1.1 is not signed off. In its release run (run record 12) the tile gave SIGNOFF PASS with `--record` (`runs/excerpts/signoff_corr_tile_5.txt`), and the top failed on clock slew at the typical corner alone: 3 `reg_clk` register pins at up to 246.56 ps against 150 ps, on two leaves that the tree builder clustered across the lower bank. The ECO now splits such leaves. That change has not been run through sign-off, the top's DRC and the project's own checks on the top had not finished at this commit, and release 1.1 still needs one `make signoff` from an empty build folder at its release commit.
+- Release 1.1 is not signed off. In its release run (run record 12) the tile gave SIGNOFF PASS with `--record` (`runs/excerpts/signoff_corr_tile_5.txt`), and the top gave SIGNOFF FAIL on one check, clock slew at the typical corner: 3 `reg_clk` register pins at up to 246.56 ps against 150 ps, on two leaves that the tree builder clustered across the lower bank (`runs/excerpts/signoff_hakone_corr_6.txt`). Every other check of the top and every own check passed. The ECO now splits such leaves. On that run's routed database the split passed sign-off's clocks, electrical and slack checks, but no whole `make signoff` from an empty build folder has run with it, and `signoff run --release`, the tag and `tests/cases/run.sh` on the new outputs are still to come.
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
@@ -71,14 +71,14 @@ Release 1.1 rebuilds both levels from the frozen RTL. Tied pins within 50 um sha
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 so far |
 |---|---|---|---|
-| top cells in the final database, spares included | 43,978 | at most 40,000 | 38,575 (release run, flow count) |
+| top cells in the final database, spares included | 43,978 | at most 40,000 | 38,575 (sign-off, release run) |
 | tile cells in the final database, spares included | 19,889 | no more, or the growth explained | 19,901: the 300 spares, less 284 scan enable buffers, and 4 more elsewhere |
 | `cell_area_um2`, tile | 304,182 | lower | 295,710 (sign-off, release run) |
-| `cell_area_um2`, top | 813,464 | lower | 778,998 (release run, flow count) |
+| `cell_area_um2`, top | 813,464 | lower | 778,998 (sign-off, release run) |
 | power in the sustained workload, tile | 24.5 mW | not higher | 19.2 mW (sign-off, release run) |
-| power in the sustained workload, top | 137.9 mW | not higher | 116 mW, the power that sign-off's IR check drew (release run) |
+| power in the sustained workload, top | 137.9 mW | not higher | 116.4 mW (sign-off, release run) |
 
-Every figure of the last column comes from run record 12 and names its run there. The release needs one `make signoff` from an empty build folder at the release commit, with SIGNOFF PASS at both levels and every own check passing, then `signoff run --release` on both levels.
+In the release run the top's sign-off setup was +0.120 ns (`func`, slow) and hold +0.039 ns (fast), skew 0.438, 0.259 and 0.171 ns at the slow, typical and fast corners and insertion 2.949 ns (`tests/clock/run.sh`). Every figure of the last column comes from run record 12 and names its run there. The release needs one `make signoff` from an empty build folder at the release commit, with SIGNOFF PASS at both levels and every own check passing, then `signoff run --release` on both levels.
 
 ## RTL freeze
 
