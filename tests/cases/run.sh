@@ -70,8 +70,12 @@ floorplan_items() {
 
 run_floorplan() {
   local block=$1 odb=$2 setup=$3 log=$4 start=${5:-}
+  local start_env=()
+  if [ -n "$start" ]; then
+    start_env=(FP_START_ODB=$start)
+  fi
   note "floorplan check of $block on $odb, log in $log"
-  FP_BLOCK=$block FP_ODB=$odb FP_SETUP=$setup ${start:+FP_START_ODB=$start} \
+  env FP_BLOCK=$block FP_ODB=$odb FP_SETUP=$setup "${start_env[@]}" \
     openroad -exit -no_init -threads 1 tests/floorplan/check_floorplan.tcl > $log 2>&1
   show_failures $log
 }
