@@ -436,4 +436,6 @@ Static IR drop at the top was 0.12% on ``VDD`` (1.41 mV) and 0.11% on ``VSS`` (1
 Not run yet
 -----------
 
-No ``make signoff`` has run from an empty build folder with the ECO's clock leaf split, so release 1.1 is not signed off. ``runs/signoff.csv`` still holds release 1.0's figures, because the release run's top did not pass. That run, ``signoff run --release`` on both levels and ``tests/cases/run.sh`` (28 cases, two of them new) on its outputs are still to come. The top's figures of this run stand for the layout before the split.
+No ``make signoff`` has run from an empty build folder with the ECO's clock leaf split, so release 1.1 is not signed off. ``runs/signoff.csv`` still holds release 1.0's figures, because the release run's top did not pass. That run and ``signoff run --release`` on both levels are still to come.
+
+``tests/cases/run.sh`` on the outputs of the release run first reported the two spare cell cases as MISSED, because the script passed the floorplan database to the check in a way that bash does not take as an assignment, and the check did not run. With that fixed (commit 0f3af26), all 28 cases failed as intended (``excerpts/cases_12.txt``), the two spare cell cases and ``sdc_clock_free`` among them. The top's figures of this run stand for the layout before the split.

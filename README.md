@@ -43,11 +43,11 @@ Closed at this commit:
 - The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
 - The project's own checks on the final build: the floorplan check on both levels, the scan shift simulation through all twelve chains, the four-state check, flat timing in both modes and the clock targets at every corner.
 - The hand-off of both levels with its manifest (`make handoff`, built inside `make signoff`).
-- The bad-input cases of the project's own checks (25 cases, `tests/cases/run.sh`, all failing as intended on the outputs of run record 11, `runs/excerpts/cases_11.txt`). The two spare cell cases of release 1.1 failed as intended when run by hand on a placed tile of the trial in run record 12; `tests/cases/run.sh` has not been run with them.
+- The bad-input cases of the project's own checks: 28 cases of `tests/cases/run.sh`, all failing as intended on the outputs of the release run of run record 12 (`runs/excerpts/cases_12.txt`), among them the two spare cell cases and `sdc_clock_free`.
 - The top's clock script reads as the tree's steps, and on release 1.0's placed top it gives a byte-identical clock tree database (run record 12). About four fifths of the comments in the flow and test scripts are bare labels.
 
 Open:
-- Release 1.1 is not signed off. In its release run (run record 12) the tile gave SIGNOFF PASS with `--record` (`runs/excerpts/signoff_corr_tile_5.txt`), and the top gave SIGNOFF FAIL on one check, clock slew at the typical corner: 3 `reg_clk` register pins at up to 246.56 ps against 150 ps, on two leaves that the tree builder clustered across the lower bank (`runs/excerpts/signoff_hakone_corr_6.txt`). Every other check of the top and every own check passed. The ECO now splits such leaves. On that run's routed database the split passed sign-off's clocks, electrical and slack checks, but no whole `make signoff` from an empty build folder has run with it, and `signoff run --release`, the tag and `tests/cases/run.sh` on the new outputs are still to come.
+- Release 1.1 is not signed off. In its release run (run record 12) the tile gave SIGNOFF PASS with `--record` (`runs/excerpts/signoff_corr_tile_5.txt`), and the top gave SIGNOFF FAIL on one check, clock slew at the typical corner: 3 `reg_clk` register pins at up to 246.56 ps against 150 ps, on two leaves that the tree builder clustered across the lower bank (`runs/excerpts/signoff_hakone_corr_6.txt`). Every other check of the top and every own check passed. The ECO now splits such leaves. On that run's routed database the split passed sign-off's clocks, electrical and slack checks, but no whole `make signoff` from an empty build folder has run with it, and `signoff run --release` and the tag are still to come.
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
@@ -94,7 +94,7 @@ You need these tools on `PATH`: `signoff` (the sign-off command of this machine,
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed, in about 17 minutes, the longest step 850 s) at commit 67a9a15 in a fresh clone with an empty `HOME`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed, the longest step 782 s) at commit 37b8b4b in a fresh clone with an empty `HOME`.
 
 CI does not judge the top's layout. Its early run on the top's netlist has no tile views yet, so paths through the tiles are left out, and the floorplan check sees only the tile. The top's floorplan, keep-outs and macro orientation are judged by the floorplan check in `make signoff`.
 
