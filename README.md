@@ -72,7 +72,7 @@ Release 1.1 rebuilds both levels from the frozen RTL. Tied pins within 50 um sha
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 so far |
 |---|---|---|---|
 | top cells in the final database, spares included | 43,978 | at most 40,000 | 38,575 (sign-off, release run) |
-| tile cells in the final database, spares included | 19,889 | no more, or the growth explained | 19,901: the 300 spares, less 284 scan enable buffers, and 4 more elsewhere |
+| tile cells in the final database, spares included | 19,889 | no more, or the growth explained | 19,901: 300 spares added, 284 scan enable buffers fewer and 4 fewer cells elsewhere |
 | `cell_area_um2`, tile | 304,182 | lower | 295,710 (sign-off, release run) |
 | `cell_area_um2`, top | 813,464 | lower | 778,998 (sign-off, release run) |
 | power in the sustained workload, tile | 24.5 mW | not higher | 19.2 mW (sign-off, release run) |
