@@ -220,7 +220,7 @@ The utilization item is a starting figure. On a placed or final database you sho
 Bad-input cases
 ---------------
 
-``tests/cases/run.sh`` shows that each of the project's own checks fails on a bad input. You run it from the repository's root without arguments. It writes every bad input under ``build/cases`` from the floorplan databases, the tile's placed database, the final netlists and the sign-off netlists and parasitics, and it leaves the originals as they are. Every check also runs once on the original input, and a case counts only if its item passes there and fails on the bad input. On the outputs of the release run of run record 12 all 28 cases failed as intended (``runs/excerpts/cases_12.txt``).
+``tests/cases/run.sh`` shows that each of the project's own checks fails on a bad input. You run it from the repository's root without arguments. It writes every bad input under ``build/cases`` from the floorplan databases, the tile's placed database, the final netlists and the sign-off netlists and parasitics, and it leaves the originals as they are. Every check also runs once on the original input, and a case counts only if its item passes there and fails on the bad input. On the outputs of run record 13, the clean run of release 1.1, all 28 cases failed as intended (``runs/excerpts/cases_13.txt``).
 
 .. list-table::
    :header-rows: 1

@@ -433,9 +433,9 @@ IR drop
 
 Static IR drop at the top was 0.12% on ``VDD`` (1.41 mV) and 0.11% on ``VSS`` (1.33 mV), with 116 mW in all. On both rails the worst points are the four tiles, each of which sign-off draws as one current of its whole power (19.2 mW) at its centre. Everything else stays under 1.04 mV. Run record 11 had its worst points at the tiles too, at 24.5 mW a tile, and 1.79 mV, so the drop there follows the tiles' power (1.41 / 1.79 = 0.79, against 19.2 / 24.5 = 0.79). Run record 09 read 0.65% with the same TopMetal2 sources, but its sign-off folder and databases no longer exist, so its worst point cannot be read. Between run records 09 and 11 the tile's outline was frozen (commit 197a83e), which moved its Metal5 supply pins under the top's TopMetal1 straps, and the top's clock tree was rebuilt by region (run record 10). Either can move the drop at the tiles, and neither was tried on its own.
 
-Not run yet
------------
+Left for the next run
+---------------------
 
-No ``make signoff`` has run from an empty build folder with the ECO's clock leaf split, so release 1.1 is not signed off. ``runs/signoff.csv`` still holds release 1.0's figures, because the release run's top did not pass. That run and ``signoff run --release`` on both levels are still to come.
+When this record was written, no ``make signoff`` had run from an empty build folder with the ECO's clock leaf split, and ``runs/signoff.csv`` still held release 1.0's figures, because this release run's top did not pass. Run record 13 is that run, with SIGNOFF PASS at both levels.
 
 ``tests/cases/run.sh`` on the outputs of the release run first reported the two spare cell cases as MISSED, because the script passed the floorplan database to the check in a way that bash does not take as an assignment, and the check did not run. With that fixed (commit 0f3af26), all 28 cases failed as intended (``excerpts/cases_12.txt``), the two spare cell cases and ``sdc_clock_free`` among them. The top's figures of this run stand for the layout before the split.

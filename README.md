@@ -2,35 +2,37 @@
 
 Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It correlates 8 row elements against 8 column elements (4-bit I and Q samples at 140 MHz), equalizes each element with a 2-tap complex FIR in three pipeline stages, forms 64 complex cross-products every cycle in four identical tiles, corrects each 1,024-cycle dump by a per-baseline calibration coefficient, integrates it into 32-bit words of two ping-pong SRAM banks, updates the calibration after every noise-on/noise-off pair, and sends each integration as a 258-word frame on a valid/ready readout port. It is built as a hard macro on IHP SG13G2. The tile `corr_tile` is hardened once and placed four times in the L-shaped top level `hakone_corr` with four SRAMs.
 
-![hakone_corr routed, run record 12](runs/hakone_corr_final_small.png)
+![hakone_corr routed, run record 13](runs/hakone_corr_final_small.png)
 
-Both levels are **signed off** in release 1.0. In run record 11, `make signoff` gave SIGNOFF PASS for the tile `corr_tile` and for the top `hakone_corr`, from the build of commit 112e3a5 (`runs/excerpts/signoff_corr_tile_4.txt`, `runs/excerpts/signoff_hakone_corr_5.txt`). Release 1.0 is commit 981cc56 (see "Release 1.0" below). Release 1.1, which shares tie cells, gives the scan enable a tree, adds spare cells for metal-only changes and shrinks the tile's clock tree, is **not yet signed off or released** (see "Release 1.1" below). The table below gives release 1.0's figures.
+Both levels are **signed off** in release 1.1. In run record 13, one `make signoff` in a fresh clone of commit f7b6a04 with an empty build folder gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_6.txt`, `runs/excerpts/signoff_hakone_corr_7.txt`), and every own check passed. Release 1.1 is the commit tagged `v1.1` (see "Release 1.1" below). Release 1.0 stays at commit 981cc56 (tag `v1.0`).
 
 ## Targets and results
 
-Every figure comes from run record 11 (`runs/11_clean_rebuild.rst`), built at `THREADS=4` from commit 112e3a5: the whole `signoff` runs with `--record` (`runs/signoff.csv` and the excerpts above), the project's own scripts on their outputs, or the testbench inside sign-off.
+Every figure comes from run record 13 (`runs/13_release_1_1_clean_run.rst`), built at `THREADS=4` from commit f7b6a04: the whole `signoff` runs with `--record` (`runs/signoff.csv` and the excerpts above), the project's own scripts on their outputs (`runs/excerpts/checks_13.txt`, `runs/excerpts/floorplan_scan_13.txt`), or the testbench inside sign-off.
 
 | Target | Specification | corr_tile | hakone_corr | Source | State |
 |---|---|---|---|---|---|
-| Setup, slow corner, with OCV | 7.142 ns period | +0.273 ns | +0.399 ns in `func`, +1.855 ns in `shift` | whole `signoff` runs | closed |
-| Hold, every mode and corner | 0 ns | +0.078 ns (fast) | +0.040 ns (fast, both modes) | whole `signoff` runs | closed |
+| Setup, slow corner, with OCV | 7.142 ns period | +0.187 ns | +0.119 ns in `func`, +2.138 ns in `shift` | whole `signoff` runs | closed |
+| Hold, every mode and corner | 0 ns | +0.058 ns (fast) | +0.040 ns (fast, both modes) | whole `signoff` runs | closed |
 | Function of the final netlist | equivalent to the RTL | equivalent, gate-level bench passes | equivalent, gate-level bench passes (20 runs) | whole `signoff` runs | closed |
 | Slew, capacitance, fanout | the kit's limits, fanout 8 | met | met | whole `signoff` runs | closed |
-| Clock skew across the macro, tiles included | at most 0.6 ns | 0.152 ns inside the tile | 0.453 ns (slow), 0.292 ns (typical), 0.202 ns (fast) | `tests/clock/run.sh`, `runs/excerpts/clock_4.txt` | closed |
-| Insertion delay | at most 4.6 ns | 1.29 ns | 3.050 ns at the slow corner | the same | closed |
-| Clock slew at typical, port skew | 150 ps, 0.5 ns | 36.9 ps, 0.116 ns | 60.6 ps, 0.224 ns | whole `signoff` runs | closed |
-| Flat timing between the top and the tiles | met in both modes | | met: setup +0.399 ns (func) and +1.546 ns (shift) at slow, hold +0.040 ns at fast in both; column paths setup +2.153 ns, hold +0.886 ns | `tests/flat_timing/run.sh`, `runs/excerpts/flat_timing_4.txt` | closed |
-| Static IR drop | 3% per rail, 1.5% for each level | 0.083% | 0.149% | whole `signoff` runs | closed |
+| Clock skew across the macro, tiles included | at most 0.6 ns | 0.222 ns inside each tile (slow) | 0.438 ns (slow), 0.259 ns (typical), 0.171 ns (fast) | `tests/clock/run.sh`, `runs/excerpts/checks_13.txt` | closed |
+| Insertion delay | at most 4.6 ns | 1.430 ns at most (slow, the flow's final stage) | 2.949 ns at the slow corner | the same | closed |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | 98.5 ps, 0.146 ns | 70.1 ps, 0.270 ns | whole `signoff` runs | closed |
+| Flat timing between the top and the tiles | met in both modes | | met: setup +0.119 ns (func) and +0.806 ns (shift) at slow, hold +0.047 ns at fast in both; column paths setup +2.151 ns, hold +0.894 ns | `tests/flat_timing/run.sh`, `runs/excerpts/checks_13.txt` | closed |
+| Static IR drop | 3% per rail, 1.5% for each level | 0.081% | 0.117% (VDD), 0.111% (VSS) | whole `signoff` runs | closed |
 | DRC, LVS | clean | DRC 0, LVS clean | DRC 0 (without density), LVS clean (13 of 13) | whole `signoff` runs | closed |
 | Antennas, across the hierarchy | clean | clean | clean, with the tile's pins judged through its abstract | whole `signoff` runs | closed |
 | Scan shift through every chain | every chain | 2 chains of 881 | 12 chains (8 of 881 through the tiles, 2,156, 2,157, 2,157 and 83 at the top) | `tests/scan/run.sh` on the final netlists | closed |
-| Power in the sustained workload | | 24.5 mW | 137.9 mW, tiles and SRAMs included | whole `signoff` runs | |
+| Power in the sustained workload | not higher than release 1.0 (release 1.1 target) | 19.2 mW (24.5 in release 1.0) | 116.4 mW, tiles and SRAMs included (137.9 in release 1.0) | whole `signoff` runs | closed |
 | Throughput | 64 products per cycle | 64 | 64 | bench `+test=workload` | closed |
 | Fold window | at most 160 cycles | | 146 | bench `+test=workload` | closed |
 | Die area | tile at most 480,340 um2, top at most 4,212,300 um2 | 480,335 um2 (686.88 x 699.30 um) | 4,212,282 um2 (2833.92 x 1486.38 um L, notch 850.08 x 597.24 um) | whole `signoff` runs, floorplan check | closed |
-| Starting utilization | tile 54%, top-level logic 52% | 55.8% | 52.5% | floorplan check, `runs/excerpts/floorplan_check_11.txt` | closed within 2 points |
+| Starting utilization | tile 54%, top-level logic 52% | 55.8% | 52.5% | floorplan check, `runs/excerpts/floorplan_scan_13.txt` | closed within 2 points |
 | Plain channel between tiles, column pins | at most 20 um, west and east at identical offsets | 66 pairs at identical offsets | 19.2 um | the same | closed |
-| Size | about 15,500 cells a tile, 17,000 top-level | 17,234 at synthesis, 19,889 in the final database | 30,911 at synthesis, 43,978 in the final database | whole `signoff` runs | top 1.8 times the estimate |
+| Cells in the final database, spares included | tile no more than 19,889 or explained, top at most 40,000 (release 1.1) | 19,901, of which 300 spares (explained in run record 13) | 38,577, of which 540 spares | whole `signoff` runs, `tests/cells/run.sh` | closed |
+| Cell area | lower than release 1.0 (304,182 and 813,464 um2) | 295,705 um2 | 779,089 um2 | whole `signoff` runs | closed |
+| Size against the plan | about 15,500 cells a tile, 17,000 top-level | 17,234 at synthesis | 30,911 at synthesis | whole `signoff` runs | top 1.8 times the estimate |
 | Coverage | 90% of lines and branches | 100% | 99.7% of lines, 99.4% of branches | whole `signoff` runs | closed |
 
 `EQ_TAPS` is 2, the nearest to the planned cell counts at both levels (`runs/01_first_synthesis.rst`).
@@ -39,20 +41,21 @@ Every figure comes from run record 11 (`runs/11_clean_rebuild.rst`), built at `T
 
 Closed at this commit:
 - The specification (the Hakone-CORR plan and interface), the review table (the Hakone-CORR design review) and the bit-exact reference model (`tb/hakone_model.sv`), with the third equalizer stage and its independent reading.
-- Both levels, signed off by one `make signoff` with `--record` (run record 11). `signoff/pending` is empty.
+- Both levels of release 1.1, signed off by one `make signoff` with `--record` from an empty build folder (run record 13). `signoff/pending` is empty. The `signoff run --release` runs on both levels at the release commit are recorded in the commit after it.
+- The targets of release 1.1 against release 1.0: cells, cell area and power at both levels, held as goals in each level's sign-off configuration (see "Release 1.1").
 - The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
-- The project's own checks on the final build: the floorplan check on both levels, the scan shift simulation through all twelve chains, the four-state check, flat timing in both modes and the clock targets at every corner.
+- The project's own checks on the final build: the floorplan check on both levels, spares included, the scan shift simulation through all twelve chains, the four-state check, flat timing in both modes and the clock targets at every corner.
 - The hand-off of both levels with its manifest (`make handoff`, built inside `make signoff`).
-- The bad-input cases of the project's own checks: 28 cases of `tests/cases/run.sh`, all failing as intended on the outputs of the release run of run record 12 (`runs/excerpts/cases_12.txt`), among them the two spare cell cases and `sdc_clock_free`.
+- The bad-input cases of the project's own checks: 28 cases of `tests/cases/run.sh`, all failing as intended on the outputs of run record 13 (`runs/excerpts/cases_13.txt`), among them the two spare cell cases and `sdc_clock_free`.
 - The top's clock script reads as the tree's steps, and on release 1.0's placed top it gives a byte-identical clock tree database (run record 12). About four fifths of the comments in the flow and test scripts are bare labels.
 
 Open:
-- Release 1.1 is not signed off. In its release run (run record 12) the tile gave SIGNOFF PASS with `--record` (`runs/excerpts/signoff_corr_tile_5.txt`), and the top gave SIGNOFF FAIL on one check, clock slew at the typical corner: 3 `reg_clk` register pins at up to 246.56 ps against 150 ps, on two leaves that the tree builder clustered across the lower bank (`runs/excerpts/signoff_hakone_corr_6.txt`). Every other check of the top and every own check passed. The ECO now splits such leaves. On that run's routed database the split passed sign-off's clocks, electrical and slack checks, but no whole `make signoff` from an empty build folder has run with it, and `signoff run --release` and the tag are still to come.
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
+- The register-port front end is placed on both sides of the lower visibility bank, so some of its data nets and two `reg_clk` leaves route round the bank's west end. The ECO splits such clock leaves and repairs the data nets, which meets every limit, but a placement region for the front end would remove the detours at their cause. It has not been tried.
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
-- The top's clock tree builder still picks `sg13g2_buf_16` for its leaves (1,384 cells, 62,800 um2 in release 1.0). The tile's tree took smaller buffers in release 1.1 and lost a third of its power. The top's tree was left as it is because its balancing is tuned to it.
-- Noticed and not changed: synthesis ties undriven nets to 0 (`setundef -zero`), which would hide an undriven RTL signal; `sg13g2_dfrbp_2` is kept out of mapping without a recorded reason; `tests/scan/clock_gates.v` and `tests/xprop/sg13g2_slgcp_1.v` hold the same clock gate model twice.
+- The top's clock tree builder still picks `sg13g2_buf_16` for its leaves: 1,424 of its cells in the final top of run record 13 are `sg13g2_buf_16`, counted by name in the final netlist. The tile's tree took smaller buffers in release 1.1, and the tile's power fell from 24.5 to 19.2 mW, most of it in the clock tree (run record 12). The top's tree was left as it is because its balancing is tuned to it.
+- Noticed and not changed: synthesis ties undriven nets to 0 (`setundef -zero`), which would hide an undriven RTL signal; `sg13g2_dfrbp_2` is kept out of mapping without a recorded reason; `tests/scan/clock_gates.v` and `tests/xprop/sg13g2_slgcp_1.v` hold the same clock gate model twice; the spare cells' row pieces in `flow/lib/spares.tcl` repeat the shape of the same code in `flow/hakone_corr/clock.tcl`.
 
 ## Release 1.0
 
@@ -67,18 +70,42 @@ A later `make signoff` in a fresh clone of commit 0181396 (the flow of 112e3a5),
 
 ## Release 1.1
 
-Release 1.1 rebuilds both levels from the frozen RTL. Tied pins within 50 um share a tie cell (5,827 tie cells at the top become 918), the scan enable is built as a tree grouped by place (298 buffers in the tile and 1,101 at the top, against 583 and 2,188), spare cell groups stand at a pitch of 140 um in the tile and 180 um at the top (25 and 45 groups of 12 cells), and the tile's clock tree takes smaller buffers. The targets are held as goals in each level's sign-off configuration.
+Release 1.1 is the commit tagged `v1.1`. It rebuilds both levels from the frozen RTL, with the testbench and reference model as locked. It carries the build of run record 13: one `make THREADS=4 signoff` in a fresh clone of commit f7b6a04 beside the locked limits, with an empty build folder and nothing brought forward, which ended with exit status 0 after 4 hours 31 minutes. Commit 162aeca, the ECO's clock leaf split, is the last change to the flow, and the commits between it and f7b6a04 change only the bad-input cases' script, records and documents. The release commit adds that run's `runs/signoff.csv`, records and pictures.
 
-| Figure | Release 1.0 | Release 1.1 target | Release 1.1 so far |
+What changed against release 1.0:
+- Tied pins within 50 um of half-perimeter share a tie cell, up to the fanout limit of 8 (5,827 tie cells at the top become 918; the tile has none).
+- The scan enable is kept from the placer's repair and built as a tree of 7 loads a buffer, grouped by place (298 buffers in the tile and 1,101 at the top, against 583 and 2,188 repair buffers).
+- Spare cell groups for metal-only changes stand at a pitch of 140 um in the tile and 180 um at the top (25 and 45 groups of 12 cells), fixed, kept through every later stage, off the clock tree and out of the scan chains. The Hakone-CORR flow says how to find them, and the Hakone-CORR integration tells the chip team that a metal-only change can use them.
+- The tile's clock tree takes `sg13g2_buf_2`, `_4` and `_8`.
+- The top's ECO splits a clock leaf whose register pins see over 0.15 ns of slew at the slow corner.
+- The top's clock script was rewritten as the tree's steps, with an identical tree on release 1.0's placement.
+
+| Level | Verdict | Excerpt |
+|---|---|---|
+| `corr_tile`, `make signoff` with `--record` | SIGNOFF PASS, 28 checks passed | `runs/excerpts/signoff_corr_tile_6.txt` |
+| `hakone_corr`, `make signoff` with `--record` | SIGNOFF PASS, 30 checks passed | `runs/excerpts/signoff_hakone_corr_7.txt` |
+
+Targets of release 1.1, held as goals in each level's sign-off configuration:
+
+| Figure | Release 1.0 | Release 1.1 target | Release 1.1 |
 |---|---|---|---|
-| top cells in the final database, spares included | 43,978 | at most 40,000 | 38,575 (sign-off, release run) |
-| tile cells in the final database, spares included | 19,889 | no more, or the growth explained | 19,901: 300 spares added, 284 scan enable buffers fewer and 4 fewer cells elsewhere |
-| `cell_area_um2`, tile | 304,182 | lower | 295,710 (sign-off, release run) |
-| `cell_area_um2`, top | 813,464 | lower | 778,998 (sign-off, release run) |
-| power in the sustained workload, tile | 24.5 mW | not higher | 19.2 mW (sign-off, release run) |
-| power in the sustained workload, top | 137.9 mW | not higher | 116.4 mW (sign-off, release run) |
+| top cells in the final database, spares included | 43,978 | at most 40,000 | 38,577 |
+| tile cells in the final database, spares included | 19,889 | no more, or the growth explained | 19,901: 300 spares added, 284 scan enable buffers fewer and 4 fewer cells elsewhere (run record 13, "Cell accounting") |
+| `cell_area_um2`, tile | 304,182 | lower | 295,705 |
+| `cell_area_um2`, top | 813,464 | lower | 779,089 |
+| power in the sustained workload, tile | 24.5 mW | not higher | 19.2 mW |
+| power in the sustained workload, top | 137.9 mW | not higher | 116.4 mW |
 
-In the release run the top's sign-off setup was +0.120 ns (`func`, slow) and hold +0.039 ns (fast), skew 0.438, 0.259 and 0.171 ns at the slow, typical and fast corners and insertion 2.949 ns (`tests/clock/run.sh`). Every figure of the last column comes from run record 12 and names its run there. The release needs one `make signoff` from an empty build folder at the release commit, with SIGNOFF PASS at both levels and every own check passing, then `signoff run --release` on both levels.
+The figures of the last column come from the whole sign-off runs of run record 13. The top's sign-off timing:
+
+| `hakone_corr` | slow | typical | fast |
+|---|---|---|---|
+| setup, `func` (ns) | +0.119 | +1.881 | +2.517 |
+| hold, `func` (ns) | +0.142 | +0.085 | +0.040 |
+| setup, `shift` (ns) | +2.138 | +3.971 | +5.066 |
+| hold, `shift` (ns) | +0.191 | +0.108 | +0.040 |
+| clock skew across the macro, tiles included (ns) | 0.438 | 0.259 | 0.171 |
+| largest insertion delay (ns) | 2.949 | 1.861 | 1.277 |
 
 ## RTL freeze
 
@@ -109,7 +136,7 @@ make signoff              # everything above, signoff on the tile and on the top
 make build/corr_tile/place.odb THREADS=4
 ```
 
-`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database and its scan shift simulation, the four-state check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 11 the tile took about 30 minutes to its views and the top about three hours from synthesis to its final database on 4 threads, beside other runs. The two `signoff` runs took about 10 minutes (tile) and 70 minutes (top) more. The flow is described in the Hakone-CORR flow.
+`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database and its scan shift simulation, the four-state check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 13 the tile took about 45 minutes to its views and the top 2 hours 45 minutes from synthesis to its final database on 4 threads (82 minutes of them in detailed routing and 49 in the ECO), beside other runs. The two `signoff` runs took about 10 minutes (tile) and 46 minutes (top) more, and the own checks 5 minutes: 4 hours 31 minutes in all. The flow is described in the Hakone-CORR flow.
 
 The hand-off of each level (`make handoff`, in `build/<level>/handoff/`) is its GDS, LEF abstract with antenna figures on every pin (the top's with its L outline on the `OVERLAP` layer), slow, typical and fast Liberty models, each written in an OpenROAD run with that corner alone, the netlist, one SPEF per corner with the capacitance scaled as sign-off scales it, a stand-alone SDC per mode, and a manifest with each file's size, checksum, commit and run.
 
