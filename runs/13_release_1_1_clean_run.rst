@@ -274,3 +274,8 @@ Release 1.0 from its tag
 ------------------------
 
 Tag ``v1.0`` was checked out in a fresh clone beside the locked limits, where ``signoff lock`` passed. ``make THREADS=4 views`` built the tile from an empty build folder with release 1.0's figures (final setup +0.290 ns, hold +0.069 ns, 19,889 cells), and the top's clock tree stage gave those of run record 11 (setup +0.284 ns, hold +0.014 ns, 43,702 cells, skew 0.455 ns). The top was not routed or signed off in that clone.
+
+Release
+-------
+
+The records above were committed as fe8c374, the release commit. The clone of this run was pulled to it, and ``signoff run --release`` ran there on both levels, on this run's build and beside the locked limits, each with its own ``--out``. Both gave SIGNOFF PASS with the lock and the record compared: ``corr_tile`` 29 checks passed (``excerpts/release_corr_tile_1_1.txt``) and ``hakone_corr`` 31 (``excerpts/release_hakone_corr_1_1.txt``). At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the ``--record`` runs above passed. Commit fe8c374 is tagged ``v1.1``. CI passed at it in a fresh clone with an empty ``HOME`` (8 of 8 steps, 1,194 s for the longest, beside the two ``--release`` runs).

@@ -4,7 +4,7 @@ Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It
 
 ![hakone_corr routed, run record 13](runs/hakone_corr_final_small.png)
 
-Both levels are **signed off** in release 1.1. In run record 13, one `make signoff` in a fresh clone of commit f7b6a04 with an empty build folder gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_6.txt`, `runs/excerpts/signoff_hakone_corr_7.txt`), and every own check passed. Release 1.1 is the commit tagged `v1.1` (see "Release 1.1" below). Release 1.0 stays at commit 981cc56 (tag `v1.0`).
+Both levels are **signed off** in release 1.1. In run record 13, one `make signoff` in a fresh clone of commit f7b6a04 with an empty build folder gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_6.txt`, `runs/excerpts/signoff_hakone_corr_7.txt`), and every own check passed. Release 1.1 is commit fe8c374 (tag `v1.1`), where `signoff run --release` gave SIGNOFF PASS on both levels (see "Release 1.1" below). Release 1.0 stays at commit 981cc56 (tag `v1.0`).
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ Every figure comes from run record 13 (`runs/13_release_1_1_clean_run.rst`), bui
 
 Closed at this commit:
 - The specification (the Hakone-CORR plan and interface), the review table (the Hakone-CORR design review) and the bit-exact reference model (`tb/hakone_model.sv`), with the third equalizer stage and its independent reading.
-- Both levels of release 1.1, signed off by one `make signoff` with `--record` from an empty build folder (run record 13). `signoff/pending` is empty. The `signoff run --release` runs on both levels at the release commit are recorded in the commit after it.
+- Both levels of release 1.1, signed off by one `make signoff` with `--record` from an empty build folder (run record 13). `signoff/pending` is empty. `signoff run --release` at the release commit fe8c374 gave SIGNOFF PASS on both levels, the record compared.
 - The targets of release 1.1 against release 1.0: cells, cell area and power at both levels, held as goals in each level's sign-off configuration (see "Release 1.1").
 - The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
 - The project's own checks on the final build: the floorplan check on both levels, spares included, the scan shift simulation through all twelve chains, the four-state check, flat timing in both modes and the clock targets at every corner.
@@ -70,7 +70,7 @@ A later `make signoff` in a fresh clone of commit 0181396 (the flow of 112e3a5),
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It rebuilds both levels from the frozen RTL, with the testbench and reference model as locked. It carries the build of run record 13: one `make THREADS=4 signoff` in a fresh clone of commit f7b6a04 beside the locked limits, with an empty build folder and nothing brought forward, which ended with exit status 0 after 4 hours 31 minutes. Commit 162aeca, the ECO's clock leaf split, is the last change to the flow, and the commits between it and f7b6a04 change only the bad-input cases' script, records and documents. The release commit adds that run's `runs/signoff.csv`, records and pictures.
+Release 1.1 is commit fe8c374 (tag `v1.1`). It rebuilds both levels from the frozen RTL, with the testbench and reference model as locked. It carries the build of run record 13: one `make THREADS=4 signoff` in a fresh clone of commit f7b6a04 beside the locked limits, with an empty build folder and nothing brought forward, which ended with exit status 0 after 4 hours 31 minutes. Commit 162aeca, the ECO's clock leaf split, is the last change to the flow, and the commits between it and f7b6a04 change only the bad-input cases' script, records and documents. The release commit adds that run's `runs/signoff.csv`, records and pictures, and the commits after it change only records and documents. `signoff run --release` ran at fe8c374 in the clone of run record 13, on its build. At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `--record` runs of run record 13 passed. Tag `v1.0` was checked out in a fresh clone, where `signoff lock` passed, and its tile and the top's clock tree stage rebuilt with release 1.0's figures (run record 13).
 
 What changed against release 1.0:
 - Tied pins within 50 um of half-perimeter share a tie cell, up to the fanout limit of 8 (5,827 tie cells at the top become 918; the tile has none).
@@ -84,6 +84,8 @@ What changed against release 1.0:
 |---|---|---|
 | `corr_tile`, `make signoff` with `--record` | SIGNOFF PASS, 28 checks passed | `runs/excerpts/signoff_corr_tile_6.txt` |
 | `hakone_corr`, `make signoff` with `--record` | SIGNOFF PASS, 30 checks passed | `runs/excerpts/signoff_hakone_corr_7.txt` |
+| `corr_tile`, `signoff run --release` at fe8c374 | SIGNOFF PASS, 29 checks passed, the record compared | `runs/excerpts/release_corr_tile_1_1.txt` |
+| `hakone_corr`, `signoff run --release` at fe8c374 | SIGNOFF PASS, 31 checks passed, the record compared | `runs/excerpts/release_hakone_corr_1_1.txt` |
 
 Targets of release 1.1, held as goals in each level's sign-off configuration:
 
@@ -121,7 +123,7 @@ You need these tools on `PATH`: `signoff` (the sign-off command of this machine,
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed, the longest step 782 s) at commit 37b8b4b in a fresh clone with an empty `HOME`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed) at the release commit fe8c374 in a fresh clone with an empty `HOME`, in 19 minutes 54 seconds with the longest step 1,194 s, while both `--release` runs used the same machine. Alone it took 782 to 903 s for its longest step at earlier commits.
 
 CI does not judge the top's layout. Its early run on the top's netlist has no tile views yet, so paths through the tiles are left out, and the floorplan check sees only the tile. The top's floorplan, keep-outs and macro orientation are judged by the floorplan check in `make signoff`.
 
