@@ -84,6 +84,7 @@ signoff: handoff images-routed
 	  tests/scan/run.sh $$level || failed=1; \
 	done; \
 	tests/xprop/run.sh || failed=1; \
+	tests/reset_edges/run.sh || failed=1; \
 	tests/flat_timing/run.sh || failed=1; \
 	tests/clock/run.sh || failed=1; \
 	exit $$failed

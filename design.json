@@ -72,7 +72,9 @@
       "+test=swap",
       "+test=backpressure",
       "+test=saturation",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=calibration_writes",
+      "+test=first_swap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -103,8 +103,8 @@ Second reading
    * - R3
      - A register-port reset during a write cleared the held address and data and the core half asynchronously while the destination register stayed out of reset, so the register could take a value that nobody wrote.
      - medium
-     - The front end holds address and data without reset, and the core half is reset synchronously by ``reg_rst_n`` synchronized into ``clk``. Each access is therefore done whole or not at all.
-     - ``+test=resets`` (a register-port reset during an access)
+     - The front end holds address and data without reset, and the core half, its request synchronizer included, is reset synchronously by ``reg_rst_n`` synchronized into ``clk``. Each access is therefore done whole or not at all.
+     - ``+test=resets`` (a register-port reset during an access), ``tests/reset_edges/run.sh`` (the enables behind the request change only at a ``clk`` edge)
    * - R4
      - The plan passed noise-on and noise-off dumps at unit gain, but the Hakone-CORR requirements correct every dump before accumulation. A dump of 1,000 on a baseline with ``c = 512`` was accumulated as 1,000 instead of 500.
      - high

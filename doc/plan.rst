@@ -54,7 +54,7 @@ For a used pair (see "Dump timing"), every baseline computes ``m = on - off`` fr
 
 ``c_new = sat12(c + round_half_up((T - c * m) * 2^-s))``
 
-The product ``c * m`` and the difference are complex, with ``T`` real, so the imaginary part of the bracket is ``-(c * m)``. ``T`` is ``CAL_T``, ``s`` is ``CAL_CTRL`` [12:8], and ``sat12`` saturates each part to -2048 to 2047. The update is made only while ``CAL_CTRL`` [0] is 1. With two pairs of ``m = 1000``, ``c = 900``, ``T = 1,024,000`` and ``s = 12`` the coefficient moves to 930 and then to 953.
+The product ``c * m`` and the difference are complex, with ``T`` real, so the imaginary part of the bracket is ``-(c * m)``. ``T`` is ``CAL_T``, ``s`` is ``CAL_CTRL`` [12:8], and ``sat12`` saturates each part to -2048 to 2047. The update is made only while ``CAL_CTRL`` [0] is 1. The fold takes ``CAL_CTRL`` and ``CAL_T`` once, as it starts, so a write during the fold acts from the next pair on. With two pairs of ``m = 1000``, ``c = 900``, ``T = 1,024,000`` and ``s = 12`` the coefficient moves to 930 and then to 953.
 
 Pipeline and cycle table
 ------------------------
@@ -193,7 +193,7 @@ Core reset
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``reg_rst_n`` clears the front end asynchronously. The core half of the handshake is reset synchronously by ``reg_rst_n`` synchronized into ``clk``, so that an access it is doing is either completed or dropped whole. The rest of the core keeps running. After the reset the core half takes a new request only once it has seen the request low.
+``reg_rst_n`` clears the front end asynchronously. The core half of the handshake, its request synchronizer included, is reset synchronously by ``reg_rst_n`` synchronized into ``clk``, so that an access it is doing is either completed or dropped whole. The rest of the core keeps running. After the reset the core half takes a new request only once it has seen the request low.
 
 Modes
 ~~~~~

@@ -99,17 +99,32 @@ Each run resets both domains, writes the coefficient memories through the regist
      - every address, patterns of ones, unlisted addresses, staged equalizer words, a pulse off the boundary and three loads
      - reset values, field masks, read-only registers, write-1-to-clear, unlisted addresses read 0 and alias nothing, ``EQ_DATA_LO`` changes no word alone, the refused load
      - the Hakone-CORR interface, section Registers
+   * - ``+test=calibration_writes``
+     - unit taps, 1024 in every correction word, ``INT_LEN`` 1, columns at ``1+0j`` in every cycle and rows at ``1+0j`` for 1,001 cycles of each noise-on interval. A ``CAL_CTRL`` write of 0 raised 12 and 3 cycles before a noise-off pulse and 45, 100 and 160 cycles after it, with ``m = 1001``, ``T`` = 1,024,000 and ``s`` = 12. Then pairs with ``m = 1``, in which a ``CAL_CTRL`` write from 0x0001 (the coefficient becomes ``T``) to 0x0300 (no update) is raised at every offset from 10 cycles before the noise-off pulse to the pulse, and two ``CAL_T`` writes raised 40 and 90 cycles into the fold
+     - all 64 coefficients read back as 1024 after each write of the first part. In the second part baseline 0 and the visibilities of all 64 baselines in the next noise-on frame show either the old settings or the new ones, the same for every baseline, and the sweep must see both
+     - the plan's rule that the fold takes ``CAL_CTRL`` and ``CAL_T`` once, as it starts
+   * - ``+test=first_swap``
+     - a core reset, ``INT_LEN`` 1 and a complete load of set 1 before the first pulse, then an ``EQ_LOAD`` read with the first pulse 0 to 16 cycles after ``reg_req`` rises, one trial per cycle
+     - every read gives the value before the swap (0x201) or after it (0x411), and both are seen
+     - design review finding R1, the plan's rule for the first swap after a core reset
    * - ``+test=frames``
      - unit taps, zero samples with an impulse on row 0 and columns 0 and 1 every 64 dumps, ``INT_LEN`` 1, 1,025 dumps of states 0 and 3
      - 1,025 frames word by word, so frame numbers up to 1,024 in header word 0, and ``FRAMES`` every 256 frames
      - the frame count above bit 9
 
-The first ten runs simulate about 300,000 ``clk`` cycles and take about 4 s of Verilator time together at RTL. About half of each of them is the set-up through the register port, which takes up to 352 register accesses of about 75 ``clk`` cycles each. ``frames`` simulates 1,055,000 cycles on its own and takes 9 to 12 s, because 1,025 frames need 1,025 dump periods. It is therefore listed as an extra bench in ``signoff/hakone_corr.toml``, which counts for coverage and mutants, and not among the main runs, which the netlist simulations repeat. While every element reads only zero samples, the model skips the equalizer and product arithmetic, whose results are then 0.
+The first ten runs simulate about 300,000 ``clk`` cycles and take about 4 s of Verilator time together at RTL, and ``calibration_writes`` and ``first_swap`` add about 107,000 and 12,000 cycles. About half of each of them is the set-up through the register port, which takes up to 352 register accesses of about 75 ``clk`` cycles each. ``frames`` simulates 1,055,000 cycles on its own and takes 9 to 12 s, because 1,025 frames need 1,025 dump periods. It is therefore listed as an extra bench in ``signoff/hakone_corr.toml``, which counts for coverage and mutants, and not among the main runs, which the netlist simulations repeat. While every element reads only zero samples, the model skips the equalizer and product arithmetic, whose results are then 0.
 
 Four-state check
 ----------------
 
 You can run ``tests/xprop/run.sh`` from any folder. It simulates the RTL in Icarus Verilog with the kit's memory models (``FUNCTIONAL``) and a model of ``sg13g2_slgcp_1``. It holds every input at 0, applies both resets and fails if any output is X or Z during the 64 ``clk`` cycles after the synchronizers have released. ``+skip_core_reset`` or ``+skip_reg_reset`` leaves one reset unknown, which must make the check fail, and ``tests/cases/run.sh`` runs both (see "Bad-input cases"). The script simulates a copy of the RTL without its concurrent assertions, because Icarus does not parse them. ``make signoff`` runs this check too.
+
+Register-port reset placement
+-----------------------------
+
+A reset of the register port alone must leave an access done whole or not at all (the Hakone-CORR interface, section Register port). A simulation without delays cannot show a write done in part, so ``tests/reset_edges/run.sh`` checks the cause instead. It simulates the RTL in Verilator with the kit's memory models and reaches inside the core half. Every change of ``u_reg_core.req_seen``, ``rf_write``, ``take``, ``issue`` and ``u_reg_file.config_write`` must fall on a rising edge of ``clk``, because these signals enable registers that ``reg_rst_n`` does not reset.
+
+The bench pulls ``reg_rst_n`` low alone at 20 points within the cycle in which a write is enabled, from 0.05 ns after its opening edge to 50 ps before its closing one. It does so for a ``CAL_T`` write that flips every bit, a ``CORR_DATA`` write and an ``EQ_LOAD`` write of set 4 over a loaded set 3. After each reset it reads the register back at the ports, which must show the old value or the new one. The script takes an RTL folder as its argument (``rtl/`` by default), prints one line per placement and ends with ``RESET EDGES PASS``. The simulation takes under a second, and CI and ``make signoff`` run it.
 
 Scan shift simulation
 ---------------------
@@ -325,13 +340,17 @@ Bad-input cases
      - four-state check
      - ``+skip_reg_reset``
      - outputs known after reset
+   * - ``reset_edges_async_request``
+     - register-port reset placement
+     - a copy of the RTL in which ``u_reg_core.u_req_sync`` is cleared by the reset of ``u_rst_reg_core`` that is asserted at once
+     - enables change at clk edges
 
 Because the four tiles share one netlist, the delay cells of ``clock_late_tiles`` move both ends of every column path alike. ``flat_late_tile2`` therefore puts them on one tile only. The timing scripts run in ``func`` at the slow and fast corners, two ``sta`` runs at a time, and a full run takes about 10 minutes. The script prints one line per case with ``fails as expected``, ``MISSED``, ``not shown`` (the item fails on the original too) or ``not built``, and it exits with 1 unless every case fails as expected.
 
 Coverage and mutants
 --------------------
 
-The first ten runs reach every line and branch of the RTL except those in the table below.
+The twelve main runs reach every line and branch of the RTL except those in the table below.
 
 .. list-table::
    :header-rows: 1

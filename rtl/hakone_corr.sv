@@ -33,7 +33,7 @@ module hakone_corr
   logic core_arst_n;
   logic core_rst_n;
   logic reg_arst_n;
-  logic reg_core_arst_n;
+  logic reg_core_arst_unused;
   logic reg_core_rst_n;
   logic reg_srst_unused;
 
@@ -49,7 +49,7 @@ module hakone_corr
   logic                     start_overwrite;
   logic [1:0]               start_set;
   logic                     start_hold;
-  logic                     start_calibrate;
+  logic                     start_pair;
   logic                     fold_done;
   logic [7:0]               fold_window;
 
@@ -160,7 +160,7 @@ module hakone_corr
     .clk       (clk),
     .rst_n     (reg_rst_n),
     .test_mode (test_mode),
-    .arst_n    (reg_core_arst_n),
+    .arst_n    (reg_core_arst_unused),
     .srst_n    (reg_core_rst_n)
   );
 
@@ -172,7 +172,6 @@ module hakone_corr
     .tim_state           (tim_state),
     .int_len             (int_len),
     .corr_set_request    (corr_set_request),
-    .cal_enable          (cal_enable),
     .eq_complete         (load_complete),
     .taps_valid          (taps_valid),
     .mark_restart        (mark_restart),
@@ -185,7 +184,7 @@ module hakone_corr
     .start_overwrite     (start_overwrite),
     .start_set           (start_set),
     .start_hold          (start_hold),
-    .start_calibrate     (start_calibrate),
+    .start_pair          (start_pair),
     .fold_done           (fold_done),
     .sync_error          (sync_error),
     .missed_pulse        (missed_pulse),
@@ -391,7 +390,8 @@ module hakone_corr
     .start_overwrite (start_overwrite),
     .start_set       (start_set),
     .start_hold      (start_hold),
-    .start_calibrate (start_calibrate),
+    .start_pair      (start_pair),
+    .cal_enable      (cal_enable),
     .cal_t           (cal_t),
     .cal_s           (cal_s),
     .busy            (),
@@ -499,7 +499,6 @@ module hakone_corr
   hk_reg_core u_reg_core (
     .clk             (clk),
     .rst_n           (reg_core_rst_n),
-    .sync_rst_n      (reg_core_arst_n),
     .core_rst_n      (core_rst_n),
     .request         (front_request),
     .req_write       (front_write),

@@ -13,7 +13,6 @@ module hk_dump_timer
   // configuration
   input  logic [7:0]            int_len,
   input  logic [1:0]            corr_set_request,
-  input  logic                  cal_enable,
 
   // equalizer taps
   input  logic                  eq_complete,
@@ -32,7 +31,7 @@ module hk_dump_timer
   output logic                  start_overwrite,
   output logic [1:0]            start_set,
   output logic                  start_hold,
-  output logic                  start_calibrate,
+  output logic                  start_pair,
   input  logic                  fold_done,
 
   // status events
@@ -107,8 +106,8 @@ module hk_dump_timer
   assign off_boundary     = dump_q & started & ~at_boundary;
   assign missed           = ~dump_q & started & at_boundary;
 
-  // The loader clears its complete flag one cycle after the swap marker, so
-  // mask it here to avoid a second swap on back-to-back restarts.
+  // The loader clears its complete flag on the edge after the swap marker,
+  // so mask it here to avoid a second swap on back-to-back restarts.
   assign complete_now = eq_complete & ~mark_swap;
   assign first_swap   = restart & ~taps_valid & complete_now;
   assign dump         = dump_on_boundary & taps_valid;
@@ -134,7 +133,9 @@ module hk_dump_timer
   assign pair_used   = dump & (state_q == STATE_NOISE_OFF) & on_held & on_usable;
   assign pair_broken = restart & on_held & ~pair_used;
 
-  // boundary counter
+  // Boundary counter. The taps become valid on the edge after the swap
+  // marker, the edge on which the loader clears its complete flag and makes
+  // the set active, so that EQ_LOAD reports the first swap all at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase      <= '0;
@@ -143,7 +144,7 @@ module hk_dump_timer
     end else begin
       phase      <= dump_q ? PHASE_W'(1) : phase + 1'b1;
       started    <= started | dump_q;
-      taps_valid <= taps_valid | first_swap;
+      taps_valid <= taps_valid | mark_swap;
     end
   end
 
@@ -170,7 +171,7 @@ module hk_dump_timer
       start_overwrite <= 1'b0;
       start_set       <= 2'd0;
       start_hold      <= 1'b0;
-      start_calibrate <= 1'b0;
+      start_pair      <= 1'b0;
     end else begin
       fold_start <= dump;
       if (dump) begin
@@ -180,7 +181,7 @@ module hk_dump_timer
         start_overwrite <= (state_count[state_q] == 8'd0);
         start_set       <= corr_set_used;
         start_hold      <= noise_on;
-        start_calibrate <= pair_used & cal_enable;
+        start_pair      <= pair_used;
       end
     end
   end

@@ -13,7 +13,8 @@ module hk_fold
   input  logic                          start_overwrite,
   input  logic [1:0]                    start_set,
   input  logic                          start_hold,
-  input  logic                          start_calibrate,
+  input  logic                          start_pair,
+  input  logic                          cal_enable,
   input  logic signed [CAL_T_W-1:0]     cal_t,
   input  logic [CAL_S_W-1:0]            cal_s,
   output logic                          busy,
@@ -91,6 +92,8 @@ module hk_fold
   logic [1:0]               set_q;
   logic                     hold_q;
   logic                     calibrate_q;
+  logic signed [CAL_T_W-1:0] cal_t_q;
+  logic [CAL_S_W-1:0]       cal_s_q;
 
   logic [1:0]               shift_tile;
   logic [1:0]               gather_tile;
@@ -162,7 +165,10 @@ module hk_fold
   assign fold_end = calibrate_q ? 8'(CORR_END) : 8'(VIS_END);
   assign closing = busy_q && (next_step == fold_end);
 
-  // open the window on start, close it after the last write
+  // Open the window on start, close it after the last write. The fold
+  // takes the calibration enable with CAL_T and the shift on its start edge,
+  // so that a register write during the fold acts on all 64 baselines of a
+  // later one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step        <= '0;
@@ -187,13 +193,20 @@ module hk_fold
         overwrite_q <= start_overwrite;
         set_q       <= start_set;
         hold_q      <= start_hold;
-        calibrate_q <= start_calibrate;
+        calibrate_q <= start_pair & cal_enable;
       end else if (closing) begin
         busy_q <= 1'b0;
         window <= next_step;
       end else if (busy_q) begin
         step <= next_step;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && !busy_q) begin
+      cal_t_q <= cal_t;
+      cal_s_q <= cal_s;
     end
   end
 
@@ -307,8 +320,8 @@ module hk_fold
     .coef_im    (coef_im),
     .product_re (product_re),
     .product_im (product_im),
-    .cal_t      (cal_t),
-    .cal_s      (cal_s),
+    .cal_t      (cal_t_q),
+    .cal_s      (cal_s_q),
     .updated_re (updated_re),
     .updated_im (updated_im)
   );

@@ -5,7 +5,6 @@ module hk_reg_core
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        sync_rst_n,
   input  logic        core_rst_n,
 
   // handshake with the front end
@@ -76,10 +75,12 @@ module hk_reg_core
     end
   end
 
-  // request into the core clock
+  // Request into the core clock. The synchronizer takes the resampled
+  // register-port reset, as the handshake state does, so that req_seen and
+  // everything that it enables change only at a clk edge.
   hk_sync u_req_sync (
     .clk   (clk),
-    .rst_n (sync_rst_n),
+    .rst_n (rst_n),
     .d     (request),
     .q     (req_seen)
   );

@@ -66,7 +66,7 @@ reason = "read data are held while the acknowledge is up and taken only after th
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is released through its own two-flop reset synchronizer in every domain that it clears"
+reason = "each reset is released through its own two-flop reset synchronizer in every domain that it clears; in clk the assertion is resampled by the same synchronizer, so that logic fed by a cleared register changes only at a clk edge (tests/reset_edges asserts this for the register-port handshake), and ro_valid, the one register there that clears at once, reaches only registers that the core reset clears two edges later; in reg_clk the front end clears at once, and the fields that it holds without reset are loaded whole by the next request before the core takes them"
 
 [[crossing]]
 scheme = "other"

@@ -12,6 +12,7 @@ module hakone_tb;
   localparam int M_RANDOM = 1;
   localparam int M_CORRELATED = 2;
   localparam int M_CONST = 3;
+  localparam int M_COLUMNS = 4;
 
   // readout ready modes
   localparam int R_LOW = 0;
@@ -20,6 +21,10 @@ module hakone_tb;
 
   localparam int FAR_BEFORE = 180;
   localparam int FAR_AFTER = 200;
+
+  // offsets of reg_req from the noise-off pulse in the calibration write sweep
+  localparam int CAL_SWEEP_LOW = -10;
+  localparam int CAL_SWEEP_HIGH = 0;
 
   // clocks and resets
   real period_ns = 7.142;
@@ -77,6 +82,9 @@ module hakone_tb;
   hakone_model model_alt;
   bit hold_alt = 0;
   bit held_done = 0;
+  logic [7:0] held_addr;
+  logic [31:0] held_data;
+  int pulse_lead;
   string test_name;
   int errors = 0;
   longint cycle = 0;
@@ -210,6 +218,7 @@ module hakone_tb;
           sample[8*e +: 8] = {clip4(common_i + random_range(-1, 1)), clip4(common_q + random_range(-1, 1))};
       end
       M_CONST: sample = {16{const_sample}};
+      M_COLUMNS: sample = {{COLS{8'h10}}, {ROWS{8'h00}}};
       default: sample = 0;
     endcase
     return sample;
@@ -1556,6 +1565,307 @@ module hakone_tb;
     $display("PHASE frames: last frame number %0d", frames_seen - 1);
   endtask
 
+  // rows and columns at 1+0j for a number of instants
+  function automatic void plan_ones(longint start, int count);
+    for (int j = 0; j < count; j++)
+      pattern[start + longint'(j)] = {16{8'h10}};
+  endfunction
+
+  function automatic logic [31:0] corr_word(hakone_model source, int addr);
+    return {4'b0, 12'(source.corr_re[addr]), 4'b0, 12'(source.corr_im[addr])};
+  endfunction
+
+  // calibration register writes that meet a noise-off fold
+  task automatic run_calibration_writes();
+    int ones;
+    int starts [$];
+    longint first;
+    longint start;
+    longint pulse;
+    logic [31:0] value;
+    int wrong [$];
+    bit swept [int];
+    int missing;
+    int extra;
+    int trial;
+    int coef;
+    int target;
+    logic [7:0] addr;
+    logic [31:0] data;
+    string name;
+    int low;
+    int high;
+    int offset;
+    bit placed;
+    bit sweeping;
+    int frame_number;
+    int new_re [BASELINES];
+    int new_im [BASELINES];
+    int old_re [BASELINES];
+    int old_im [BASELINES];
+    int old_count;
+    int new_count;
+    int neither_count;
+    int new_trials;
+    int old_trials;
+    $display("PHASE calibration_writes: unit taps, 1024 on every baseline, T = 1,024,000, s = 12, INT_LEN 1");
+    ones = 1001;
+    write_unit_eq_set(0);
+    for (int b = 0; b < BASELINES; b++)
+      write_corr(b, 1024, 0);
+    reg_write(A_INT_LEN, 1);
+    reg_write(A_CAL_T, 32'd1_024_000);
+    reg_write(A_CAL_CTRL, 32'h0000_0C01);
+    reg_write(A_EQ_LOAD, 0);
+    state_mode = '{M_COLUMNS, M_COLUMNS, M_COLUMNS, M_COLUMNS};
+    idle_mode = M_COLUMNS;
+    first = model.instant + 300;
+    plan_pulse(first, 0);
+    wait_instant(first + 1);
+
+    // Write CAL_CTRL = 0 from before the noise-off pulse to past its fold,
+    // with m = 1001. The update rounds to 0, so every coefficient must stay
+    // 1024 whichever side of the fold the write lands on.
+    starts = '{-12, -3, 45, 100, 160};
+    foreach (starts[i]) begin
+      start = first + ((model.instant - first) / DUMP_PERIOD + 1) * DUMP_PERIOD;
+      pulse = start + 2 * DUMP_PERIOD;
+      plan_pulse(start, 0);
+      plan_ones(start, ones);
+      plan_pulse(start + DUMP_PERIOD, 1);
+      plan_pulse(pulse, 2);
+      wait_instant(pulse + starts[i]);
+      $display("PHASE calibration_writes: CAL_CTRL = 0 started %0d cycles from the noise-off pulse at instant %0d", starts[i], pulse);
+      reg_write(A_CAL_CTRL, 0, 1);
+
+      // No pulse follows the noise-off pulse, so no fold can meet these reads.
+      wait_instant(pulse + FAR_AFTER);
+      wrong.delete();
+      for (int b = 0; b < BASELINES; b++) begin
+        reg_write(A_COEF_ADDR, 32'(b), 1);
+        reg_read(A_CORR_DATA, value, 1);
+        if (value !== 32'h0400_0000) begin
+          if (wrong.size() == 0)
+            fail($sformatf("calibration_writes: CAL_CTRL = 0 started %0d cycles from the pulse, baseline %0d reads (%0d, %0d), expected (1024, 0)",
+                           starts[i], b, $signed(value[27:16]), $signed(value[11:0])));
+          wrong.push_back(b);
+        end
+      end
+      if (wrong.size() > 0) begin
+        fail($sformatf("calibration_writes: %0d of 64 coefficients changed, baselines %0d to %0d", wrong.size(), wrong[0], wrong[$]));
+        foreach (wrong[j])
+          write_corr(wrong[j], 1024, 0);
+      end else begin
+        $display("PHASE calibration_writes: all 64 coefficients read back as 1024");
+      end
+      reg_write(A_CAL_CTRL, 32'h0000_0C01);
+    end
+    reg_expect(A_STATUS, 0, "calibration_writes: every pulse on its boundary");
+    reg_expect(A_BROKEN, 0, "calibration_writes: every pair used");
+
+    // Pairs with m = 1. With CAL_CTRL at 0x0001 the fold sets every
+    // coefficient to CAL_T, and with 0x0300 it leaves them alone. A fold that
+    // took the old enable with the new shift would give c + (T - c) / 8.
+    // CAL_T alternates between 640 and 1024 against the coefficient, so no
+    // trial needs the coefficients rewritten.
+    $display("PHASE calibration_writes: CAL_CTRL from 0x0001 to 0x0300 raised cycle by cycle around the noise-off pulse, m = 1");
+    coef = 1024;
+    target = 640;
+    reg_write(A_COEF_ADDR, 0);
+    reg_write(A_CAL_T, 32'(target));
+    reg_write(A_CAL_CTRL, 32'h0000_0001);
+    pulse = first + ((model.instant - first) / DUMP_PERIOD + 3) * DUMP_PERIOD;
+    plan_ones(pulse - 2 * DUMP_PERIOD, ones);
+    plan_pulse(pulse - DUMP_PERIOD, 1);
+    plan_ones(pulse - DUMP_PERIOD, ones - 1);
+    missing = CAL_SWEEP_HIGH - CAL_SWEEP_LOW + 1;
+    extra = 0;
+    new_trials = 0;
+    old_trials = 0;
+    for (trial = 0; trial < 60 && (missing > 0 || extra < 2); trial++) begin
+      sweeping = (missing > 0);
+      // the CAL_CTRL sweep, then CAL_T from the target to the coefficient itself inside the fold
+      if (sweeping) begin
+        addr = A_CAL_CTRL;
+        data = 32'h0000_0300;
+        name = "CAL_CTRL";
+        low = CAL_SWEEP_LOW;
+        high = CAL_SWEEP_HIGH;
+      end else begin
+        addr = A_CAL_T;
+        data = 32'(coef);
+        name = "CAL_T";
+        low = 40 + 50 * extra;
+        high = low;
+        extra++;
+      end
+
+      // plan this noise-off pulse and the noise-on interval that shows its result
+      plan_pulse(pulse, 2);
+      plan_ones(pulse, ones);
+      plan_pulse(pulse + DUMP_PERIOD, 1);
+      plan_ones(pulse + DUMP_PERIOD, ones - 1);
+      require_before(pulse - FAR_BEFORE, "settings of the next pair");
+
+      // Pick a reg_clk edge whose offset the sweep still lacks. reg_access
+      // raises reg_req at the next reg_clk edge, 7 clk cycles later, and
+      // model_alt gets the write only once the fold has started.
+      model_alt = model.clone();
+      hold_alt = 1;
+      wait_instant(pulse + low - 8);
+      placed = 0;
+      while (!placed) begin
+        @(negedge reg_clk);
+        offset = int'(model.instant - pulse) + 7;
+        if (offset >= low && (!swept.exists(offset) || offset + 7 > high)) begin
+          held_done = 0;
+          held_addr = addr;
+          held_data = data;
+          fork
+            begin
+              reg_write(held_addr, held_data, 1);
+              held_done = 1;
+            end
+          join_none
+          placed = 1;
+        end
+      end
+      wait (reg_req === 1'b1);
+      offset = int'(model.instant - pulse);
+      if (sweeping && offset >= low && offset <= high && !swept.exists(offset)) begin
+        swept[offset] = 1;
+        missing--;
+      end
+      wait_instant(pulse + 1);
+      model_alt.reg_write(addr, data);
+      hold_alt = 0;
+      while (!held_done)
+        @(negedge reg_clk);
+
+      // keep the model that the design followed on baseline 0
+      wait_instant(pulse + FAR_AFTER);
+      if (model_alt.last_cal_instant != pulse)
+        fail($sformatf("calibration_writes: the pair ending at %0d was not used", pulse));
+      for (int b = 0; b < BASELINES; b++) begin
+        new_re[b] = model.corr_re[b];
+        new_im[b] = model.corr_im[b];
+        old_re[b] = model_alt.corr_re[b];
+        old_im[b] = model_alt.corr_im[b];
+      end
+      reg_read(A_CORR_DATA, value);
+      if (value === corr_word(model_alt, 0)) begin
+        model = model_alt;
+      end else if (value !== corr_word(model, 0)) begin
+        fail($sformatf("calibration_writes: %s write raised %0d cycles from the pulse, baseline 0 reads (%0d, %0d), expected %0d or %0d",
+                       name, offset, $signed(value[27:16]), $signed(value[11:0]),
+                       new_re[0], old_re[0]));
+      end
+      model_alt = null;
+      frame_number = model.frames;
+
+      // settings of the next pair
+      coef = model.corr_re[0];
+      target = (coef == 1024) ? 640 : 1024;
+      reg_write(A_CAL_T, 32'(target));
+      reg_write(A_CAL_CTRL, 32'h0000_0001);
+
+      // every baseline of the noise-on frame against the values on either side of the fold
+      while (received.size() <= frame_number && model.instant < pulse + 2 * DUMP_PERIOD)
+        @(negedge clk);
+      if (received.size() <= frame_number) begin
+        fail("calibration_writes: the noise-on frame after the fold was not sent");
+        break;
+      end
+      old_count = 0;
+      new_count = 0;
+      neither_count = 0;
+      for (int b = 0; b < BASELINES; b++) begin
+        logic [63:0] seen;
+        int re;
+        int im;
+        seen = received[frame_number].words[2 + BASELINES + b];
+        model.correct(ones, 0, old_re[b], old_im[b], re, im);
+        if (seen === pack_vis(re, im)) begin
+          old_count++;
+          continue;
+        end
+        model.correct(ones, 0, new_re[b], new_im[b], re, im);
+        if (seen === pack_vis(re, im))
+          new_count++;
+        else
+          neither_count++;
+      end
+      if (old_count != BASELINES && new_count != BASELINES) begin
+        fail($sformatf("calibration_writes: %s write raised %0d cycles from the pulse tore the fold: %0d baselines old, %0d new, %0d neither",
+                       name, offset, old_count, new_count, neither_count));
+        break;
+      end
+      $display("PHASE calibration_writes: %s write raised %0d cycles from the noise-off pulse at %0d, all 64 baselines took the %s values",
+               name, offset, pulse, (old_count == BASELINES) ? "old" : "new");
+      if (sweeping && old_count == BASELINES)
+        old_trials++;
+      else if (sweeping)
+        new_trials++;
+      pulse += 2 * DUMP_PERIOD;
+    end
+    if (missing > 0)
+      fail($sformatf("calibration_writes: %0d offsets of the sweep were never placed", missing));
+    if (new_trials == 0 || old_trials == 0)
+      fail($sformatf("calibration_writes: the sweep did not cross the fold start, %0d trials old and %0d new", old_trials, new_trials));
+    $display("PHASE calibration_writes: %0d pairs, %0d of the CAL_CTRL sweep with the old settings and %0d with the new",
+             trial, old_trials, new_trials);
+    wait_instant(last_planned() + FAR_AFTER);
+    finish_run();
+  endtask
+
+  // EQ_LOAD read across the first tap swap after a core reset
+  task automatic run_first_swap();
+    logic [31:0] unswapped;
+    logic [31:0] swapped;
+    logic [31:0] seen;
+    logic [31:0] mask;
+    int unswapped_reads;
+    int swapped_reads;
+    $display("PHASE first_swap: temperature set 1, then a core reset, INT_LEN 1 and EQ_LOAD of set 1 for each placement");
+    write_random_eq_set(1);
+    unswapped_reads = 0;
+    swapped_reads = 0;
+    for (int lead = 0; lead <= 16; lead++) begin
+      core_reset(5);
+      reg_write(A_INT_LEN, 1);
+      reg_write(A_EQ_LOAD, 1);
+      wait_cycles(40);
+      unswapped = model.reg_read(A_EQ_LOAD, mask);
+
+      // Plan the first pulse from the instant at which reg_req rises. The
+      // counter's first boundary after the reset would also swap the taps, so
+      // the pulse must come well before it.
+      pulse_lead = lead;
+      fork
+        begin
+          wait (reg_req === 1'b1);
+          require_before(DUMP_PERIOD - 200, "first pulse after the core reset");
+          plan_pulse(model.instant + pulse_lead, 0);
+        end
+      join_none
+      reg_read(A_EQ_LOAD, seen, 1);
+      wait_instant(last_planned() + 1);
+      swapped = model.reg_read(A_EQ_LOAD, mask);
+      if (seen === unswapped)
+        unswapped_reads++;
+      else if (seen === swapped)
+        swapped_reads++;
+      else
+        fail($sformatf("first_swap: EQ_LOAD reads %08x with the first pulse %0d cycles after reg_req, expected %08x or %08x",
+                       seen, lead, unswapped, swapped));
+      $display("PHASE first_swap: first pulse %0d cycles after reg_req, EQ_LOAD reads %08x", lead, seen);
+      reg_check(A_EQ_LOAD);
+    end
+    if (unswapped_reads == 0 || swapped_reads == 0)
+      fail($sformatf("first_swap: the sweep did not cross the swap, %0d reads before and %0d after", unswapped_reads, swapped_reads));
+    finish_run();
+  endtask
+
   // watchdog, longer for the run that counts past 1,024 frames
   initial begin
     #1;
@@ -1588,6 +1898,8 @@ module hakone_tb;
       "saturation": run_saturation();
       "regmap": run_regmap();
       "frames": run_frames();
+      "calibration_writes": run_calibration_writes();
+      "first_swap": run_first_swap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("PHASE end: %0d clk cycles, %0d frames checked", cycle, frames_seen);

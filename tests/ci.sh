@@ -42,6 +42,7 @@ top_lane() {
 step top_function signoff run -j $threads signoff/hakone_corr.toml --only lock,design,bench,coverage,mutants --out $out/top_function &
 step tile_function signoff run -j $threads signoff/corr_tile.toml --only lock,design,bench,mutants --out $out/tile_function &
 step xprop tests/xprop/run.sh &
+step reset_edges tests/reset_edges/run.sh &
 tile_lane &
 top_lane &
 wait
@@ -50,7 +51,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in top_function tile_function xprop tile_flow tile_floorplan tile_early top_synth top_early; do
+for name in top_function tile_function xprop reset_edges tile_flow tile_floorplan tile_early top_synth top_early; do
   if [ -f $out/status/$name ] && grep -q '^passed' $out/status/$name; then
     passed=$((passed + 1))
   else

@@ -453,6 +453,45 @@ xprop_cases() {
 
 xprop_cases
 
+# register-port reset placement
+
+# Reset the request synchronizer of the core half from the asynchronously
+# asserted output of u_rst_reg_core again, so that req_seen and the register
+# enables behind it fall in mid-cycle when reg_rst_n falls.
+reset_edges_cases() {
+  local dir=$out/reset_edges item="enables change at clk edges" status
+  mkdir -p $dir
+  note "tests/reset_edges/run.sh on rtl, log in $dir/original.log"
+  tests/reset_edges/run.sh > $dir/original.log 2>&1
+  status=FAIL
+  grep -qx "RESET EDGES PASS" $dir/original.log && status=PASS
+
+  note "writing $dir/rtl with u_req_sync reset by the arst_n output of u_rst_reg_core"
+  cp -r rtl $dir/rtl
+  sed -i 's/reg_core_arst_unused/reg_core_arst_n/' $dir/rtl/hakone_corr.sv
+  sed -i 's/^\( *\)\.rst_n           (reg_core_rst_n),$/&\n\1.sync_rst_n      (reg_core_arst_n),/' $dir/rtl/hakone_corr.sv
+  sed -i 's/^\( *\)input  logic        core_rst_n,$/\1input  logic        sync_rst_n,\n&/' $dir/rtl/hk_reg_core.sv
+  perl -0pi -e 's/(u_req_sync \(\s*\.clk\s+\(clk\),\s*\.rst_n\s+\()rst_n\)/$1sync_rst_n)/' $dir/rtl/hk_reg_core.sv
+  if [ $(grep -c 'reg_core_arst_n)' $dir/rtl/hakone_corr.sv) -ne 2 ] \
+      || [ $(grep -c 'sync_rst_n' $dir/rtl/hk_reg_core.sv) -ne 2 ]; then
+    report reset_edges_async_request "$item" "not built"
+    return
+  fi
+  note "tests/reset_edges/run.sh on $dir/rtl, log in $dir/async_request.log"
+  tests/reset_edges/run.sh $dir/rtl > $dir/async_request.log 2>&1
+  grep -m 3 '^reset_edges: FAIL' $dir/async_request.log | sed 's/^/    /'
+  tail -n 1 $dir/async_request.log | sed 's/^/    /'
+  if grep -q '^RESET EDGES FAIL compile error' $dir/async_request.log; then
+    report reset_edges_async_request "$item" "not built"
+  elif grep -q '^RESET EDGES FAIL bench failed' $dir/async_request.log; then
+    judge reset_edges_async_request "$item" "$item|$status" "$item|FAIL"
+  else
+    judge reset_edges_async_request "$item" "$item|$status" "$item|PASS"
+  fi
+}
+
+reset_edges_cases
+
 # print the results
 echo
 printf '%-28s %-32s %s\n' Case "Item that must fail" Result

@@ -4,6 +4,8 @@ Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It
 
 ![hakone_corr routed, run record 13](runs/hakone_corr_final_small.png)
 
+The RTL after release 1.1 carries three repairs: a register write during a calibration fold no longer tears the update, a register-port reset can no longer do part of a register write, and `EQ_LOAD` reports the first tap swap after a core reset all at once (see "RTL freeze"). The top level is laid out again from this RTL in run record 14, and until that record lands the figures below are those of release 1.1.
+
 Both levels are **signed off** in release 1.1. In run record 13, one `make signoff` in a fresh clone of commit f7b6a04 with an empty build folder gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_6.txt`, `runs/excerpts/signoff_hakone_corr_7.txt`), and every own check passed. Release 1.1 is commit fe8c374 (tag `v1.1`), where `signoff run --release` gave SIGNOFF PASS on both levels (see "Release 1.1" below). Release 1.0 stays at commit 981cc56 (tag `v1.0`).
 
 ## Targets and results
@@ -113,6 +115,14 @@ The figures of the last column come from the whole sign-off runs of run record 1
 
 The RTL was frozen at commit d306ab0. One change followed, for a reason from a report. The sign-off timing report of run record 09 showed 5.9 ns of logic in the equalizer's second stage, so commit 0e5ff6c gave the equalizer a third stage, in the tile's row equalizers as well. An independent reading of the change found no functional fault, and three faults in comments and figures that are now corrected (the Hakone-CORR design review, row 12). From now on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
+Three repairs followed release 1.1, each with a test of the project's own that fails on the release 1.1 RTL and passes on the repaired one:
+
+| Fault | Repair | Test |
+|---|---|---|
+| A `CAL_T` or `CAL_CTRL` write during a calibration fold gave the later baselines of the fold the new `T` or shift with the old enable. | The fold takes the enable, `CAL_T` and the shift on its start edge and uses them for all 64 baselines. | `+test=calibration_writes` |
+| A fall of `reg_rst_n` cleared the request synchronizer of the core half at once, so the register enables behind it could fall in mid-cycle and a write could be done in part. | The synchronizer is cleared by the resampled register-port reset, as the handshake state is. | `tests/reset_edges/run.sh` |
+| An `EQ_LOAD` read in the cycle of the first tap swap after a core reset showed the taps valid with the set still waiting. | The taps become valid on the edge on which the loader makes the set active. | `+test=first_swap` |
+
 ## Tools
 
 You need these tools on `PATH`: `signoff` (the sign-off command of this machine, which judges every result), `yosys` (with `read_slang`), `openroad`, `sta`, `verilator`, `iverilog`, `klayout`, `make`, `python3`, `tclsh` and `perl`. `PDK_ROOT` must point at the IHP SG13G2 kit and `FLOW_HOME` at the OpenROAD flow scripts, whose `ihp-sg13g2` platform files the flow reads where they lie. Only a `SIGNOFF PASS` verdict of `signoff` counts as signed off.
@@ -123,7 +133,7 @@ You need these tools on `PATH`: `signoff` (the sign-off command of this machine,
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed) at the release commit fe8c374 in a fresh clone with an empty `HOME`, in 19 minutes 54 seconds with the longest step 1,194 s, while both `--release` runs used the same machine. Alone it took 782 to 903 s for its longest step at earlier commits.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the register-port reset placement check (`tests/reset_edges/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed) at the release commit fe8c374 in a fresh clone with an empty `HOME`, in 19 minutes 54 seconds with the longest step 1,194 s, while both `--release` runs used the same machine. Alone it took 782 to 903 s for its longest step at earlier commits.
 
 CI does not judge the top's layout. Its early run on the top's netlist has no tile views yet, so paths through the tiles are left out, and the floorplan check sees only the tile. The top's floorplan, keep-outs and macro orientation are judged by the floorplan check in `make signoff`.
 
@@ -138,7 +148,7 @@ make signoff              # everything above, signoff on the tile and on the top
 make build/corr_tile/place.odb THREADS=4
 ```
 
-`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database and its scan shift simulation, the four-state check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 13 the tile took about 45 minutes to its views and the top 2 hours 45 minutes from synthesis to its final database on 4 threads (82 minutes of them in detailed routing and 49 in the ECO), beside other runs. The two `signoff` runs took about 10 minutes (tile) and 46 minutes (top) more, and the own checks 5 minutes: 4 hours 31 minutes in all. The flow is described in the Hakone-CORR flow.
+`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database and its scan shift simulation, the four-state check, the register-port reset placement check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 13 the tile took about 45 minutes to its views and the top 2 hours 45 minutes from synthesis to its final database on 4 threads (82 minutes of them in detailed routing and 49 in the ECO), beside other runs. The two `signoff` runs took about 10 minutes (tile) and 46 minutes (top) more, and the own checks 5 minutes: 4 hours 31 minutes in all. The flow is described in the Hakone-CORR flow.
 
 The hand-off of each level (`make handoff`, in `build/<level>/handoff/`) is its GDS, LEF abstract with antenna figures on every pin (the top's with its L outline on the `OVERLAP` layer), slow, typical and fast Liberty models, each written in an OpenROAD run with that corner alone, the netlist, one SPEF per corner with the capacitance scaled as sign-off scales it, a stand-alone SDC per mode, and a manifest with each file's size, checksum, commit and run.
 
