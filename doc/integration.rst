@@ -189,7 +189,7 @@ Sign-off of run record 13 measured the mean arrival at the ``clk`` registers as 
 Register-port clock
 ~~~~~~~~~~~~~~~~~~~
 
-``reg_clk`` runs at 20 MHz with no fixed phase to ``clk``. It clocks only the register-port front end, which holds the address, write flag and data of each request. Its mean insertion delay in sign-off of run record 13 was 0.837 ns at the slow corner, 0.537 ns at the typical one and 0.366 ns at the fast one, and its port registers lie within 0.67 ns of that mean (sign-off's limit for ``reg_clk`` is 1.5 ns). Your register master can clock its side of the port from any tree, because the port's budgets of 25 ns are wide.
+``reg_clk`` runs at 20 MHz with no fixed phase to ``clk``. It clocks only the register-port front end, which holds the address, write flag and data of each request. Its mean insertion delay in sign-off of run record 13 was 0.837 ns at the slow corner, 0.537 ns at the typical one and 0.366 ns at the fast one, and its port registers lie within 0.67 ns of that mean (sign-off's limit for ``reg_clk`` is 1.5 ns). Your register master can clock its side of the port from any tree, because the port's budgets of 25 ns are wide. You can stop ``reg_clk`` while no access is open (``reg_req`` and ``reg_ack`` at 0). The core runs on.
 
 The only crossings between the two clocks are inside the macro, and you do not need to relate the clocks in any way.
 

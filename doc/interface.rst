@@ -170,9 +170,9 @@ The register port is a four-phase handshake on ``reg_clk``.
 3. You lower ``reg_req``.
 4. ``reg_ack`` falls. You may start the next access in the cycle after you see it low.
 
-An access takes about 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. It takes longer while the memory it needs is busy, by up to 160 ``clk`` cycles behind a fold or about 40 behind a coefficient load.
+An access takes about 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. It takes longer while the memory it needs is busy, by up to 160 ``clk`` cycles behind a fold or about 40 behind a coefficient load. After ``reg_rst_n`` rises, an access can also wait, by the same bounds, for a memory access that the reset cut.
 
-While the core is in reset, a request is held and not acknowledged until the core has left reset. A memory access (``CORR_DATA``, ``EQ_DATA_HI``, or a read of ``EQ_DATA_LO``) that was taken before a core reset and still waits for its memory is completed after the reset, at the ``COEF_ADDR`` it had when it was taken, and is then acknowledged. Its write therefore lands in the word that you addressed, although ``COEF_ADDR`` itself reads 0 after the reset. While ``reg_rst_n`` is 0, ``reg_ack`` is 0 and requests are ignored. After ``reg_rst_n`` rises, a request is taken only once ``reg_req`` has been seen low, so that a request raised before the reset is never answered. An access that was under way in the core when ``reg_rst_n`` fell is either completed or has no effect. It is never done in part.
+While the core is in reset, a request is held and not acknowledged until the core has left reset. An access is taken once ``reg_req`` has been high for 2 ``reg_clk`` cycles. One raised later than that before ``rst_n`` falls may instead be held and done after the reset, with the reset values. A core reset never repeats an acknowledged access, and ``reg_ack`` stays 1 until ``reg_req`` falls. A memory access (``CORR_DATA``, ``EQ_DATA_HI``, or a read of ``EQ_DATA_LO``) that was taken before a core reset and still waits for its memory is completed after the reset, at the ``COEF_ADDR`` it had when it was taken, and is then acknowledged. Its write therefore lands in the word that you addressed, although ``COEF_ADDR`` itself reads 0 after the reset. While ``reg_rst_n`` is 0, ``reg_ack`` is 0 and requests are ignored. After ``reg_rst_n`` rises, a request is taken only once ``reg_req`` has been seen low, so that a request raised before the reset is never answered. An access that was under way in the core when ``reg_rst_n`` fell is either completed or has no effect. It is never done in part.
 
 Registers
 ---------
@@ -260,13 +260,15 @@ Addresses are word addresses. Unlisted addresses read as 0 and ignore writes. Fi
    * - 0x12
      - ``EQ_DATA_LO``
      - RW
-     - 0
-     - write: [31:0] staged as bits 31:0 of the next equalizer word. Read: bits 31:0 of equalizer word ``COEF_ADDR``
+     - 0 (staged half)
+     - write: [31:0] staged as bits 31:0 of every later equalizer word until the next ``EQ_DATA_LO`` write. Read: bits 31:0 of equalizer word ``COEF_ADDR``
    * - 0x13
      - ``EQ_DATA_HI``
      - RW
      - \-
      - write: [15:0] with the staged low half, written as equalizer word ``COEF_ADDR``. Read: bits 47:32 of that word
+
+Each status bit and counter changes within 3 ``clk`` cycles of its event (the edge that registers the ``tim_dump`` of its boundary, the end of a load, or the refused write), except ``FRAMES``, which counts when the integration's last fold ends.
 
 ``CORR_DATA``, ``EQ_DATA_HI`` and the reads of ``EQ_DATA_LO`` access a memory at the address in ``COEF_ADDR``. A coefficient word is always written whole, because a write to ``EQ_DATA_LO`` alone changes no memory word.
 
@@ -295,6 +297,9 @@ Each integration that is not skipped is sent as one frame of 258 words. The fram
      - [15:8]
      - ``SKIPPED`` [7:0] when the integration ended
    * -
+     - [7:2]
+     - 0
+   * -
      - [1:0]
      - ``STATUS`` [1:0] when the integration ended
    * - 1
@@ -307,7 +312,7 @@ Each integration that is not skipped is sent as one frame of 258 words. The fram
      - [31:0]
      - imaginary part of that visibility
 
-``ro_last`` is 1 on word 257. The words of a state with no dump in the integration are sent as 0.
+``ro_last`` is 1 on word 257. The words of a state with no dump in the integration are sent as 0. A ``STATUS`` change within 3 ``clk`` cycles of the end of the integration may show first in the next frame's header.
 
 Where requests meet
 -------------------
@@ -329,7 +334,7 @@ Where requests meet
      - The write is refused and ``STATUS`` [1] is set. The set in progress is unchanged.
    * - visibility banks
      - the next integration and the readout of the bank it needs
-     - An integration whose bank has not been read out completely when it starts is skipped. It writes no visibility word, sends no frame and counts in ``SKIPPED``. Its dumps still update the hold store and the calibration. No frame is ever cut short.
+     - An integration whose bank has not been read out completely when it starts is skipped. A bank counts as read out once its word 257 has been transferred at an edge before the one that registers the ``tim_dump`` of the integration's first dump. A skipped integration writes no visibility word, sends no frame and counts in ``SKIPPED``. Its dumps still update the hold store and the calibration. No frame is ever cut short.
    * - correction set
      - a write to ``CORR_SET`` and a running integration
      - The requested set is taken into use at the next swap boundary, so one integration always uses one set.

@@ -131,14 +131,14 @@ A dump marker restarts the accumulators and copies the sums into the shadow regi
 Calibration pairs
 ~~~~~~~~~~~~~~~~~
 
-A noise-on dump at boundary ``B1`` and a noise-off dump at ``B2`` form a used pair when ``B2`` is the next boundary after ``B1`` and ``B1`` is not a swap boundary at which the taps or the correction set changed. Every noise-on dump that does not start a used pair counts once in ``BROKEN``, at the next boundary. A second noise-on dump replaces the first in the hold store.
+A noise-on dump at boundary ``B1`` and a noise-off dump at ``B2`` form a used pair when ``B2`` is the next boundary after ``B1`` and ``B1`` is not a swap boundary at which a loaded equalizer set was swapped in, whatever its taps, or the correction set changed. Every noise-on dump that does not start a used pair counts once in ``BROKEN``, at the next boundary. A second noise-on dump replaces the first in the hold store.
 
 Fold
 ----
 
 The fold engine reads the 64 dump words in baseline order, tile 0 first, and reads a tile's words only after that tile has captured them. Because every memory is single-port, each baseline costs a read and a write in the visibility bank, and the fold takes 128 port cycles. The correction memory is read for every baseline and, in the fold of a noise-off dump that completes a used pair, written with the updated coefficient in the same 128 port cycles. The fold of a noise-on dump shifts the 64 raw words into the hold store, a 64-word shift register of 36 bits.
 
-The fold window counts ``clk`` cycles from the edge that registers ``tim_dump`` to the edge at which the memory takes the last write of that dump. It must end within 160 cycles. The core keeps the longest window since reset in ``FOLD_MAX``.
+The fold window counts ``clk`` cycles from the edge that registers ``tim_dump`` to the edge at which the memory takes the last write of that dump. It must end within 160 cycles. The core keeps the longest window since reset in ``FOLD_MAX``. A fold that writes no word still counts a window of 144 cycles.
 
 Only tile 0's capture adds to the window, because the train of 64 words starts at tile 0's capture and the later tiles capture while it runs. A calibration write ends the window two cycles later than a visibility write. The product ``c * m`` leaves the multiplier one cycle after the product of the dump word, and the update takes 4 stages where the add and saturate take 3.
 
@@ -165,9 +165,9 @@ Only tile 0's capture adds to the window, because the train of 64 words starts a
 Integrations and frames
 -----------------------
 
-An integration lasts ``INT_LEN`` dumps. Discards do not count. The dump at which the count reaches ``INT_LEN`` ends the integration, and its boundary is a swap boundary. The fold of that dump still belongs to the ending integration and uses its correction set. At the swap boundary the correction set in use becomes ``CORR_SET`` [1:0], and a loaded equalizer set that is complete is swapped in. The next dump starts the next integration in the other bank.
+An integration lasts ``INT_LEN`` dumps. Discards do not count. The dump at which the count reaches or passes ``INT_LEN``, as it stands at that dump, ends the integration, and its boundary is a swap boundary. The fold of that dump still belongs to the ending integration and uses its correction set. At the swap boundary the correction set in use becomes ``CORR_SET`` [1:0], and a loaded equalizer set that is complete is swapped in. The next dump starts the next integration in the other bank.
 
-An integration starts at its first dump. If the bank that it needs still holds a frame that has not been read out completely, the whole integration is skipped and counted in ``SKIPPED``. It writes no visibility word and sends no frame, and the next integration tries the same bank again. Its dumps still fill the hold store and update the calibration, and its last dump still makes a swap boundary.
+An integration starts at its first dump. If the bank that it needs still holds a frame that has not been read out completely, the whole integration is skipped. A bank counts as read out once its word 257 has been transferred at an edge before the one that registers the ``tim_dump`` of the integration's first dump. A skipped integration is counted in ``SKIPPED`` at its first dump. It writes no visibility word and sends no frame, and the next integration tries the same bank again. Its dumps still fill the hold store and update the calibration, and its last dump still makes a swap boundary.
 
 When an integration ends, the finished bank is queued for readout with its header, which is taken at that moment. The readout sends two header words and the 256 words of the bank, state-major. A state with no dump in the integration is sent as zeros, whatever the bank holds. Two frames can wait at once, one in each bank.
 
