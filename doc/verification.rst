@@ -235,7 +235,7 @@ The utilization item is a starting figure. On a placed or final database you sho
 Bad-input cases
 ---------------
 
-``tests/cases/run.sh`` shows that each of the project's own checks fails on a bad input. You run it from the repository's root without arguments. It writes every bad input under ``build/cases`` from the floorplan databases, the tile's placed database, the final netlists and the sign-off netlists and parasitics, and it leaves the originals as they are. Every check also runs once on the original input, and a case counts only if its item passes there and fails on the bad input. On the outputs of run record 13, the clean run of release 1.1, all 28 cases failed as intended (``runs/excerpts/cases_13.txt``).
+``tests/cases/run.sh`` shows that each of the project's own checks fails on a bad input. You run it from the repository's root without arguments. It writes every bad input under ``build/cases`` from the floorplan databases, the tile's placed database, the final netlists and the sign-off netlists and parasitics, and it leaves the originals as they are. Every check also runs once on the original input, and a case counts only if its item passes there and fails on the bad input. On the outputs of run record 14 all 29 cases failed as intended (``runs/excerpts/cases_14.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +361,8 @@ The twelve main runs reach every line and branch of the RTL except those in the 
      - No input reaches it (see below).
    * - ``WAIT_LOW`` of the register core with the request still seen
      - No input reaches it. The front end is reset by the same pin at once, so its request is low before the core half leaves reset, and it cannot raise a new one until at least two ``reg_clk`` edges later.
+   * - ``DECODE`` and ``MEMORY`` of the register core with the request no longer seen
+     - While an access is open, only a register-port reset lowers the seen request. The request and the resampled reset each pass two flip-flops from the same pin, so in a simulation without delays the reset is low from the edge at which the seen request falls, and the reset arm is taken instead. In silicon either can come first, and both orders end in ``WAIT_LOW``. With ``test_mode`` at 1, a ``reg_rst_n`` pulse that no ``clk`` edge sees would reach these arms, and no run applies one.
    * - the ``default`` arm of the register core's state machine
      - Only the three unused state codes reach it, and no input produces them.
    * - the carry into ``FRAMES`` [31:16]

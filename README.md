@@ -2,40 +2,38 @@
 
 Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It correlates 8 row elements against 8 column elements (4-bit I and Q samples at 140 MHz), equalizes each element with a 2-tap complex FIR in three pipeline stages, forms 64 complex cross-products every cycle in four identical tiles, corrects each 1,024-cycle dump by a per-baseline calibration coefficient, integrates it into 32-bit words of two ping-pong SRAM banks, updates the calibration after every noise-on/noise-off pair, and sends each integration as a 258-word frame on a valid/ready readout port. It is built as a hard macro on IHP SG13G2. The tile `corr_tile` is hardened once and placed four times in the L-shaped top level `hakone_corr` with four SRAMs.
 
-![hakone_corr routed, run record 13](runs/hakone_corr_final_small.png)
+![hakone_corr routed, run record 14](runs/hakone_corr_final_small.png)
 
-The RTL after release 1.1 carries three repairs: a register write during a calibration fold no longer tears the update, a register-port reset can no longer do part of a register write, and `EQ_LOAD` reports the first tap swap after a core reset all at once (see "RTL freeze"). The top level is laid out again from this RTL in run record 14, and until that record lands the figures below are those of release 1.1.
-
-Both levels are **signed off** in release 1.1. In run record 13, one `make signoff` in a fresh clone of commit f7b6a04 with an empty build folder gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_6.txt`, `runs/excerpts/signoff_hakone_corr_7.txt`), and every own check passed. Release 1.1 is commit fe8c374 (tag `v1.1`), where `signoff run --release` gave SIGNOFF PASS on both levels (see "Release 1.1" below). Release 1.0 stays at commit 981cc56 (tag `v1.0`).
+Both levels are **signed off** at the RTL of release 1.2, which repairs three faults of release 1.1: a register write during a calibration fold no longer tears the update, a register-port reset can no longer do part of a register write, and `EQ_LOAD` reports the first tap swap after a core reset all at once (see "RTL freeze"). In run record 14 both levels were built at `THREADS=4` from an empty build folder, the tile to its views and the top from synthesis, and `make signoff` at commit 32a74ed gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_7.txt`, `runs/excerpts/signoff_hakone_corr_8.txt`). Every own check passed. Release 1.1 stays at commit fe8c374 (tag `v1.1`) and release 1.0 at commit 981cc56 (tag `v1.0`).
 
 ## Targets and results
 
-Every figure comes from run record 13 (`runs/13_release_1_1_clean_run.rst`), built at `THREADS=4` from commit f7b6a04: the whole `signoff` runs with `--record` (`runs/signoff.csv` and the excerpts above), the project's own scripts on their outputs (`runs/excerpts/checks_13.txt`, `runs/excerpts/floorplan_scan_13.txt`), or the testbench inside sign-off.
+Every figure comes from run record 14 (`runs/14_rtl_repairs.rst`), built at `THREADS=4` from the RTL of commit 110d315 and signed off at commit 32a74ed: the whole `signoff` runs with `--record` (`runs/signoff.csv` and the excerpts above), the project's own scripts on their outputs (`runs/excerpts/checks_14.txt`, `runs/excerpts/floorplan_scan_14.txt`), or the testbench inside sign-off.
 
 | Target | Specification | corr_tile | hakone_corr | Source | State |
 |---|---|---|---|---|---|
-| Setup, slow corner, with OCV | 7.142 ns period | +0.187 ns | +0.119 ns in `func`, +2.138 ns in `shift` | whole `signoff` runs | closed |
-| Hold, every mode and corner | 0 ns | +0.058 ns (fast) | +0.040 ns (fast, both modes) | whole `signoff` runs | closed |
-| Function of the final netlist | equivalent to the RTL | equivalent, gate-level bench passes | equivalent, gate-level bench passes (20 runs) | whole `signoff` runs | closed |
+| Setup, slow corner, with OCV | 7.142 ns period | +0.187 ns | +0.252 ns in `func`, +1.684 ns in `shift` | whole `signoff` runs | closed |
+| Hold, every mode and corner | 0 ns | +0.058 ns (fast) | +0.051 ns (fast, both modes) | whole `signoff` runs | closed |
+| Function of the final netlist | equivalent to the RTL | equivalent, gate-level bench passes | equivalent, gate-level bench passes (24 runs) | whole `signoff` runs | closed |
 | Slew, capacitance, fanout | the kit's limits, fanout 8 | met | met | whole `signoff` runs | closed |
-| Clock skew across the macro, tiles included | at most 0.6 ns | 0.222 ns inside each tile (slow) | 0.438 ns (slow), 0.259 ns (typical), 0.171 ns (fast) | `tests/clock/run.sh`, `runs/excerpts/checks_13.txt` | closed |
-| Insertion delay | at most 4.6 ns | 1.430 ns at most (slow, the flow's final stage) | 2.949 ns at the slow corner | the same | closed |
-| Clock slew at typical, port skew | 150 ps, 0.5 ns | 98.5 ps, 0.146 ns | 70.1 ps, 0.270 ns | whole `signoff` runs | closed |
-| Flat timing between the top and the tiles | met in both modes | | met: setup +0.119 ns (func) and +0.806 ns (shift) at slow, hold +0.047 ns at fast in both; column paths setup +2.151 ns, hold +0.894 ns | `tests/flat_timing/run.sh`, `runs/excerpts/checks_13.txt` | closed |
-| Static IR drop | 3% per rail, 1.5% for each level | 0.081% | 0.117% (VDD), 0.111% (VSS) | whole `signoff` runs | closed |
+| Clock skew across the macro, tiles included | at most 0.6 ns | 0.222 ns inside each tile (slow) | 0.424 ns (slow), 0.272 ns (typical), 0.191 ns (fast) | `tests/clock/run.sh`, `runs/excerpts/checks_14.txt` | closed |
+| Insertion delay | at most 4.6 ns | 1.430 ns at most (slow, the flow's final stage) | 2.955 ns at the slow corner | the same | closed |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | 98.5 ps, 0.146 ns | 87.6 ps, 0.143 ns | whole `signoff` runs | closed |
+| Flat timing between the top and the tiles | met in both modes | | met: setup +0.252 ns (func) and +1.061 ns (shift) at slow, hold +0.051 ns at fast in both; column paths setup +2.149 ns, hold +0.875 ns | `tests/flat_timing/run.sh`, `runs/excerpts/checks_14.txt` | closed |
+| Static IR drop | 3% per rail, 1.5% for each level | 0.081% | 0.124% (VDD), 0.111% (VSS) | whole `signoff` runs | closed |
 | DRC, LVS | clean | DRC 0, LVS clean | DRC 0 (without density), LVS clean (13 of 13) | whole `signoff` runs | closed |
 | Antennas, across the hierarchy | clean | clean | clean, with the tile's pins judged through its abstract | whole `signoff` runs | closed |
-| Scan shift through every chain | every chain | 2 chains of 881 | 12 chains (8 of 881 through the tiles, 2,156, 2,157, 2,157 and 83 at the top) | `tests/scan/run.sh` on the final netlists | closed |
-| Power in the sustained workload | not higher than release 1.0 (release 1.1 target) | 19.2 mW (24.5 in release 1.0) | 116.4 mW, tiles and SRAMs included (137.9 in release 1.0) | whole `signoff` runs | closed |
+| Scan shift through every chain | every chain | 2 chains of 881 | 12 chains (8 of 881 through the tiles, 2,169, 2,169, 2,169 and 83 at the top) | `tests/scan/run.sh` on the final netlists | closed |
+| Power in the sustained workload | not higher than release 1.0 (release 1.1 target) | 19.2 mW (24.5 in release 1.0) | 116.2 mW, tiles and SRAMs included (137.9 in release 1.0) | whole `signoff` runs | closed |
 | Throughput | 64 products per cycle | 64 | 64 | bench `+test=workload` | closed |
 | Fold window | at most 160 cycles | | 146 | bench `+test=workload` | closed |
 | Die area | tile at most 480,340 um2, top at most 4,212,300 um2 | 480,335 um2 (686.88 x 699.30 um) | 4,212,282 um2 (2833.92 x 1486.38 um L, notch 850.08 x 597.24 um) | whole `signoff` runs, floorplan check | closed |
-| Starting utilization | tile 54%, top-level logic 52% | 55.8% | 52.5% | floorplan check, `runs/excerpts/floorplan_scan_13.txt` | closed within 2 points |
+| Starting utilization | tile 54%, top-level logic 52% | 55.8% | 52.8% | floorplan check, `runs/excerpts/floorplan_scan_14.txt` | closed within 2 points |
 | Plain channel between tiles, column pins | at most 20 um, west and east at identical offsets | 66 pairs at identical offsets | 19.2 um | the same | closed |
-| Cells in the final database, spares included | tile no more than 19,889 or explained, top at most 40,000 (release 1.1) | 19,901, of which 300 spares (explained in run record 13) | 38,577, of which 540 spares | whole `signoff` runs, `tests/cells/run.sh` | closed |
-| Cell area | lower than release 1.0 (304,182 and 813,464 um2) | 295,705 um2 | 779,089 um2 | whole `signoff` runs | closed |
-| Size against the plan | about 15,500 cells a tile, 17,000 top-level | 17,234 at synthesis | 30,911 at synthesis | whole `signoff` runs | top 1.8 times the estimate |
-| Coverage | 90% of lines and branches | 100% | 99.7% of lines, 99.4% of branches | whole `signoff` runs | closed |
+| Cells in the final database, spares included | tile no more than 19,889 or explained, top at most 40,000 (release 1.1) | 19,901, of which 300 spares (explained in run record 13) | 38,805, of which 540 spares | whole `signoff` runs, `tests/cells/run.sh` | closed |
+| Cell area | lower than release 1.0 (304,182 and 813,464 um2) | 295,705 um2 | 781,834 um2 | whole `signoff` runs | closed |
+| Size against the plan | about 15,500 cells a tile, 17,000 top-level | 17,234 at synthesis | 31,203 at synthesis | whole `signoff` runs | top 1.8 times the estimate |
+| Coverage | 90% of lines and branches | 100% | 99.2% of lines, 98.7% of branches | whole `signoff` runs | closed |
 
 `EQ_TAPS` is 2, the nearest to the planned cell counts at both levels (`runs/01_first_synthesis.rst`).
 
@@ -43,20 +41,24 @@ Every figure comes from run record 13 (`runs/13_release_1_1_clean_run.rst`), bui
 
 Closed at this commit:
 - The specification (the Hakone-CORR plan and interface), the review table (the Hakone-CORR design review) and the bit-exact reference model (`tb/hakone_model.sv`), with the third equalizer stage and its independent reading.
-- Both levels of release 1.1, signed off by one `make signoff` with `--record` from an empty build folder (run record 13). `signoff/pending` is empty. `signoff run --release` at the release commit fe8c374 gave SIGNOFF PASS on both levels, the record compared.
-- The targets of release 1.1 against release 1.0: cells, cell area and power at both levels, held as goals in each level's sign-off configuration (see "Release 1.1").
+- The three RTL repairs after release 1.1, each with a test that fails on the release 1.1 RTL and passes on the repaired one (`runs/excerpts/repairs_14.txt`).
+- Both levels at the repaired RTL, signed off by `make signoff` with `--record` (run record 14). `signoff/pending` is empty.
+- The targets of release 1.1 against release 1.0: cells, cell area and power at both levels, held as goals in each level's sign-off configuration (see "Release 1.1"), and still met in run record 14.
 - The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
-- The project's own checks on the final build: the floorplan check on both levels, spares included, the scan shift simulation through all twelve chains, the four-state check, flat timing in both modes and the clock targets at every corner.
+- The project's own checks on the final build: the floorplan check on both levels, spares included, the scan shift simulation through all twelve chains, the four-state check, the register-port reset placement check, flat timing in both modes and the clock targets at every corner.
 - The hand-off of both levels with its manifest (`make handoff`, built inside `make signoff`).
-- The bad-input cases of the project's own checks: 28 cases of `tests/cases/run.sh`, all failing as intended on the outputs of run record 13 (`runs/excerpts/cases_13.txt`), among them the two spare cell cases and `sdc_clock_free`.
+- The bad-input cases of the project's own checks: 29 cases of `tests/cases/run.sh`, all failing as intended on the outputs of run record 14 (`runs/excerpts/cases_14.txt`), among them `reset_edges_async_request`, the release 1.1 connection of the request synchronizer's reset.
 - The top's clock script reads as the tree's steps, and on release 1.0's placed top it gives a byte-identical clock tree database (run record 12). About four fifths of the comments in the flow and test scripts are bare labels.
 
 Open:
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
+- The register core's `DECODE` and `MEMORY` arms for a request that is no longer seen are reached by no run since the register-port repair, so coverage fell to 99.2% of lines and 98.7% of branches. They stay for a `reg_rst_n` pulse in test mode (the Hakone-CORR verification, section Coverage and mutants).
+- The build of run record 14 was made in the working copy from an empty build folder, not in a fresh clone, and `signoff run --release` has not run at the repaired RTL.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
 - The register-port front end is placed on both sides of the lower visibility bank, so some of its data nets and two `reg_clk` leaves route round the bank's west end. The ECO splits such clock leaves and repairs the data nets, which meets every limit, but a placement region for the front end would remove the detours at their cause. It has not been tried.
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
-- The top's clock tree builder still picks `sg13g2_buf_16` for its leaves: 1,424 of its cells in the final top of run record 13 are `sg13g2_buf_16`, counted by name in the final netlist. The tile's tree took smaller buffers in release 1.1, and the tile's power fell from 24.5 to 19.2 mW, most of it in the clock tree (run record 12). The top's tree was left as it is because its balancing is tuned to it.
+- The top's clock tree builder still picks `sg13g2_buf_16` for its leaves: 1,471 cells of the final top of run record 14 are `sg13g2_buf_16`, 1,468 of them in the clock tree, counted by master in the final database. The tile's tree took smaller buffers in release 1.1, and the tile's power fell from 24.5 to 19.2 mW, most of it in the clock tree (run record 12). The top's tree was left as it is because its balancing is tuned to it.
+- The reference model masks `EQ_LOAD` [10:4] before the first pulse, so `reg_check` cannot see a fault there, and its `to_boundary()` returns one more than the distance to the next boundary. `+test=first_swap` compares the whole value, the bench uses `to_boundary()` only as a margin, and neither was changed.
 - Noticed and not changed: synthesis ties undriven nets to 0 (`setundef -zero`), which would hide an undriven RTL signal; `sg13g2_dfrbp_2` is kept out of mapping without a recorded reason; `tests/scan/clock_gates.v` and `tests/xprop/sg13g2_slgcp_1.v` hold the same clock gate model twice; the spare cells' row pieces in `flow/lib/spares.tcl` repeat the shape of the same code in `flow/hakone_corr/clock.tcl`.
 
 ## Release 1.0
@@ -111,11 +113,33 @@ The figures of the last column come from the whole sign-off runs of run record 1
 | clock skew across the macro, tiles included (ns) | 0.438 | 0.259 | 0.171 |
 | largest insertion delay (ns) | 2.949 | 1.861 | 1.277 |
 
+## Release 1.2
+
+Release 1.2 is the commit that adds run record 14 (tag `v1.2`). It is the release 1.1 layout flow on the repaired RTL of commit 110d315, with the documents completed in commit 32a74ed. It carries the build of run record 14, in which the tile was rebuilt with release 1.1's figures and the top was laid out again from synthesis with the flow of release 1.1 unchanged. The repairs and their tests are listed under "RTL freeze". Besides them, the testbench has two more runs (`+test=calibration_writes` and `+test=first_swap`), the project's own checks have the register-port reset placement (`tests/reset_edges/run.sh`) with one more bad-input case, the crossing entry of the resets in `signoff/hakone_corr.toml` gives the reason for their assertion as well as their release, and the plan, interface and integration notes state the design's outcome in fourteen places where a reader had to guess.
+
+| Level | Verdict | Excerpt |
+|---|---|---|
+| `corr_tile`, `make signoff` with `--record` | SIGNOFF PASS, 28 checks passed | `runs/excerpts/signoff_corr_tile_7.txt` |
+| `hakone_corr`, `make signoff` with `--record` | SIGNOFF PASS, 30 checks passed | `runs/excerpts/signoff_hakone_corr_8.txt` |
+
+The top's sign-off timing and clock in run record 14:
+
+| `hakone_corr` | slow | typical | fast |
+|---|---|---|---|
+| setup, `func` (ns) | +0.252 | +1.862 | +2.424 |
+| hold, `func` (ns) | +0.124 | +0.073 | +0.051 |
+| setup, `shift` (ns) | +1.684 | +3.890 | +5.148 |
+| hold, `shift` (ns) | +0.197 | +0.107 | +0.051 |
+| clock skew across the macro, tiles included (ns) | 0.424 | 0.272 | 0.191 |
+| largest insertion delay (ns) | 2.955 | 1.879 | 1.294 |
+
+Against release 1.1 the top has 228 more cells (38,805), 2,745 um2 more cell area (781,834 um2) and 0.2 mW less power (116.2 mW), and the release 1.1 targets are still met. The tile is unchanged.
+
 ## RTL freeze
 
 The RTL was frozen at commit d306ab0. One change followed, for a reason from a report. The sign-off timing report of run record 09 showed 5.9 ns of logic in the equalizer's second stage, so commit 0e5ff6c gave the equalizer a third stage, in the tile's row equalizers as well. An independent reading of the change found no functional fault, and three faults in comments and figures that are now corrected (the Hakone-CORR design review, row 12). From now on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
-Three repairs followed release 1.1, each with a test of the project's own that fails on the release 1.1 RTL and passes on the repaired one:
+Three repairs followed release 1.1, in commit 110d315. Each has a test of the project's own that fails on the release 1.1 RTL and passes on the repaired one (run record 14):
 
 | Fault | Repair | Test |
 |---|---|---|
@@ -133,7 +157,7 @@ You need these tools on `PATH`: `signoff` (the sign-off command of this machine,
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the register-port reset placement check (`tests/reset_edges/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed) at the release commit fe8c374 in a fresh clone with an empty `HOME`, in 19 minutes 54 seconds with the longest step 1,194 s, while both `--release` runs used the same machine. Alone it took 782 to 903 s for its longest step at earlier commits.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the register-port reset placement check (`tests/reset_edges/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed) at the release 1.1 commit fe8c374, before the reset placement step was added, in a fresh clone with an empty `HOME`, in 19 minutes 54 seconds with the longest step 1,194 s, while both `--release` runs used the same machine.
 
 CI does not judge the top's layout. Its early run on the top's netlist has no tile views yet, so paths through the tiles are left out, and the floorplan check sees only the tile. The top's floorplan, keep-outs and macro orientation are judged by the floorplan check in `make signoff`.
 
@@ -148,7 +172,7 @@ make signoff              # everything above, signoff on the tile and on the top
 make build/corr_tile/place.odb THREADS=4
 ```
 
-`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database and its scan shift simulation, the four-state check, the register-port reset placement check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 13 the tile took about 45 minutes to its views and the top 2 hours 45 minutes from synthesis to its final database on 4 threads (82 minutes of them in detailed routing and 49 in the ECO), beside other runs. The two `signoff` runs took about 10 minutes (tile) and 46 minutes (top) more, and the own checks 5 minutes: 4 hours 31 minutes in all. The flow is described in the Hakone-CORR flow.
+`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database and its scan shift simulation, the four-state check, the register-port reset placement check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 14 the tile took 19 minutes to its views and the top 3 minutes in synthesis and 56 minutes from floorplan to its final database on 4 threads (26 minutes of them in detailed routing and 17 in the ECO), and `make signoff` 34 minutes more. That machine was faster than the one of run record 13, where the same steps took 45 minutes, 2 hours 45 minutes and 1 hour. The flow is described in the Hakone-CORR flow.
 
 The hand-off of each level (`make handoff`, in `build/<level>/handoff/`) is its GDS, LEF abstract with antenna figures on every pin (the top's with its L outline on the `OVERLAP` layer), slow, typical and fast Liberty models, each written in an OpenROAD run with that corner alone, the netlist, one SPEF per corner with the capacitance scaled as sign-off scales it, a stand-alone SDC per mode, and a manifest with each file's size, checksum, commit and run.
 
