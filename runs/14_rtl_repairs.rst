@@ -160,6 +160,11 @@ Every own script in the same ``make signoff`` passed (``excerpts/floorplan_scan_
      - 0.138
      - 0.091
 
+Release
+-------
+
+The records above were committed as 684089c, the release commit of release 1.2, which is tagged ``v1.2``. ``signoff run --release`` ran there on both levels, on this run's build, each with its own ``--out``. Both gave SIGNOFF PASS with the lock and the record compared: ``corr_tile`` 29 checks passed (``excerpts/release_corr_tile_1_2.txt``) and ``hakone_corr`` 31 (``excerpts/release_hakone_corr_1_2.txt``). At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the ``--record`` run above passed. CI passed at 684089c in a fresh clone with an empty ``HOME`` (9 of 9 steps, 554 s for the longest).
+
 Not checked or not met
 ----------------------
 

@@ -617,6 +617,26 @@ Every run below is timed with 5% OCV and 0.21 ns of setup uncertainty. Setup is 
      - 0
      - 781,834
      - excerpts/signoff_hakone_corr_8.txt
+   * - ``signoff run --release`` at 684089c, release 1.2
+     - corr_tile
+     - SIGNOFF PASS, record compared
+     - +0.187
+     - 
+     - +0.058
+     - 0
+     - 0
+     - 295,705
+     - excerpts/release_corr_tile_1_2.txt
+   * - ``signoff run --release`` at 684089c, release 1.2
+     - hakone_corr
+     - SIGNOFF PASS, record compared
+     - +0.252
+     - 
+     - +0.051
+     - 0
+     - 0
+     - 781,834
+     - excerpts/release_hakone_corr_1_2.txt
 
 The image stage draws the placed levels (``make images``) and the routed ones (``make images-routed``). The pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``. The routed tile of run record 10 is ``corr_tile_final.png``. The routed tops of run records 08, 09, 10, 11, 12, 13 and 14 are ``hakone_corr_final_1.png``, ``hakone_corr_final_2.png``, ``hakone_corr_final.png``, ``hakone_corr_final_11.png``, ``hakone_corr_final_12.png``, ``hakone_corr_final_13.png`` and ``hakone_corr_final_14.png``, and the routed tile of run records 12, 13 and 14 (the same layout) is ``corr_tile_final_12.png``. ``hakone_corr_final_small.png`` is the last top at 600 pixels for the README. The pictures are the image stage's 1,000-pixel PNG files, reduced in size and colours with ImageMagick. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 

@@ -4,7 +4,7 @@ Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It
 
 ![hakone_corr routed, run record 14](runs/hakone_corr_final_small.png)
 
-Both levels are **signed off** at the RTL of release 1.2, which repairs three faults of release 1.1: a register write during a calibration fold no longer tears the update, a register-port reset can no longer do part of a register write, and `EQ_LOAD` reports the first tap swap after a core reset all at once (see "RTL freeze"). In run record 14 both levels were built at `THREADS=4` from an empty build folder, the tile to its views and the top from synthesis, and `make signoff` at commit 32a74ed gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_7.txt`, `runs/excerpts/signoff_hakone_corr_8.txt`). Every own check passed. Release 1.1 stays at commit fe8c374 (tag `v1.1`) and release 1.0 at commit 981cc56 (tag `v1.0`).
+Both levels are **signed off** in release 1.2 (commit 684089c, tag `v1.2`), which repairs three faults of release 1.1: a register write during a calibration fold no longer tears the update, a register-port reset can no longer do part of a register write, and `EQ_LOAD` reports the first tap swap after a core reset all at once (see "RTL freeze"). In run record 14 both levels were built at `THREADS=4` from an empty build folder, the tile to its views and the top from synthesis, and `make signoff` at commit 32a74ed gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_7.txt`, `runs/excerpts/signoff_hakone_corr_8.txt`). Every own check passed. Release 1.1 stays at commit fe8c374 (tag `v1.1`) and release 1.0 at commit 981cc56 (tag `v1.0`).
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Every figure comes from run record 14 (`runs/14_rtl_repairs.rst`), built at `THR
 Closed at this commit:
 - The specification (the Hakone-CORR plan and interface), the review table (the Hakone-CORR design review) and the bit-exact reference model (`tb/hakone_model.sv`), with the third equalizer stage and its independent reading.
 - The three RTL repairs after release 1.1, each with a test that fails on the release 1.1 RTL and passes on the repaired one (`runs/excerpts/repairs_14.txt`).
-- Both levels at the repaired RTL, signed off by `make signoff` with `--record` (run record 14). `signoff/pending` is empty.
+- Both levels at the repaired RTL, signed off by `make signoff` with `--record` (run record 14). `signoff/pending` is empty. `signoff run --release` at the release commit 684089c gave SIGNOFF PASS on both levels, the record compared.
 - The targets of release 1.1 against release 1.0: cells, cell area and power at both levels, held as goals in each level's sign-off configuration (see "Release 1.1"), and still met in run record 14.
 - The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
 - The project's own checks on the final build: the floorplan check on both levels, spares included, the scan shift simulation through all twelve chains, the four-state check, the register-port reset placement check, flat timing in both modes and the clock targets at every corner.
@@ -53,7 +53,7 @@ Closed at this commit:
 Open:
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
 - The register core's `DECODE` and `MEMORY` arms for a request that is no longer seen are reached by no run since the register-port repair, so coverage fell to 99.2% of lines and 98.7% of branches. They stay for a `reg_rst_n` pulse in test mode (the Hakone-CORR verification, section Coverage and mutants).
-- The build of run record 14 was made in the working copy from an empty build folder, not in a fresh clone, and `signoff run --release` has not run at the repaired RTL.
+- The build of run record 14 was made in the working copy from an empty build folder, not in a fresh clone.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
 - The register-port front end is placed on both sides of the lower visibility bank, so some of its data nets and two `reg_clk` leaves route round the bank's west end. The ECO splits such clock leaves and repairs the data nets, which meets every limit, but a placement region for the front end would remove the detours at their cause. It has not been tried.
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
@@ -115,12 +115,16 @@ The figures of the last column come from the whole sign-off runs of run record 1
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds run record 14 (tag `v1.2`). It is the release 1.1 layout flow on the repaired RTL of commit 110d315, with the documents completed in commit 32a74ed. It carries the build of run record 14, in which the tile was rebuilt with release 1.1's figures and the top was laid out again from synthesis with the flow of release 1.1 unchanged. The repairs and their tests are listed under "RTL freeze". Besides them, the testbench has two more runs (`+test=calibration_writes` and `+test=first_swap`), the project's own checks have the register-port reset placement (`tests/reset_edges/run.sh`) with one more bad-input case, the crossing entry of the resets in `signoff/hakone_corr.toml` gives the reason for their assertion as well as their release, and the plan, interface and integration notes state the design's outcome in fourteen places where a reader had to guess.
+Release 1.2 is commit 684089c (tag `v1.2`), which adds run record 14. It is the release 1.1 layout flow on the repaired RTL of commit 110d315, with the documents completed in commit 32a74ed. It carries the build of run record 14, in which the tile was rebuilt with release 1.1's figures and the top was laid out again from synthesis with the flow of release 1.1 unchanged. The repairs and their tests are listed under "RTL freeze". Besides them, the testbench has two more runs (`+test=calibration_writes` and `+test=first_swap`), the project's own checks have the register-port reset placement (`tests/reset_edges/run.sh`) with one more bad-input case, the crossing entry of the resets in `signoff/hakone_corr.toml` gives the reason for their assertion as well as their release, and the plan, interface and integration notes state the design's outcome in fourteen places where a reader had to guess.
 
 | Level | Verdict | Excerpt |
 |---|---|---|
 | `corr_tile`, `make signoff` with `--record` | SIGNOFF PASS, 28 checks passed | `runs/excerpts/signoff_corr_tile_7.txt` |
 | `hakone_corr`, `make signoff` with `--record` | SIGNOFF PASS, 30 checks passed | `runs/excerpts/signoff_hakone_corr_8.txt` |
+| `corr_tile`, `signoff run --release` at 684089c | SIGNOFF PASS, 29 checks passed, the record compared | `runs/excerpts/release_corr_tile_1_2.txt` |
+| `hakone_corr`, `signoff run --release` at 684089c | SIGNOFF PASS, 31 checks passed, the record compared | `runs/excerpts/release_hakone_corr_1_2.txt` |
+
+`signoff run --release` ran at 684089c on the build of run record 14, each level with its own `--out`. At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `--record` run of the top passed. The commits after 684089c change only records and documents.
 
 The top's sign-off timing and clock in run record 14:
 
@@ -157,7 +161,7 @@ You need these tools on `PATH`: `signoff` (the sign-off command of this machine,
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the register-port reset placement check (`tests/reset_edges/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (8 passed, 0 failed) at the release 1.1 commit fe8c374, before the reset placement step was added, in a fresh clone with an empty `HOME`, in 19 minutes 54 seconds with the longest step 1,194 s, while both `--release` runs used the same machine.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the register-port reset placement check (`tests/reset_edges/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (9 passed, 0 failed) at commit 684089c in a fresh clone with an empty `HOME`, in 554 s, the time of its longest step (`top_function`), while the `--release` runs of release 1.2 used the same machine.
 
 CI does not judge the top's layout. Its early run on the top's netlist has no tile views yet, so paths through the tiles are left out, and the floorplan check sees only the tile. The top's floorplan, keep-outs and macro orientation are judged by the floorplan check in `make signoff`.
 
