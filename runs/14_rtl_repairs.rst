@@ -168,4 +168,4 @@ The records above were committed as 684089c, the release commit of release 1.2, 
 Not checked or not met
 ----------------------
 
-The build was not made from a fresh clone. The tile and the top were built from an empty build folder in the working copy at the RTL of commit 110d315, and ``make signoff`` ran at commit 32a74ed, whose changes after 110d315 are documents alone, so every stage was up to date. The model masks ``EQ_LOAD`` [10:4] in its expected value before the first pulse, so ``reg_check`` cannot see the first-swap fault, and ``first_swap`` compares the whole value instead. The model's ``to_boundary()`` returns one more than the distance to the next boundary, which is harmless as the margin that the bench uses it for. Neither model point was changed.
+The build above was made in the working copy, at the RTL of commit 110d315, and ``make signoff`` ran at commit 32a74ed, whose changes after 110d315 are documents alone, so every stage was up to date. A second ``make THREADS=4 signoff`` then ran in a fresh clone of commit ffca27a beside the locked limits, with an empty build folder. It ended with exit status 0 after 1 hour 54 minutes, gave SIGNOFF PASS with ``--record`` on both levels and wrote ``runs/signoff.csv`` back unchanged, and every own check passed. Its tile databases and views, and the top's synthesized netlist and floorplan, placed and clock tree databases, are byte for byte those above (``cmp``). From global routing on, the top's databases differ in a few hundred bytes, in the order of some records, while every stage summary (slack, cells, area and clock figures) is the same. The cause of that difference was not found. The model masks ``EQ_LOAD`` [10:4] in its expected value before the first pulse, so ``reg_check`` cannot see the first-swap fault, and ``first_swap`` compares the whole value instead. The model's ``to_boundary()`` returns one more than the distance to the next boundary, which is harmless as the margin that the bench uses it for. Neither model point was changed.

@@ -53,7 +53,7 @@ Closed at this commit:
 Open:
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
 - The register core's `DECODE` and `MEMORY` arms for a request that is no longer seen are reached by no run since the register-port repair, so coverage fell to 99.2% of lines and 98.7% of branches. They stay for a `reg_rst_n` pulse in test mode (the Hakone-CORR verification, section Coverage and mutants).
-- The build of run record 14 was made in the working copy from an empty build folder, not in a fresh clone.
+- A second `make THREADS=4 signoff` in a fresh clone of commit ffca27a gave SIGNOFF PASS on both levels and the same `runs/signoff.csv` (run record 14), but the top's databases from global routing on differ from the first build's in a few hundred bytes, with every stage figure the same. The cause was not found.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
 - The register-port front end is placed on both sides of the lower visibility bank, so some of its data nets and two `reg_clk` leaves route round the bank's west end. The ECO splits such clock leaves and repairs the data nets, which meets every limit, but a placement region for the front end would remove the detours at their cause. It has not been tried.
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
