@@ -82,6 +82,7 @@ signoff: handoff images-routed
 	  FP_BLOCK=$$level FP_ODB=$(BUILD)/$$level/final.odb FP_START_ODB=$(BUILD)/$$level/floorplan.odb \
 	    $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/floorplan/check_floorplan.tcl || failed=1; \
 	  tests/scan/run.sh $$level || failed=1; \
+	  tests/antenna/run.sh --level $$level --threads $(THREADS) || failed=1; \
 	done; \
 	tests/xprop/run.sh || failed=1; \
 	tests/reset_edges/run.sh || failed=1; \
@@ -112,13 +113,13 @@ $(BUILD)/%/gpl.inputs.sha: $(BUILD)/%/floorplan.odb $$(call sdc_files,$$*) $$(VI
 $(BUILD)/%/cts.inputs.sha: $(BUILD)/%/place.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/cts.tcl $(LIBRARY) flow/%/setup.tcl flow/%/clock.tcl FORCE
 	@STAMP_SETTINGS="$(SDC_$*) threads $(THREADS)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/grt.inputs.sha: $(BUILD)/%/cts.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/grt.tcl $(LIBRARY) flow/%/setup.tcl FORCE
+$(BUILD)/%/grt.inputs.sha: $(BUILD)/%/cts.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/grt.tcl flow/lib/diodes.tcl $(LIBRARY) flow/%/setup.tcl FORCE
 	@STAMP_SETTINGS="$(SDC_$*) threads $(THREADS)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/route.inputs.sha: $(BUILD)/%/grt.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/route.tcl $(LIBRARY) flow/%/setup.tcl FORCE
 	@STAMP_SETTINGS="$(SDC_$*)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/eco.inputs.sha: $(BUILD)/%/route.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/eco.tcl $(LIBRARY) flow/%/setup.tcl flow/%/eco.tcl FORCE
+$(BUILD)/%/eco.inputs.sha: $(BUILD)/%/route.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/eco.tcl flow/lib/diodes.tcl $(LIBRARY) flow/%/setup.tcl flow/%/eco.tcl FORCE
 	@STAMP_SETTINGS="$(SDC_$*)" flow/lib/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/final.inputs.sha: $(BUILD)/%/eco.odb $$(call sdc_files,$$*) $$(VIEWS_$$*) flow/lib/final.tcl $(LIBRARY) flow/%/setup.tcl FORCE

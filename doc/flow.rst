@@ -48,7 +48,7 @@ Every stage reads what the one before it wrote and saves a database of its own. 
      - sources ``clock.tcl``, reads the constraints again against the built tree, repairs setup and hold with both corners loaded, legalizes
      - ``cts.odb``
    * - grt
-     - in a hardened level puts a diode beside each input pin, routes globally, repairs the design and then setup and hold on global-route parasitics
+     - in a hardened level puts a diode beside each input pin, in a level with macros a diode beside each macro input (SRAM inputs on tied nets and tile pins without a row within reach left out) and beside each cell input that a tile output drives, routes globally, repairs the design and then setup and hold on global-route parasitics, and gives a diode to each such pin that the repairs added
      - ``grt.odb``
    * - route
      - routes in detail, repairs antennas with diodes, fills the rows, writes the database and then extracts parasitics
@@ -273,7 +273,15 @@ Routing
 
 Global routing holds back part of each layer's tracks (``route_adjustments``) for the detailed router, with most of it on Metal2, where the cells' pins crowd the tracks. A run with overflow stops the stage. The stage repairs the design and then setup and hold on global-route parasitics, rerouting what moved each time. Note that setup reads a few tenths of a nanosecond worse at global route than after extraction.
 
-A long top-level wire that ends on a tile input charges the gates behind the pin inside the tile. The top cannot protect those gates itself, because the channels between the tiles hold no rows for its diodes, and a diode for a column-bus bit would land in the corridor, 25 to 160 um north of its pins. The tile therefore protects its own inputs: before global routing the tile's grt stage (``protect_inputs`` in ``flow/corr_tile/setup.tcl``) places a ``sg13g2_antennanp`` on the nearest row beside each input pin, 112 in all. The tile's abstract carries the gate and diffusion areas of every pin (see "Views and hand-off"), so the top's ``check_antennas`` and sign-off see each net into or out of a tile whole, and the top's router repairs those nets like any other.
+A long top-level wire that ends on a tile input charges the gates behind the pin inside the tile. The top cannot protect the column pins itself, because the channels between the tiles hold no rows for its diodes, and a diode for most column-bus bits would land in the corridor, 25 to 160 um north of its pins. The tile therefore protects its own inputs: before global routing the tile's grt stage (``protect_inputs`` in ``flow/corr_tile/setup.tcl``) places a ``sg13g2_antennanp`` on the nearest row beside each input pin, 112 in all. The tile's abstract carries the gate and diffusion areas of every pin (see "Views and hand-off"), so the top's ``check_antennas`` and sign-off see each net into or out of a tile, and the top's router repairs those nets by the abstract's figures.
+
+Those figures are not the whole truth for the kit's antenna rules read strictly, where a driver or diode protects a gate only on the layers from the one that joins them upward. The abstract puts a tile driver's diffusion at the output pin, although inside the tile the driver may reach the pin only through a higher metal. The tile's own diode may also join its input pin only through a higher metal: the legalizer put the diode of ``row_in[3]`` 25 um from its pin, beside the port buffer ``input101``, and the tile's router joined it through Metal4. An SRAM's pins carry no figure for the wire inside the SRAM. The top's grt stage therefore adds diodes of its own, by ``protect_macro_nets`` in ``flow/lib/diodes.tcl``, before the first global route so that the repairs see their load:
+
+- beside each cell input that a tile output drives, at the cell's place, 152 in run record 15;
+- beside each SRAM input whose net no tie cell drives, on the nearest row clear of the hard blockage of the SRAM's halo, 24 to 25 um from the pin, 248 in run record 15;
+- beside each tile input pin that has a free row within 30 um, on that row: the pins on the tile's north edge and the column pins nearest the corridor, 200 in run record 15.
+
+The 688 SRAM inputs on tied nets get none: a tie cell's diffusion is on each such net, at most 65 um from the pin, and 2 to 8 SRAM gates share the net's metal (107 nets in run record 15). The other 248 tile input pins, the column pins in the channels, have no row within reach and keep only the tile's own diode. Each diode names the pin that it serves in its property ``protects``, and the stage reports the largest distance from a diode to its pin after legalization. After the repairs, and in the eco stage after the edits, the same procedure gives a diode to each such pin that has none, such as a hold buffer on a tile output's net. ``tests/antenna/run.sh`` judges the result on the top's GDS with the tiles and SRAMs inside (the Hakone-CORR verification, section Antennas across the hierarchy).
 
 The detailed router runs up to 64 iterations. ``check_antennas`` then runs, and while it finds a net, up to three rounds of ``repair_antennas`` with ``sg13g2_antennanp`` and a new detailed route follow. The rows are filled with ``sg13g2_fill_8`` down to ``sg13g2_fill_1``. Decap cells are left out, because they break the kit's M1.b rule. The router's markers are counted from ``reports/route_drc.rpt``.
 
@@ -291,7 +299,7 @@ ECO
 
 1. It reads the route stage's parasitics. Extracting again at this point dropped the router's patches and left non-orthogonal wires at the macro pins, on which the detailed router stopped (DRT-1010).
 2. It notes every instance's master and location and every net's pins, removes the fill, routes globally and starts the incremental global route.
-3. It calls ``eco_edits``.
+3. It calls ``eco_edits``, then gives a diode to each macro input or cell input on a tile output's net that the edits left without one (see "Routing").
 4. It locks every cell that kept its master and place, legalizes the rest and unlocks them again.
 5. It removes the wires of each net whose pins changed or whose cells moved or changed, finishes the incremental global route, routes in detail, repairs antennas as the route stage does, and fills the rows.
 6. It writes ``eco.odb``, then extracts it by corner as the route stage does, so that its report shows what sign-off will read.
@@ -308,7 +316,7 @@ Views and hand-off
 
 The views stage writes each level's abstract and one Liberty model per corner from ``final.odb`` and the final SPEF of that corner. The abstract's obstructions are the level's own shapes bloated by one pitch (``write_abstract_lef -bloat_factor 1``). For the L-shaped top the writer keeps the bounding box and fills the notch with obstructions on every layer. The stage therefore cuts the notch out of each obstruction and adds the outline as a polygon on the ``OVERLAP`` layer. The level above then sees the notch free. An abstract that blocks every layer holding a shape left the global cells at the tiles' column pins without capacity, because each of them lies mostly inside a tile, and the top's global route then overflowed by 1,395 in the channels between the tiles. With the bloated shapes, and no diodes on the column bus (see "Routing"), the top routes globally without overflow. Each corner is written by an OpenROAD run that loads that corner alone, because with several corners loaded every model takes the slow clock-to-output. The constraints are read with ``set_driving_cell`` ignored, because ``write_timing_model`` would count the clock port's driver into every arc. The models carry the clock tree arcs from which the top balances its trunk.
 
-The abstract writer leaves out antenna figures. The stage therefore adds them to every signal pin of the abstract from the database: ``ANTENNAGATEAREA`` is the sum of the gate areas of the cell inputs on the pin's net, and ``ANTENNADIFFAREA`` the sum of the diffusion areas of its drivers and diodes, both taken from the kit's cell LEF. A tile input thus shows the gates behind it and the diode beside it, and a tile output its driver. A cell pin on such a net with no figure in the cell LEF stops the stage.
+The abstract writer leaves out antenna figures. The stage therefore adds them to every signal pin of the abstract from the database: ``ANTENNAGATEAREA`` is the sum of the gate areas of the cell inputs on the pin's net, and ``ANTENNADIFFAREA`` the sum of the diffusion areas of its drivers and diodes, both taken from the kit's cell LEF. A tile input thus shows the gates behind it and the diode beside it, and a tile output its driver, as if the driver were joined at the pin. A cell pin on such a net with no figure in the cell LEF stops the stage.
 
 ``make handoff`` collects what chip integration takes for each level in ``build/<level>/handoff/``.
 

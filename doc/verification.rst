@@ -150,7 +150,17 @@ Both read the files that sign-off writes, ``layout/final.v`` and ``parasitics/<k
 Antennas across the hierarchy
 -----------------------------
 
-The tile's abstract carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every signal pin (see the Hakone-CORR flow, section Views and hand-off), and each tile input has a diode beside its pin inside the tile. Sign-off's antenna check of the top therefore judges every net that ends on a tile pin, and the flow's ``check_antennas`` sees the same nets.
+Sign-off's antenna check of the top judges each net that ends on a tile pin through the tile's abstract, which carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every signal pin (see the Hakone-CORR flow, section Views and hand-off). It sees neither the wires and gates inside the tiles and SRAMs nor the layer on which a tile's driver joins its output pin: the abstract puts the driver's diffusion at the pin. The kit's antenna deck reads the GDS with the macros' insides, but it asks whether a diode or driver is on a net only once the net is formed through every metal, so a gate whose driver joins it only through a higher metal passes there.
+
+``tests/antenna/run.sh`` therefore runs the kit's antenna deck under a stricter reading on a level's final GDS, tiles and SRAMs included:
+
+.. code-block:: sh
+
+   tests/antenna/run.sh --level hakone_corr [--gds FILE] [--odb FILE] [--out DIR] [--threads N]
+
+It reads the deck where the kit keeps it and writes a changed copy under its output folder (``build/antenna/LEVEL`` by default) at run time. In the copy each layer's ratio counts only while no diffusion of more than 0.16 um2, a diode's or a driver's, is joined to the gate through that layer and the ones below it, and the deck's diode flag for the whole net is cleared. Every gate is thus held to the ratios without a diode, cumulative from Metal1 (200 for metal, 20 for vias), on each layer as the net stands when that layer is made. The script fails on any marker of any of the deck's rules and names the cell under each marker from the level's final database, with the cumulative ratio. It also fails when the kit's deck no longer holds the lines that it changes, when KLayout stops or runs for more than two hours, and when the report is missing or holds a marker that it cannot read. ``make signoff`` runs it on both levels.
+
+The case ``antenna_driver_above`` of ``tests/cases/run.sh`` shows it failing on a bad input that the kit's own deck passes (see "Bad-input cases"). Run record 15 shows it failing on the top of release 1.2, rebuilt from its commit, and passing on the top after the flow's diodes at the macro edges (see the Hakone-CORR flow, section Routing).
 
 Cell accounting
 ---------------
@@ -344,6 +354,10 @@ Bad-input cases
      - register-port reset placement
      - a copy of the RTL in which ``u_reg_core.u_req_sync`` is cleared by the reset of ``u_rst_reg_core`` that is asserted at once
      - enables change at clk edges
+   * - ``antenna_driver_above``
+     - antenna check under the strict reading
+     - two of the kit's inverters, the load's input on a Metal3 strip of 65 um2 (a ratio of about 270) and the driver joined to it only through Metal4, written by ``tests/antenna/sample.py``; the original joins the driver on Metal2
+     - no marker of any antenna rule
 
 Because the four tiles share one netlist, the delay cells of ``clock_late_tiles`` move both ends of every column path alike. ``flat_late_tile2`` therefore puts them on one tile only. The timing scripts run in ``func`` at the slow and fast corners, two ``sta`` runs at a time, and a full run takes about 10 minutes. The script prints one line per case with ``fails as expected``, ``MISSED``, ``not shown`` (the item fails on the original too) or ``not built``, and it exits with 1 unless every case fails as expected.
 

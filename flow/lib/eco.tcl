@@ -1,6 +1,7 @@
 # ECO stage
 
 source flow/lib/load.tcl
+source flow/lib/diodes.tcl
 load_stage route
 cut_scan_enable_paths
 set reports $out/reports
@@ -56,6 +57,13 @@ if {[info procs eco_edits] eq ""} {
   global_route -start_incremental
   set eco_start [llength [$db_block getInsts]]
   eco_edits
+
+  # diodes for the macro pins and cells that the edits added
+  set macro_diodes [protect_macro_nets eco_diode]
+  if {[dict get $macro_diodes added] > 0} {
+    global_connect
+  }
+  puts "eco: macro edge diodes $macro_diodes"
 
   # Legalize the new and resized cells around the others, which stay locked.
   set locked {}

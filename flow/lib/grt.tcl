@@ -1,6 +1,7 @@
 # Global route stage
 
 source flow/lib/load.tcl
+source flow/lib/diodes.tcl
 load_stage cts
 cut_scan_enable_paths
 set reports $out/reports
@@ -10,12 +11,8 @@ set reports $out/reports
 # and its router cannot see the gates behind the pin.
 set diodes 0
 if {$protect_inputs} {
-  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set boxes [row_boxes]
   set db_block [ord::get_db_block]
-  set row_boxes [lmap row [$db_block getRows] {
-    set box [$row getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }]
   foreach bterm [$db_block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
       continue
@@ -23,29 +20,22 @@ if {$protect_inputs} {
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-    # nearest row to the pin
-    set best {}
-    set best_distance inf
-    foreach box $row_boxes {
-      lassign $box row_low row_y row_high row_top
-      set row_x [expr {min(max($x, $row_low), $row_high - [dbu 1.0])}]
-      set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [list $row_x $row_y]
-      }
-    }
-    set diode [odb::dbInst_create $db_block $diode_master "input_diode_$diodes"]
-    $diode setLocation {*}$best
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$bterm getNet]
+    add_diode "input_diode_$diodes" {*}[lindex [nearest_row_point $boxes $x $y] 0] [$bterm getNet]
     incr diodes
   }
   global_connect
   detailed_placement
   puts "grt: $diodes diodes beside the input pins"
 }
+
+# Diodes beside the SRAM inputs and the cells that a hardened level drives
+# (flow/lib/diodes.tcl), placed before routing so that the repairs see them.
+set macro_diodes [protect_macro_nets macro_diode]
+if {[dict get $macro_diodes added] > 0} {
+  global_connect
+  detailed_placement
+}
+puts "grt: macro edge diodes $macro_diodes"
 
 # Hold back part of each layer's tracks for the detailed router.
 foreach {layer adjustment} $route_adjustments {
@@ -71,11 +61,18 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+# diodes for the cells that the repairs put on nets from a hardened level
+set repair_diodes [protect_macro_nets repair_diode]
+if {[dict get $repair_diodes added] > 0} {
+  global_connect
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+puts "grt: diodes after the repairs $repair_diodes"
 check_placement -verbose
 
 estimate_parasitics -global_routing
-report_stage grt [list "input_diodes $diodes"]
+report_stage grt [list "input_diodes $diodes" {*}[lmap {key value} $macro_diodes {list diodes_$key $value}] \
+  "repair_diodes [dict get $repair_diodes added]" "macro_diode_reach_um [macro_diode_reach]"]
 write_db $out/grt.odb
 puts "grt: $design written to $out/grt.odb"

@@ -492,6 +492,34 @@ reset_edges_cases() {
 
 reset_edges_cases
 
+# antenna check under the strict reading
+
+# Two small layouts of the kit's inverters, each with a Metal3 strip on the
+# load's input: in the original the driver joins the net on Metal2, in the
+# bad one only through Metal4, which the kit's own deck does not tell apart.
+antenna_cases() {
+  local dir=$out/antenna item="no marker of any antenna rule" status
+  mkdir -p $dir
+  note "writing $dir/joined_low.gds and $dir/joined_above.gds"
+  if ! ${PYTHON_EXE:-python3} tests/antenna/sample.py $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $dir \
+      > $dir/sample.log 2>&1; then
+    report antenna_driver_above "$item" "not built"
+    return
+  fi
+  tests/antenna/run.sh --level joined_low --gds $dir/joined_low.gds --out $dir/joined_low > $dir/joined_low.log 2>&1
+  status=FAIL
+  grep -qx "ANTENNA PASS joined_low: no marker of any antenna rule" $dir/joined_low.log && status=PASS
+  tests/antenna/run.sh --level joined_above --gds $dir/joined_above.gds --out $dir/joined_above > $dir/joined_above.log 2>&1
+  grep -E '^antenna: Ant|^ANTENNA' $dir/joined_above.log | head -n 3 | sed 's/^/    /'
+  if grep -q '^ANTENNA FAIL [0-9]* markers' $dir/joined_above.log; then
+    judge antenna_driver_above "$item" "$item|$status" "$item|FAIL"
+  else
+    judge antenna_driver_above "$item" "$item|$status" "$item|PASS"
+  fi
+}
+
+antenna_cases
+
 # print the results
 echo
 printf '%-28s %-32s %s\n' Case "Item that must fail" Result

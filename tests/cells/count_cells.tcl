@@ -27,7 +27,7 @@ set classes {
   reset_tree     "reset tree (reset_tree_*)"                {buffer}
   scan_enable    "scan enable tree (scan_enable_tree_*)"    {buffer}
   spares         "spare cells (spare_*)"                    {*}
-  pin_diodes     "pin diodes (input_diode_*, block_diode_*)" {antenna}
+  pin_diodes     "pin diodes (input_, block_, macro_, repair_, eco_diode_*)" {antenna}
   antenna_repair "antenna repair diodes (ANTENNA_*)"        {antenna}
   fill           "fill cells"                               {fill}
   tap            "tap and end cells"                        {tap}
@@ -53,7 +53,7 @@ set name_rules {
   {^clkload[0-9]+$}                                            clock_tree
   {^reset_tree_[0-9]+_([0-9]+_[0-9]+|root)$}                   reset_tree
   {^scan_enable_tree_[0-9]+_[0-9]+$}                          scan_enable
-  {^(input|block)_diode_[0-9]+$}                               pin_diodes
+  {^(input|block|macro|repair|eco)_diode_[0-9]+$}              pin_diodes
   {^ANTENNA_}                                                  antenna_repair
   {^FILLER_}                                                   fill
   {^(TAP|PHY)_}                                                tap
