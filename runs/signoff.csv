@@ -15,16 +15,16 @@ corr_tile,timed_endpoints,10804
 corr_tile,wire_length_um,687478
 hakone_corr,bench_fold_cycles,146
 hakone_corr,bench_products_per_cycle,64
-hakone_corr,cell_area_um2,781834
+hakone_corr,cell_area_um2,784739
 hakone_corr,core_area_um2,4.2099e+06
 hakone_corr,die_area_um2,4.21228e+06
-hakone_corr,excepted_endpoints,3184
+hakone_corr,excepted_endpoints,3192
 hakone_corr,exceptions,16
-hakone_corr,hold_slack_ns,0.051067
+hakone_corr,hold_slack_ns,0.051019
 hakone_corr,max_delays_ns,7.142
 hakone_corr,period_ns,7.142
-hakone_corr,power_mw,116.161
-hakone_corr,setup_slack_ns,0.252297
+hakone_corr,power_mw,116.203
+hakone_corr,setup_slack_ns,0.092653
 hakone_corr,synth_cells,31203
-hakone_corr,timed_endpoints,30622
-hakone_corr,wire_length_um,2.26479e+06
+hakone_corr,timed_endpoints,30626
+hakone_corr,wire_length_um,2.26791e+06

@@ -41,7 +41,7 @@ while [ $# -gt 0 ]; do
 done
 gds=${gds:-build/$level/final.gds}
 odb=${odb:-build/$level/final.odb}
-out=${out:-build/antenna/$level}
+out=$(realpath -m "${out:-build/antenna/$level}")
 
 fail() {
   echo "ANTENNA FAIL $*"

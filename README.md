@@ -37,6 +37,15 @@ Every figure comes from run record 14 (`runs/14_rtl_repairs.rst`), built at `THR
 
 `EQ_TAPS` is 2, the nearest to the planned cell counts at both levels (`runs/01_first_synthesis.rst`).
 
+## State at the antenna change (commit after 1dfdb30)
+
+The figures in the tables above are those of run record 14 (release 1.2). Since then the top's flow puts antenna diodes at the macro edges (commit 1dfdb30, the Hakone-CORR flow, section Routing), and the project's own antenna check under the strict reading (`tests/antenna/run.sh`) runs on each level's GDS. What was run on the new layout, built at `THREADS=4` in the working copy of 1dfdb30:
+
+- `tests/antenna/run.sh` on the top's final GDS, tiles and SRAMs included: no marker (`runs/excerpts/antenna_15.txt`). On the release 1.2 top, rebuilt from its commit with its release figures, it found 43 markers at four places, the worst 460.2 against 200 on Metal3.
+- `make THREADS=4 signoff`: SIGNOFF PASS with `--record` for `corr_tile` (28 checks) and `hakone_corr` (30 checks); `runs/signoff.csv` holds the new top figures: setup +0.093 ns, hold +0.051 ns, 784,739 um2 of cells, 116.2 mW. The floorplan check, scan shift (12 chains), four-state check, register-port reset placement, flat timing and clock targets passed.
+- Open: in that `make signoff` the antenna check failed on both levels without judging, because KLayout took the relative report path from the GDS's folder and could not write the report. The script now makes the path absolute; it has not been rerun inside `make signoff`. The top's pass above was a run of the same script with an absolute `--out` on the same GDS.
+- Open: `tests/cases/run.sh` (30 cases with the new `antenna_driver_above`) was not run on this build; the new case alone failed as intended. Run record 15, the documents' figures, a release tag and `signoff run --release` on this layout are not done.
+
 ## What is closed and what is open
 
 Closed at this commit:
