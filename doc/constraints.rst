@@ -162,4 +162,4 @@ The tile's flow must repair hold at the fast corner on ``col_in``. Expect about 
 Checks
 ------
 
-``signoff run --early`` reads these files in every mode and corner and judges the budgets, the exceptions and that every endpoint is constrained. Both levels pass it on synthesized netlists. It cannot tell whether an exception matches a path while the scan chains are unstitched, and at the top level it needs a Liberty view of the tile to judge paths through the tile. Slack, clock skew at the port registers and the crossings' structure are judged only in a whole run on the routed layout (run record 14 for both levels).
+``signoff run --early`` reads these files in every mode and corner and judges the budgets, the exceptions and that every endpoint is constrained. Both levels pass it on synthesized netlists. It cannot tell whether an exception matches a path while the scan chains are unstitched, and at the top level it needs a Liberty view of the tile to judge paths through the tile. Slack, clock skew at the port registers and the crossings' structure are judged only in a whole run on the routed layout (run record 15 for both levels).

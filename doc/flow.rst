@@ -277,11 +277,11 @@ A long top-level wire that ends on a tile input charges the gates behind the pin
 
 Those figures are not the whole truth for the kit's antenna rules read strictly, where a driver or diode protects a gate only on the layers from the one that joins them upward. The abstract puts a tile driver's diffusion at the output pin, although inside the tile the driver may reach the pin only through a higher metal. The tile's own diode may also join its input pin only through a higher metal: the legalizer put the diode of ``row_in[3]`` 25 um from its pin, beside the port buffer ``input101``, and the tile's router joined it through Metal4. An SRAM's pins carry no figure for the wire inside the SRAM. The top's grt stage therefore adds diodes of its own, by ``protect_macro_nets`` in ``flow/lib/diodes.tcl``, before the first global route so that the repairs see their load:
 
-- beside each cell input that a tile output drives, at the cell's place, 152 in the build of commit 1dfdb30;
-- beside each SRAM input whose net no tie cell drives, on the nearest row clear of the hard blockage of the SRAM's halo, 24 to 25 um from the pin, 248 in the build of commit 1dfdb30;
-- beside each tile input pin that has a free row within 30 um, on that row: the pins on the tile's north edge and the column pins nearest the corridor, 200 in the build of commit 1dfdb30.
+- beside each cell input that a tile output drives, at the cell's place, 152 in run record 15, 2.7 to 15.3 um from the pin after legalization;
+- beside each SRAM input whose net no tie cell drives, on the nearest row clear of the hard blockage of the SRAM's halo, 248 in run record 15, 23.9 to 54.9 um from the pin after legalization (median 26.0 um);
+- beside each tile input pin that has a free row within 30 um, on that row: the pins on the tile's north edge and the column pins nearest the corridor, 200 in run record 15, 4.3 to 58.1 um from the pin after legalization (median 4.3 um).
 
-The 688 SRAM inputs on tied nets get none: a tie cell's diffusion is on each such net, at most 65 um from the pin, and 2 to 8 SRAM gates share the net's metal (107 nets in the build of commit 1dfdb30). The other 248 tile input pins, the column pins in the channels, have no row within reach and keep only the tile's own diode. Each diode names the pin that it serves in its property ``protects``, and the stage reports the largest distance from a diode to its pin after legalization. After the repairs, and in the eco stage after the edits, the same procedure gives a diode to each such pin that has none, such as a hold buffer on a tile output's net. ``tests/antenna/run.sh`` judges the result on the top's GDS with the tiles and SRAMs inside (the Hakone-CORR verification, section Antennas across the hierarchy).
+The 688 SRAM inputs on tied nets get none: a tie cell's diffusion is on each such net, at most 65 um from the pin, and 2 to 8 SRAM gates share the net's metal (107 nets in run record 15). The other 248 tile input pins, the column pins in the channels, have no row within reach and keep only the tile's own diode. Each diode names the pin that it serves in its property ``protects``, and the stage reports the largest distance from a diode to its pin after legalization (``macro_diode_reach_um``, 58.1 um in run record 15). Legalization can move a diode beyond the 30 um at which it was put in; the strict antenna check on the GDS, and not that distance, judges whether it protects its pin. After the repairs, and in the eco stage after the edits, the same procedure gives a diode to each such pin that has none, such as a hold buffer on a tile output's net. ``tests/antenna/run.sh`` judges the result on the top's GDS with the tiles and SRAMs inside (the Hakone-CORR verification, section Antennas across the hierarchy).
 
 The detailed router runs up to 64 iterations. ``check_antennas`` then runs, and while it finds a net, up to three rounds of ``repair_antennas`` with ``sg13g2_antennanp`` and a new detailed route follow. The rows are filled with ``sg13g2_fill_8`` down to ``sg13g2_fill_1``. Decap cells are left out, because they break the kit's M1.b rule. The router's markers are counted from ``reports/route_drc.rpt``.
 

@@ -3,7 +3,7 @@ Hakone-CORR integration
 
 Hakone-CORR is one hard macro, ``hakone_corr``, on IHP SG13G2. It takes a sample of each of 16 elements on ``smp_data`` in every cycle of the 140 MHz core clock ``clk``, correlates them in four tiles and sends integrated visibilities as frames on the ``ro_*`` readout port. The dump strobe ``tim_*`` comes from the instrument timing block, and the macro is controlled through a register port on its own 20 MHz clock ``reg_clk``. Its outline is an L, and the chip's readout-and-housekeeping block fills the notch. What is seen at the ports and in the registers is given in the Hakone-CORR interface.
 
-Figures that depend on the layout come from the signed-off build of run record 14 (release 1.2), unless a figure names another run.
+Figures that depend on the layout come from the signed-off build of run record 15 (release 1.3), unless a figure names another run.
 
 Outline and placement
 ---------------------
@@ -154,42 +154,42 @@ Clocks
 Core clock
 ~~~~~~~~~~
 
-``clk`` enters at the north pin. A trunk runs from there to a hub in each of seven regions of the top level (two in the arm, the channel between the visibility banks, and one corridor segment above each tile) and, as a balanced H along the corridor, to the clock pins of the four tiles. Each region's registers have their own tree, and every group is padded to one arrival, with each tile pin early by the tile's own insertion delay. The SRAM clock pins lead the mean register arrival, by 0.05 to 0.27 ns at the slow corner in run record 14, to help their read paths.
+``clk`` enters at the north pin. A trunk runs from there to a hub in each of seven regions of the top level (two in the arm, the channel between the visibility banks, and one corridor segment above each tile) and, as a balanced H along the corridor, to the clock pins of the four tiles. Each region's registers have their own tree, and every group is padded to one arrival, with each tile pin early by the tile's own insertion delay. The SRAM clock pins lead the mean register arrival, by 0.08 to 0.27 ns at the slow corner in run record 15, to help their read paths.
 
 .. list-table::
    :header-rows: 1
 
-   * - Sinks, run record 14
+   * - Sinks, run record 15
      - Count
      - Slow
      - Typical
      - Fast
    * - top-level registers
      - 6,507
-     - 2.531 to 2.955 ns
-     - 1.607 to 1.879 ns
-     - 1.102 to 1.294 ns
+     - 2.546 to 2.958 ns
+     - 1.619 to 1.883 ns
+     - 1.111 to 1.297 ns
    * - tile registers
      - 4 x 1,762
-     - 2.591 to 2.911 ns
-     - 1.660 to 1.861 ns
-     - 1.149 to 1.280 ns
+     - 2.647 to 2.933 ns
+     - 1.698 to 1.881 ns
+     - 1.174 to 1.298 ns
    * - SRAM clock pins
      - 4
-     - 2.529 to 2.746 ns
-     - 1.584 to 1.713 ns
-     - 1.069 to 1.153 ns
+     - 2.537 to 2.731 ns
+     - 1.595 to 1.707 ns
+     - 1.080 to 1.152 ns
 
-The skew across the macro, tiles included, was 0.424 ns at the slow corner, 0.272 ns at the typical one and 0.191 ns at the fast one (``runs/excerpts/checks_14.txt``), against a target of 0.6 ns. The Liberty model of each corner carries the macro's clock tree arcs from an OpenROAD run of that corner alone.
+The skew across the macro, tiles included, was 0.413 ns at the slow corner, 0.264 ns at the typical one and 0.186 ns at the fast one (``runs/excerpts/checks_15.txt``), against a target of 0.6 ns. The Liberty model of each corner carries the macro's clock tree arcs from an OpenROAD run of that corner alone.
 
 Because the port budgets count from the mean register arrival inside the macro, your tree must reach the ``clk`` pin earlier than the registers that face the macro, by the macro's mean insertion delay at each corner. Give your tree builder the clock tree arcs of the Liberty model as the pin's insertion delay, or set the pin's latency by hand from them. If you balance the pin with your own registers instead, each input gains about 2.8 ns of setup margin at the slow corner and loses as much hold margin against its minimum delay of 0, and each output loses about 2.8 ns of its budget.
 
-Sign-off of run record 14 measured the mean arrival at the ``clk`` registers as 2.799 ns at the slow corner, 1.777 ns at the typical one and 1.215 ns at the fast one. Every port register lies within 0.5 ns of the mean arrival (port skew 0.143 ns at the slow corner), as sign-off's port skew check requires. Sign-off times each port path with the real arrival, so the budgets above hold.
+Sign-off of run record 15 measured the mean arrival at the ``clk`` registers as 2.806 ns at the slow corner, 1.783 ns at the typical one and 1.220 ns at the fast one. Every port register lies within 0.5 ns of the mean arrival (port skew 0.131 ns at the slow corner), as sign-off's port skew check requires. Sign-off times each port path with the real arrival, so the budgets above hold.
 
 Register-port clock
 ~~~~~~~~~~~~~~~~~~~
 
-``reg_clk`` runs at 20 MHz with no fixed phase to ``clk``. It clocks only the register-port front end, which holds the address, write flag and data of each request. Its mean insertion delay in sign-off of run record 14 was 0.707 ns at the slow corner, 0.445 ns at the typical one and 0.301 ns at the fast one, and its port registers lie within 0.38 ns of that mean (sign-off's limit for ``reg_clk`` is 1.5 ns). Your register master can clock its side of the port from any tree, because the port's budgets of 25 ns are wide. You can stop ``reg_clk`` while no access is open (``reg_req`` and ``reg_ack`` at 0). The core runs on.
+``reg_clk`` runs at 20 MHz with no fixed phase to ``clk``. It clocks only the register-port front end, which holds the address, write flag and data of each request. Its mean insertion delay in sign-off of run record 15 was 0.715 ns at the slow corner, 0.452 ns at the typical one and 0.306 ns at the fast one, and its port registers lie within 0.36 ns of that mean (sign-off's limit for ``reg_clk`` is 1.5 ns). Your register master can clock its side of the port from any tree, because the port's budgets of 25 ns are wide. You can stop ``reg_clk`` while no access is open (``reg_req`` and ``reg_ack`` at 0). The core runs on.
 
 The only crossings between the two clocks are inside the macro, and you do not need to relate the clocks in any way.
 
@@ -243,7 +243,7 @@ The macro has full scan in both clock domains, with twelve chains. Clock gates a
    * - Chains
      - Clock
      - Part
-     - Flip-flops in each, run record 14
+     - Flip-flops in each, run record 15
    * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - ``clk``
      - ``u_tile0``, ``u_tile1``, ``u_tile2``, ``u_tile3``
@@ -266,14 +266,14 @@ Shift the chains as follows.
 3. Set ``scan_en`` to 1. Every clock gate opens, and the SRAM wrappers hold the memory enable ``A_MEN`` low, so the memories keep their contents and take no writes.
 4. Run ``clk`` and ``reg_clk`` at 25 MHz. A full load of the longest chain takes 2,169 cycles, or 86.8 us.
 
-The scan shift simulation (``tests/scan/run.sh``) passed all twelve chains of the final netlists of run record 14, with both clocks at 25 MHz and in phase. It has no delays, so it judges the chain order and not the timing. Capture cycles (``test_mode`` at 1, ``scan_en`` at 0) are not timed as a mode of their own, and no test patterns or fault coverage have been produced.
+The scan shift simulation (``tests/scan/run.sh``) passed all twelve chains of the final netlists of run record 15, with both clocks at 25 MHz and in phase. It has no delays, so it judges the chain order and not the timing. Capture cycles (``test_mode`` at 1, ``scan_en`` at 0) are not timed as a mode of their own, and no test patterns or fault coverage have been produced.
 
 Power
 -----
 
 The macro has one supply pair, ``VDD`` and ``VSS``, and its supply pins are its TopMetal2 straps. The straps run horizontally over the whole L, 2.2 um wide, with one pair every 37.8 um, the first 13.6 um above the south edge. Straps below the notch run the full width of the macro, and straps beside the notch end at its west edge. Under them, upright TopMetal1 straps join the tiles' Metal5 supply pins and the SRAMs' Metal5 straps, and the SRAMs' ``VDDARRAY!`` is tied to ``VDD``.
 
-Continue your TopMetal2 straps onto the macro's at the same heights, on the west edge, on the east edge below the notch and on the notch's west edge, and feed every one of them. Sign-off judged the static drop with each TopMetal2 pin shape held at the supply (101 shapes of ``VDD`` and 102 of ``VSS`` in run record 14), so a strap that you leave unfed raises the drop above the figures below.
+Continue your TopMetal2 straps onto the macro's at the same heights, on the west edge, on the east edge below the notch and on the notch's west edge, and feed every one of them. Sign-off judged the static drop with each TopMetal2 pin shape held at the supply (101 shapes of ``VDD`` and 102 of ``VSS`` in run record 15), so a strap that you leave unfed raises the drop above the figures below.
 
 Of the 3% static drop allowed per rail, 1.5% is the macro's, from its TopMetal2 pins to its cells, and the rest is yours, from the bumps or pads to those pins. The macro's drop is the sum of two levels.
 
@@ -285,15 +285,15 @@ Of the 3% static drop allowed per rail, 1.5% is the macro's, from its TopMetal2 
      - Run
    * - top-level grid
      - 0.124%
-     - run record 14
+     - run record 15
    * - tile grid
      - 0.081%
-     - run record 14
+     - run record 15
    * - macro, sum
      - 0.205%
      -
 
-Sign-off holds each level to 1.5% on its own, so the macro's share is met by this sum and not by a limit of its own. No dynamic drop has been analysed. The macro drew 116.2 mW in the testbench's sustained workload, tiles and SRAMs included (sign-off of run record 14).
+Sign-off holds each level to 1.5% on its own, so the macro's share is met by this sum and not by a limit of its own. No dynamic drop has been analysed. The macro drew 116.2 mW in the testbench's sustained workload, tiles and SRAMs included (sign-off of run record 15).
 
 Memories
 --------
@@ -324,14 +324,14 @@ Both levels carry groups of spare cells, so that a change after tape-out can be 
 Sign-off status
 ---------------
 
-The macro and its tile are signed off in release 1.2. The whole sign-off runs of run record 14 gave SIGNOFF PASS for both levels (``runs/excerpts/signoff_hakone_corr_8.txt`` and ``runs/excerpts/signoff_corr_tile_7.txt``). Setup at the slow corner was +0.252 ns in ``func`` and hold at the fast corner +0.051 ns, DRC found no violation, LVS matched, and the antenna, clock slew and port skew checks passed.
+The macro and its tile are signed off in release 1.3. The whole sign-off runs of run record 15 gave SIGNOFF PASS for both levels (``runs/excerpts/signoff_hakone_corr_9.txt`` and ``runs/excerpts/signoff_corr_tile_8.txt``). Setup at the slow corner was +0.093 ns in ``func`` and hold at the fast corner +0.051 ns, DRC found no violation, LVS matched, and the antenna, clock slew and port skew checks passed.
 
 Some checks were not made by sign-off at all, and your chip-level checks must cover them.
 
 - Density. DRC ran without the density rules, so fill and density over the L are left to the chip.
 - SRAM interiors. DRC and LVS treat the four SRAMs as black boxes and take the kit's layouts as they are. The tiles' interiors were checked at the tile's own level and passed.
 - Glitch power. The power figure comes from the activity of a simulation without cell delays, so glitches are left out.
-- Antennas inside the tiles. The tile's abstract carries the gate and diffusion areas of every pin, so sign-off judges every net into a tile, but the kit's deck was run on each level's own layout.
+- Antennas across the hierarchy. The tile's abstract carries the gate and diffusion areas of every pin, so sign-off judges every net into a tile through the abstract, and the kit's deck in sign-off runs on each level's own layout. The project's own check (``tests/antenna/run.sh``) runs the kit's antenna deck under a stricter reading, in which a driver or diode counts only from the metal that joins it, on the macro's merged GDS with the tiles and SRAMs inside, and found no marker in run record 15. The SRAMs' insides are those of the kit's layouts. The macro's own abstract carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every signal pin, written the same way, and the flow gives its input ports no diode beyond those that antenna repair adds, so your router judges and repairs your nets into the macro by those figures. The abstract puts an output's driver diffusion at the pin, although inside the macro the driver may join the pin only through a higher metal: give each gate of yours that a macro output drives a diode, as the macro does for the tile outputs, or run the strict reading on your merged GDS.
 - Scan enable switching. ``scan_en`` is held by case analysis in both modes, and the delay of its buffer tree is not reported. Leave a whole shift period (40 ns) between each change of ``scan_en`` and the next clock edge.
 - Equivalence with scan on. The netlists were compared with the RTL only with ``scan_en`` and ``test_mode`` at 0.
 - Current density. Sign-off computes the static drop but does not judge the current density in the grid's straps and vias.
@@ -351,10 +351,10 @@ Two results are delivered beside the views.
      - File
      - Figures
    * - flat timing between neighbouring tiles
-     - ``runs/excerpts/checks_14.txt``, run record 14
-     - column paths between tiles in ``func``, setup +2.149 ns at the slow corner and hold +0.875 ns at the fast corner. Every path between the top level and a tile met in both modes, the worst setup +1.061 ns (into ``u_tile3``, ``shift``, slow) and the worst hold +0.104 ns (out of ``u_tile3``, fast).
+     - ``runs/excerpts/checks_15.txt``, run record 15
+     - column paths between tiles in ``func``, setup +2.159 ns at the slow corner and hold +0.881 ns at the fast corner. Every path between the top level and a tile met in both modes, the worst setup +1.262 ns (into ``u_tile3``, ``func``, slow) and the worst hold +0.129 ns (out of ``u_tile1``, fast).
    * - pin alignment of the tile's column pins
-     - ``runs/excerpts/floorplan_scan_14.txt``, run record 14
+     - ``runs/excerpts/floorplan_scan_15.txt``, run record 15
      - 66 pairs of ``col_in`` and ``col_out`` pins at identical offsets on the tile's west and east edges, the four tiles in R0, channels of 19.20 um
 
 The flat timing was read from the top's and the tile's netlists with their own parasitics, with propagated clocks, in both modes at the slow and fast corners.

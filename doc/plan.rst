@@ -423,7 +423,7 @@ Clocking
 
 The tile's port budgets carry the full 0.6 ns of skew (see "Port budgets of the tile").
 
-Each level builds its tree in its ``clock.tcl``. The top's tree is built by region (the Hakone-CORR flow, section Clock trees). In run record 14 (release 1.2) the insertion delay was at most 2.955 ns and the skew across the macro 0.424 ns at the slow corner.
+Each level builds its tree in its ``clock.tcl``. The top's tree is built by region (the Hakone-CORR flow, section Clock trees). In run record 15 (release 1.3) the insertion delay was at most 2.958 ns and the skew across the macro 0.413 ns at the slow corner.
 
 The tile
 --------

@@ -160,7 +160,7 @@ Sign-off's antenna check of the top judges each net that ends on a tile pin thro
 
 It reads the deck where the kit keeps it and writes a changed copy under its output folder (``build/antenna/LEVEL`` by default) at run time. In the copy each layer's ratio counts only while no diffusion of more than 0.16 um2, a diode's or a driver's, is joined to the gate through that layer and the ones below it, and the deck's diode flag for the whole net is cleared. Every gate is thus held to the ratios without a diode, cumulative from Metal1 (200 for metal, 20 for vias), on each layer as the net stands when that layer is made. The script fails on any marker of any of the deck's rules and names the cell under each marker from the level's final database, with the cumulative ratio. It also fails when the kit's deck no longer holds the lines that it changes, when KLayout stops or runs for more than two hours, and when the report is missing or holds a marker that it cannot read. ``make signoff`` runs it on both levels.
 
-The case ``antenna_driver_above`` of ``tests/cases/run.sh`` shows it failing on a bad input that the kit's own deck passes (see "Bad-input cases"). ``runs/excerpts/antenna_15.txt`` shows it failing on the top of release 1.2, rebuilt from its commit, and passing on the top after the flow's diodes at the macro edges (see the Hakone-CORR flow, section Routing).
+The case ``antenna_driver_above`` of ``tests/cases/run.sh`` shows it failing on a bad input that the kit's own deck passes (see "Bad-input cases"). ``runs/excerpts/antenna_15.txt`` shows it failing on the top of release 1.2, rebuilt from its commit, and passing on the top after the flow's diodes at the macro edges (see the Hakone-CORR flow, section Routing). In ``make signoff`` of run record 15 it passed on both levels (``runs/excerpts/floorplan_scan_15.txt``).
 
 Cell accounting
 ---------------
@@ -245,7 +245,7 @@ The utilization item is a starting figure. On a placed or final database you sho
 Bad-input cases
 ---------------
 
-``tests/cases/run.sh`` shows that each of the project's own checks fails on a bad input. You run it from the repository's root without arguments. It writes every bad input under ``build/cases`` from the floorplan databases, the tile's placed database, the final netlists and the sign-off netlists and parasitics, and it leaves the originals as they are. Every check also runs once on the original input, and a case counts only if its item passes there and fails on the bad input. On the outputs of run record 14 all 29 cases failed as intended (``runs/excerpts/cases_14.txt``).
+``tests/cases/run.sh`` shows that each of the project's own checks fails on a bad input. You run it from the repository's root without arguments. It writes every bad input under ``build/cases`` from the floorplan databases, the tile's placed database, the final netlists and the sign-off netlists and parasitics, and it leaves the originals as they are. Every check also runs once on the original input, and a case counts only if its item passes there and fails on the bad input. On the outputs of run record 15 all 26 cases failed as intended, on each of the 30 items that they must fail (``runs/excerpts/cases_15.txt``). The table lists each case once, with its items.
 
 .. list-table::
    :header-rows: 1

@@ -637,7 +637,67 @@ Every run below is timed with 5% OCV and 0.21 ns of setup uncertainty. Setup is 
      - 0
      - 781,834
      - excerpts/release_hakone_corr_1_2.txt
+   * - release 1.2 rebuilt from 40797d8, strict antenna check on the GDS
+     - hakone_corr
+     - final, antenna check FAIL (43 markers)
+     - +0.252
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 781,834
+     - 15_macro_edge_antennas
+   * - commit 1dfdb30 flow, 600 diodes at the macro edges
+     - hakone_corr
+     - grt
+     - +0.003
+     - 0
+     - +0.050
+     - 0
+     - not run
+     - 781,640
+     - 15_macro_edge_antennas
+   * - the same
+     - hakone_corr
+     - route
+     - +0.093
+     - 0
+     - -0.000
+     - 0
+     - 0
+     - 782,533
+     - 15_macro_edge_antennas
+   * - the same
+     - hakone_corr
+     - eco, 2 clock leaves split, antenna check PASS
+     - +0.093
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 784,739
+     - 15_macro_edge_antennas
+   * - whole sign-off run with ``--record``, diodes at the macro edges
+     - corr_tile
+     - SIGNOFF PASS
+     - +0.187
+     - 
+     - +0.058
+     - 0
+     - 0
+     - 295,705
+     - excerpts/signoff_corr_tile_8.txt
+   * - whole sign-off run with ``--record``, diodes at the macro edges
+     - hakone_corr
+     - SIGNOFF PASS
+     - +0.093
+     - 
+     - +0.051
+     - 0
+     - 0
+     - 784,739
+     - excerpts/signoff_hakone_corr_9.txt
 
-The image stage draws the placed levels (``make images``) and the routed ones (``make images-routed``). The pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``. The routed tile of run record 10 is ``corr_tile_final.png``. The routed tops of run records 08, 09, 10, 11, 12, 13 and 14 are ``hakone_corr_final_1.png``, ``hakone_corr_final_2.png``, ``hakone_corr_final.png``, ``hakone_corr_final_11.png``, ``hakone_corr_final_12.png``, ``hakone_corr_final_13.png`` and ``hakone_corr_final_14.png``, and the routed tile of run records 12, 13 and 14 (the same layout) is ``corr_tile_final_12.png``. ``hakone_corr_final_small.png`` is the last top at 600 pixels for the README. The pictures are the image stage's 1,000-pixel PNG files, reduced in size and colours with ImageMagick. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
+The image stage draws the placed levels (``make images``) and the routed ones (``make images-routed``). The pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``. The routed tile of run record 10 is ``corr_tile_final.png``. The routed tops of run records 08, 09, 10, 11, 12, 13, 14 and 15 are ``hakone_corr_final_1.png``, ``hakone_corr_final_2.png``, ``hakone_corr_final.png``, ``hakone_corr_final_11.png``, ``hakone_corr_final_12.png``, ``hakone_corr_final_13.png``, ``hakone_corr_final_14.png`` and ``hakone_corr_final_15.png``, and the routed tile of run records 12 to 15 (the same layout) is ``corr_tile_final_12.png``. ``hakone_corr_final_small.png`` is the last top at 600 pixels for the README. The pictures are the image stage's 1,000-pixel PNG files, reduced in size and colours with ImageMagick. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 
 At commit 350a561 the top's worst paths run inside the column equalizers, from the sample window through the tap products, sum and rounding into the result register that drives ``u_tile0``'s column input. They carry a chain of six ``rebuffer`` cells of the resizer's on a side branch (about 0.6 ns), which the route stage's repair must remove. The tile's worst paths are the same equalizer stage inside the tile, at +0.23 ns.

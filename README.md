@@ -2,72 +2,70 @@
 
 Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It correlates 8 row elements against 8 column elements (4-bit I and Q samples at 140 MHz), equalizes each element with a 2-tap complex FIR in three pipeline stages, forms 64 complex cross-products every cycle in four identical tiles, corrects each 1,024-cycle dump by a per-baseline calibration coefficient, integrates it into 32-bit words of two ping-pong SRAM banks, updates the calibration after every noise-on/noise-off pair, and sends each integration as a 258-word frame on a valid/ready readout port. It is built as a hard macro on IHP SG13G2. The tile `corr_tile` is hardened once and placed four times in the L-shaped top level `hakone_corr` with four SRAMs.
 
-![hakone_corr routed, run record 14](runs/hakone_corr_final_small.png)
+![hakone_corr routed, run record 15](runs/hakone_corr_final_small.png)
 
-Both levels are **signed off** in release 1.2 (commit 684089c, tag `v1.2`), which repairs three faults of release 1.1: a register write during a calibration fold no longer tears the update, a register-port reset can no longer do part of a register write, and `EQ_LOAD` reports the first tap swap after a core reset all at once (see "RTL freeze"). In run record 14 both levels were built at `THREADS=4` from an empty build folder, the tile to its views and the top from synthesis, and `make signoff` at commit 32a74ed gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_7.txt`, `runs/excerpts/signoff_hakone_corr_8.txt`). Every own check passed. Release 1.1 stays at commit fe8c374 (tag `v1.1`) and release 1.0 at commit 981cc56 (tag `v1.0`).
+Both levels are **signed off** in release 1.3 (tag `v1.3`), which puts antenna diodes at the edges of the tiles and SRAMs in the top level, so that the kit's antenna rules hold when read strictly, with a driver or diode counted only from the metal that joins it (see "Release 1.3"). In run record 15 the top was laid out again from global routing with that flow, and `make signoff` at commit 39c24df gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_8.txt`, `runs/excerpts/signoff_hakone_corr_9.txt`). Every own check passed, among them the strict antenna check on each level's GDS. Release 1.2 stays at commit 684089c (tag `v1.2`), release 1.1 at commit fe8c374 (tag `v1.1`) and release 1.0 at commit 981cc56 (tag `v1.0`).
 
 ## Targets and results
 
-Every figure comes from run record 14 (`runs/14_rtl_repairs.rst`), built at `THREADS=4` from the RTL of commit 110d315 and signed off at commit 32a74ed: the whole `signoff` runs with `--record` (`runs/signoff.csv` and the excerpts above), the project's own scripts on their outputs (`runs/excerpts/checks_14.txt`, `runs/excerpts/floorplan_scan_14.txt`), or the testbench inside sign-off.
+Every figure comes from run record 15 (`runs/15_macro_edge_antennas.rst`), built at `THREADS=4` with the flow of commit 1dfdb30 and signed off at commit 39c24df: the whole `signoff` runs with `--record` (`runs/signoff.csv` and the excerpts above), the project's own scripts on their outputs (`runs/excerpts/checks_15.txt`, `runs/excerpts/floorplan_scan_15.txt`), or the testbench inside sign-off. The tile's layout and figures are those of run record 13.
 
 | Target | Specification | corr_tile | hakone_corr | Source | State |
 |---|---|---|---|---|---|
-| Setup, slow corner, with OCV | 7.142 ns period | +0.187 ns | +0.252 ns in `func`, +1.684 ns in `shift` | whole `signoff` runs | closed |
+| Setup, slow corner, with OCV | 7.142 ns period | +0.187 ns | +0.093 ns in `func`, +0.992 ns in `shift` | whole `signoff` runs | closed |
 | Hold, every mode and corner | 0 ns | +0.058 ns (fast) | +0.051 ns (fast, both modes) | whole `signoff` runs | closed |
 | Function of the final netlist | equivalent to the RTL | equivalent, gate-level bench passes | equivalent, gate-level bench passes (24 runs) | whole `signoff` runs | closed |
 | Slew, capacitance, fanout | the kit's limits, fanout 8 | met | met | whole `signoff` runs | closed |
-| Clock skew across the macro, tiles included | at most 0.6 ns | 0.222 ns inside each tile (slow) | 0.424 ns (slow), 0.272 ns (typical), 0.191 ns (fast) | `tests/clock/run.sh`, `runs/excerpts/checks_14.txt` | closed |
-| Insertion delay | at most 4.6 ns | 1.430 ns at most (slow, the flow's final stage) | 2.955 ns at the slow corner | the same | closed |
-| Clock slew at typical, port skew | 150 ps, 0.5 ns | 98.5 ps, 0.146 ns | 87.6 ps, 0.143 ns | whole `signoff` runs | closed |
-| Flat timing between the top and the tiles | met in both modes | | met: setup +0.252 ns (func) and +1.061 ns (shift) at slow, hold +0.051 ns at fast in both; column paths setup +2.149 ns, hold +0.875 ns | `tests/flat_timing/run.sh`, `runs/excerpts/checks_14.txt` | closed |
+| Clock skew across the macro, tiles included | at most 0.6 ns | 0.222 ns inside each tile (slow) | 0.413 ns (slow), 0.264 ns (typical), 0.186 ns (fast) | `tests/clock/run.sh`, `runs/excerpts/checks_15.txt` | closed |
+| Insertion delay | at most 4.6 ns | 1.430 ns at most (slow, the flow's final stage) | 2.958 ns at the slow corner | the same | closed |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | 98.5 ps, 0.146 ns | 72.5 ps, 0.131 ns | whole `signoff` runs | closed |
+| Flat timing between the top and the tiles | met in both modes | | met: setup +0.093 ns (func) and +0.992 ns (shift) at slow, hold +0.051 ns at fast in both; column paths setup +2.159 ns, hold +0.881 ns | `tests/flat_timing/run.sh`, `runs/excerpts/checks_15.txt` | closed |
 | Static IR drop | 3% per rail, 1.5% for each level | 0.081% | 0.124% (VDD), 0.111% (VSS) | whole `signoff` runs | closed |
 | DRC, LVS | clean | DRC 0, LVS clean | DRC 0 (without density), LVS clean (13 of 13) | whole `signoff` runs | closed |
-| Antennas, across the hierarchy | clean | clean | clean, with the tile's pins judged through its abstract | whole `signoff` runs | closed |
-| Scan shift through every chain | every chain | 2 chains of 881 | 12 chains (8 of 881 through the tiles, 2,169, 2,169, 2,169 and 83 at the top) | `tests/scan/run.sh` on the final netlists | closed |
+| Antennas, across the hierarchy | clean | clean; no marker of the kit's deck read strictly on the tile's GDS | clean, with the tile's pins judged through its abstract; no marker of the kit's deck read strictly on the top's GDS with the tiles and SRAMs inside | whole `signoff` runs, `tests/antenna/run.sh` (`runs/excerpts/floorplan_scan_15.txt`) | closed |
+| Scan shift through every chain | every chain | 2 chains of 881 | 12 chains (8 of 881 through the tiles, 2,169, 2,169, 2,169 and 83 at the top) | `tests/scan/run.sh` on the final netlists (`runs/excerpts/floorplan_scan_15.txt`) | closed |
 | Power in the sustained workload | not higher than release 1.0 (release 1.1 target) | 19.2 mW (24.5 in release 1.0) | 116.2 mW, tiles and SRAMs included (137.9 in release 1.0) | whole `signoff` runs | closed |
 | Throughput | 64 products per cycle | 64 | 64 | bench `+test=workload` | closed |
 | Fold window | at most 160 cycles | | 146 | bench `+test=workload` | closed |
 | Die area | tile at most 480,340 um2, top at most 4,212,300 um2 | 480,335 um2 (686.88 x 699.30 um) | 4,212,282 um2 (2833.92 x 1486.38 um L, notch 850.08 x 597.24 um) | whole `signoff` runs, floorplan check | closed |
-| Starting utilization | tile 54%, top-level logic 52% | 55.8% | 52.8% | floorplan check, `runs/excerpts/floorplan_scan_14.txt` | closed within 2 points |
+| Starting utilization | tile 54%, top-level logic 52% | 55.8% | 52.8% | floorplan check, `runs/excerpts/floorplan_scan_15.txt` | closed within 2 points |
 | Plain channel between tiles, column pins | at most 20 um, west and east at identical offsets | 66 pairs at identical offsets | 19.2 um | the same | closed |
-| Cells in the final database, spares included | tile no more than 19,889 or explained, top at most 40,000 (release 1.1) | 19,901, of which 300 spares (explained in run record 13) | 38,805, of which 540 spares | whole `signoff` runs, `tests/cells/run.sh` | closed |
-| Cell area | lower than release 1.0 (304,182 and 813,464 um2) | 295,705 um2 | 781,834 um2 | whole `signoff` runs | closed |
+| Cells in the final database, spares included | tile no more than 19,889 or explained, top at most 40,000 (release 1.1) | 19,901, of which 300 spares (explained in run record 13) | 39,384, of which 540 spares and 600 diodes at the macro edges | whole `signoff` runs, `tests/cells/run.sh` | closed |
+| Cell area | lower than release 1.0 (304,182 and 813,464 um2) | 295,705 um2 | 784,739 um2 | whole `signoff` runs | closed |
 | Size against the plan | about 15,500 cells a tile, 17,000 top-level | 17,234 at synthesis | 31,203 at synthesis | whole `signoff` runs | top 1.8 times the estimate |
 | Coverage | 90% of lines and branches | 100% | 99.2% of lines, 98.7% of branches | whole `signoff` runs | closed |
 
 `EQ_TAPS` is 2, the nearest to the planned cell counts at both levels (`runs/01_first_synthesis.rst`).
-
-## State at the antenna change (commit after 1dfdb30)
-
-The figures in the tables above are those of run record 14 (release 1.2). Since then the top's flow puts antenna diodes at the macro edges (commit 1dfdb30, the Hakone-CORR flow, section Routing), and the project's own antenna check under the strict reading (`tests/antenna/run.sh`) runs on each level's GDS. What was run on the new layout, built at `THREADS=4` in the working copy of 1dfdb30:
-
-- `tests/antenna/run.sh` on the top's final GDS, tiles and SRAMs included: no marker (`runs/excerpts/antenna_15.txt`). On the release 1.2 top, rebuilt from its commit with its release figures, it found 43 markers at four places, the worst 460.2 against 200 on Metal3.
-- `make THREADS=4 signoff`: SIGNOFF PASS with `--record` for `corr_tile` (28 checks) and `hakone_corr` (30 checks); `runs/signoff.csv` holds the new top figures: setup +0.093 ns, hold +0.051 ns, 784,739 um2 of cells, 116.2 mW. The floorplan check, scan shift (12 chains), four-state check, register-port reset placement, flat timing and clock targets passed.
-- Open: in that `make signoff` the antenna check failed on both levels without judging, because KLayout took the relative report path from the GDS's folder and could not write the report. The script now makes the path absolute; it has not been rerun inside `make signoff`. The top's pass above was a run of the same script with an absolute `--out` on the same GDS.
-- Open: `tests/cases/run.sh` (30 cases with the new `antenna_driver_above`) was not run on this build; the new case alone failed as intended. Run record 15, the documents' figures, a release tag and `signoff run --release` on this layout are not done.
 
 ## What is closed and what is open
 
 Closed at this commit:
 - The specification (the Hakone-CORR plan and interface), the review table (the Hakone-CORR design review) and the bit-exact reference model (`tb/hakone_model.sv`), with the third equalizer stage and its independent reading.
 - The three RTL repairs after release 1.1, each with a test that fails on the release 1.1 RTL and passes on the repaired one (`runs/excerpts/repairs_14.txt`).
-- Both levels at the repaired RTL, signed off by `make signoff` with `--record` (run record 14). `signoff/pending` is empty. `signoff run --release` at the release commit 684089c gave SIGNOFF PASS on both levels, the record compared.
-- The targets of release 1.1 against release 1.0: cells, cell area and power at both levels, held as goals in each level's sign-off configuration (see "Release 1.1"), and still met in run record 14.
+- Both levels with the diodes at the top's macro edges, signed off by `make signoff` with `--record` (run record 15). `signoff/pending` is empty.
+- Antennas across the hierarchy: the project's own check (`tests/antenna/run.sh`) runs the kit's antenna deck, read strictly, on each level's final GDS with the tiles and SRAMs inside, and found no marker on either level in run record 15. On the top of release 1.2, rebuilt from its commit with its release figures, it found 43 markers at four places, the worst 460.2 against 200 on Metal3 (`runs/excerpts/antenna_15.txt`).
+- The targets of release 1.1 against release 1.0: cells, cell area and power at both levels, held as goals in each level's sign-off configuration (see "Release 1.1"), and still met in run record 15.
 - The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
-- The project's own checks on the final build: the floorplan check on both levels, spares included, the scan shift simulation through all twelve chains, the four-state check, the register-port reset placement check, flat timing in both modes and the clock targets at every corner.
+- The project's own checks on the final build: the floorplan check on both levels, spares included, the scan shift simulation through all twelve chains, the strict antenna check on both levels' GDS, the four-state check, the register-port reset placement check, flat timing in both modes and the clock targets at every corner.
 - The hand-off of both levels with its manifest (`make handoff`, built inside `make signoff`).
-- The bad-input cases of the project's own checks: 29 cases of `tests/cases/run.sh`, all failing as intended on the outputs of run record 14 (`runs/excerpts/cases_14.txt`), among them `reset_edges_async_request`, the release 1.1 connection of the request synchronizer's reset.
+- The bad-input cases of the project's own checks: 26 cases of `tests/cases/run.sh`, failing as intended on all 30 of their items on the outputs of run record 15 (`runs/excerpts/cases_15.txt`), among them `reset_edges_async_request`, the release 1.1 connection of the request synchronizer's reset, and `antenna_driver_above`, a driver joined only through Metal4, which the kit's own deck passes.
 - The top's clock script reads as the tree's steps, and on release 1.0's placed top it gives a byte-identical clock tree database (run record 12). About four fifths of the comments in the flow and test scripts are bare labels.
 
 Open:
 - Three mutants survive, within the bars, and are argued unobservable at the ports in the Hakone-CORR verification, section Coverage and mutants.
 - The register core's `DECODE` and `MEMORY` arms for a request that is no longer seen are reached by no run since the register-port repair, so coverage fell to 99.2% of lines and 98.7% of branches. They stay for a `reg_rst_n` pulse in test mode (the Hakone-CORR verification, section Coverage and mutants).
-- A second `make THREADS=4 signoff` in a fresh clone of commit ffca27a gave SIGNOFF PASS on both levels and the same `runs/signoff.csv` (run record 14), but the top's databases from global routing on differ from the first build's in a few hundred bytes, with every stage figure the same. The cause was not found.
+- A second `make THREADS=4 signoff` in a fresh clone of commit ffca27a gave SIGNOFF PASS on both levels and the same `runs/signoff.csv` (run record 14), but the top's databases from global routing on differ from the first build's in a few hundred bytes, with every stage figure the same. The cause was not found. In run record 15 the top's global route database again differed in bytes from an earlier build of the same flow on this machine, while its routed, ECO and final databases came out byte for byte the same.
+- The top's setup margin fell from +0.252 ns (release 1.2) to +0.093 ns with the diodes. Its worst path now runs from `rf_address[1]_reg` through the register file's read decode to `core_rdata[5]_reg`, with `sg13g2_buf_1` and `sg13g2_inv_1` cells driving 97 to 146 fF, which the ECO does not size (run record 15).
+- The flow gives the top's own input ports no diode beyond those that antenna repair adds, and the top's abstract puts each output's driver diffusion at the pin, so the chip's own nets at the macro's edge must be judged by the chip team (the Hakone-CORR integration, section Sign-off status).
+- A tile's own input diode can stand far from its pin where port buffers take the rows beside it (`row_in[3]`: 25 um, joined through Metal4). The top's diodes cover the 200 tile input pins that have a row within 30 um; the 248 column pins in the channels rely on the tile's own diode, and the strict check found no marker there. Legalization put some of the top's tile-pin diodes up to 58.1 um from their pins.
+- `repair_antennas` in the flow keeps no ratio margin below the limit, and the release 1.2 top had one plain top net at 200.1 under the strict reading. The new layout has none, and the strict check in `make signoff` would fail on one.
+- The flow's fanout report counts antenna diodes as loads (`fanout12427`, 16 pins with its diodes); sign-off counts them as capacitance and passed.
 - The top-level logic is 1.8 times the planned cell count, so the corridor is 185 um instead of about 100 um.
 - The register-port front end is placed on both sides of the lower visibility bank, so some of its data nets and two `reg_clk` leaves route round the bank's west end. The ECO splits such clock leaves and repairs the data nets, which meets every limit, but a placement region for the front end would remove the detours at their cause. It has not been tried.
 - The ECO's capacitance margin assumes the kit's 0.3 pF of output limit per unit of drive, which holds for every cell but `sg13g2_nor2_2`. Sign-off judges every pin regardless.
 - The top's clock tree builder still picks `sg13g2_buf_16` for its leaves: 1,471 cells of the final top of run record 14 are `sg13g2_buf_16`, 1,468 of them in the clock tree, counted by master in the final database. The tile's tree took smaller buffers in release 1.1, and the tile's power fell from 24.5 to 19.2 mW, most of it in the clock tree (run record 12). The top's tree was left as it is because its balancing is tuned to it.
 - The reference model masks `EQ_LOAD` [10:4] before the first pulse, so `reg_check` cannot see a fault there, and its `to_boundary()` returns one more than the distance to the next boundary. `+test=first_swap` compares the whole value, the bench uses `to_boundary()` only as a margin, and neither was changed.
+- The bad-input case `antenna_driver_above` judges the check by its log lines and repeats the shape of the other cases in `tests/cases/run.sh`.
 - Noticed and not changed: synthesis ties undriven nets to 0 (`setundef -zero`), which would hide an undriven RTL signal; `sg13g2_dfrbp_2` is kept out of mapping without a recorded reason; `tests/scan/clock_gates.v` and `tests/xprop/sg13g2_slgcp_1.v` hold the same clock gate model twice; the spare cells' row pieces in `flow/lib/spares.tcl` repeat the shape of the same code in `flow/hakone_corr/clock.tcl`.
 
 ## Release 1.0
@@ -148,6 +146,32 @@ The top's sign-off timing and clock in run record 14:
 
 Against release 1.1 the top has 228 more cells (38,805), 2,745 um2 more cell area (781,834 um2) and 0.2 mW less power (116.2 mW), and the release 1.1 targets are still met. The tile is unchanged.
 
+## Release 1.3
+
+Release 1.3 (tag `v1.3`) adds run record 15. It keeps the RTL, the tile and the top's layout up to its clock tree from release 1.2, byte for byte, and changes the top's layout from global routing on. The kit's antenna rules, read strictly, count a driver or diode only from the metal layer that joins it to the gate. Neither sign-off, which judges a net into a tile through the tile's abstract, nor the kit's deck, which asks about a diode only once the net is formed through every metal, saw four such faults in the top of release 1.2: two buffers driven by a tile output at 460.2 and 329.7 on Metal3, a tile input buffer at 200.9, and a top flop at 200.1, against 200.
+
+What changed against release 1.2:
+- The top's grt stage puts a `sg13g2_antennanp` beside each cell input that a tile output drives (152), beside each SRAM input on a net without a tie cell (248) and beside each tile input pin with a free row within 30 um (200), before the first global route, and again for new pins after the repairs and after the ECO edits (`flow/lib/diodes.tcl`, the Hakone-CORR flow, section Routing).
+- `tests/antenna/run.sh` runs the kit's antenna deck under the strict reading on each level's GDS, tiles and SRAMs included, in `make signoff`, with the bad-input case `antenna_driver_above` (the Hakone-CORR verification, section Antennas across the hierarchy).
+
+| Level | Verdict | Excerpt |
+|---|---|---|
+| `corr_tile`, `make signoff` with `--record` | SIGNOFF PASS, 28 checks passed | `runs/excerpts/signoff_corr_tile_8.txt` |
+| `hakone_corr`, `make signoff` with `--record` | SIGNOFF PASS, 30 checks passed | `runs/excerpts/signoff_hakone_corr_9.txt` |
+
+The top's sign-off timing and clock in run record 15:
+
+| `hakone_corr` | slow | typical | fast |
+|---|---|---|---|
+| setup, `func` (ns) | +0.093 | +1.858 | +2.406 |
+| hold, `func` (ns) | +0.136 | +0.090 | +0.051 |
+| setup, `shift` (ns) | +0.992 | +3.509 | +4.937 |
+| hold, `shift` (ns) | +0.202 | +0.109 | +0.051 |
+| clock skew across the macro, tiles included (ns) | 0.413 | 0.264 | 0.186 |
+| largest insertion delay (ns) | 2.958 | 1.883 | 1.298 |
+
+Against release 1.2 the top has 579 more cells (39,384, of which 600 diodes), 2,905 um2 more cell area (784,739 um2) and the same power (116.2 mW), and the release 1.1 targets are still met. The tile is unchanged.
+
 ## RTL freeze
 
 The RTL was frozen at commit d306ab0. One change followed, for a reason from a report. The sign-off timing report of run record 09 showed 5.9 ns of logic in the equalizer's second stage, so commit 0e5ff6c gave the equalizer a third stage, in the tile's row equalizers as well. An independent reading of the change found no functional fault, and three faults in comments and figures that are now corrected (the Hakone-CORR design review, row 12). From now on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
@@ -185,7 +209,7 @@ make signoff              # everything above, signoff on the tile and on the top
 make build/corr_tile/place.odb THREADS=4
 ```
 
-`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database and its scan shift simulation, the four-state check, the register-port reset placement check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 14 the tile took 19 minutes to its views and the top 3 minutes in synthesis and 56 minutes from floorplan to its final database on 4 threads (26 minutes of them in detailed routing and 17 in the ECO), and `make signoff` 34 minutes more. That machine was faster than the one of run record 13, where the same steps took 45 minutes, 2 hours 45 minutes and 1 hour. The flow is described in the Hakone-CORR flow.
+`build/` holds every result. A stage reruns only when the content of its inputs changes. Runs repeat exactly at a fixed thread count, and every figure here comes from `THREADS=4`. `make signoff` runs `signoff` on the tile and on the top with `--record`, then the floorplan check on each level's final database, its scan shift simulation and the strict antenna check on its GDS, the four-state check, the register-port reset placement check, and the flat timing and clock scripts. Every step runs, and the target fails at the end if any of them failed. In run record 14 the tile took 19 minutes to its views and the top 3 minutes in synthesis and 56 minutes from floorplan to its final database on 4 threads (26 minutes of them in detailed routing and 17 in the ECO), and `make signoff` 34 minutes more. That machine was faster than the one of run record 13, where the same steps took 45 minutes, 2 hours 45 minutes and 1 hour. In run record 15 the top took about 52 minutes from global routing to its GDS, and `make signoff` with the strict antenna check 39 minutes. The flow is described in the Hakone-CORR flow.
 
 The hand-off of each level (`make handoff`, in `build/<level>/handoff/`) is its GDS, LEF abstract with antenna figures on every pin (the top's with its L outline on the `OVERLAP` layer), slow, typical and fast Liberty models, each written in an OpenROAD run with that corner alone, the netlist, one SPEF per corner with the capacitance scaled as sign-off scales it, a stand-alone SDC per mode, and a manifest with each file's size, checksum, commit and run.
 
