@@ -163,6 +163,11 @@ Every own script in the same ``make signoff`` passed (``excerpts/floorplan_scan_
 
 ``tests/cases/run.sh`` then ran on the outputs of this run and passed in 318 s: all 26 cases failed as intended on each of their 30 items, the new ``antenna_driver_above`` among them (``excerpts/cases_15.txt``).
 
+Release
+-------
+
+The records above were committed as 1ed8552, the release commit of release 1.3, which is tagged ``v1.3``. ``signoff run --release`` ran there on both levels, on this run's build, each with its own ``--out``. Both gave SIGNOFF PASS with the lock and the record compared: ``corr_tile`` 29 checks passed (``excerpts/release_corr_tile_1_3.txt``) and ``hakone_corr`` 31 (``excerpts/release_hakone_corr_1_3.txt``). At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the ``--record`` run above passed. CI passed at 1ed8552 in a fresh clone with an empty ``HOME`` (9 of 9 steps, 483 s for the longest).
+
 Not checked or not met
 ----------------------
 

@@ -697,6 +697,26 @@ Every run below is timed with 5% OCV and 0.21 ns of setup uncertainty. Setup is 
      - 0
      - 784,739
      - excerpts/signoff_hakone_corr_9.txt
+   * - ``signoff run --release`` at 1ed8552, release 1.3
+     - corr_tile
+     - SIGNOFF PASS, record compared
+     - +0.187
+     - 
+     - +0.058
+     - 0
+     - 0
+     - 295,705
+     - excerpts/release_corr_tile_1_3.txt
+   * - ``signoff run --release`` at 1ed8552, release 1.3
+     - hakone_corr
+     - SIGNOFF PASS, record compared
+     - +0.093
+     - 
+     - +0.051
+     - 0
+     - 0
+     - 784,739
+     - excerpts/release_hakone_corr_1_3.txt
 
 The image stage draws the placed levels (``make images``) and the routed ones (``make images-routed``). The pictures of the placed levels at commit 350a561 are ``corr_tile_place.png`` and ``hakone_corr_place.png``. The routed tile of run record 10 is ``corr_tile_final.png``. The routed tops of run records 08, 09, 10, 11, 12, 13, 14 and 15 are ``hakone_corr_final_1.png``, ``hakone_corr_final_2.png``, ``hakone_corr_final.png``, ``hakone_corr_final_11.png``, ``hakone_corr_final_12.png``, ``hakone_corr_final_13.png``, ``hakone_corr_final_14.png`` and ``hakone_corr_final_15.png``, and the routed tile of run records 12 to 15 (the same layout) is ``corr_tile_final_12.png``. ``hakone_corr_final_small.png`` is the last top at 600 pixels for the README. The pictures are the image stage's 1,000-pixel PNG files, reduced in size and colours with ImageMagick. In the tile, the highlighted groups are the column register, the equalizers, slices 0, 2, 4, 6 and 7 and the row copies. In the top, they are the feeders, the dump timer, the column equalizers, the fold engine, the readout, the register port and the loader.
 

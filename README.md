@@ -4,7 +4,7 @@ Hakone-CORR is the visibility correlator core of a sounder's correlator ASIC. It
 
 ![hakone_corr routed, run record 15](runs/hakone_corr_final_small.png)
 
-Both levels are **signed off** in release 1.3 (tag `v1.3`), which puts antenna diodes at the edges of the tiles and SRAMs in the top level, so that the kit's antenna rules hold when read strictly, with a driver or diode counted only from the metal that joins it (see "Release 1.3"). In run record 15 the top was laid out again from global routing with that flow, and `make signoff` at commit 39c24df gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_8.txt`, `runs/excerpts/signoff_hakone_corr_9.txt`). Every own check passed, among them the strict antenna check on each level's GDS. Release 1.2 stays at commit 684089c (tag `v1.2`), release 1.1 at commit fe8c374 (tag `v1.1`) and release 1.0 at commit 981cc56 (tag `v1.0`).
+Both levels are **signed off** in release 1.3 (commit 1ed8552, tag `v1.3`), which puts antenna diodes at the edges of the tiles and SRAMs in the top level, so that the kit's antenna rules hold when read strictly, with a driver or diode counted only from the metal that joins it (see "Release 1.3"). In run record 15 the top was laid out again from global routing with that flow, and `make signoff` at commit 39c24df gave SIGNOFF PASS with `--record` for the tile `corr_tile` and for the top `hakone_corr` (`runs/excerpts/signoff_corr_tile_8.txt`, `runs/excerpts/signoff_hakone_corr_9.txt`). Every own check passed, among them the strict antenna check on each level's GDS. Release 1.2 stays at commit 684089c (tag `v1.2`), release 1.1 at commit fe8c374 (tag `v1.1`) and release 1.0 at commit 981cc56 (tag `v1.0`).
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Every figure comes from run record 15 (`runs/15_macro_edge_antennas.rst`), built
 Closed at this commit:
 - The specification (the Hakone-CORR plan and interface), the review table (the Hakone-CORR design review) and the bit-exact reference model (`tb/hakone_model.sv`), with the third equalizer stage and its independent reading.
 - The three RTL repairs after release 1.1, each with a test that fails on the release 1.1 RTL and passes on the repaired one (`runs/excerpts/repairs_14.txt`).
-- Both levels with the diodes at the top's macro edges, signed off by `make signoff` with `--record` (run record 15). `signoff/pending` is empty.
+- Both levels with the diodes at the top's macro edges, signed off by `make signoff` with `--record` (run record 15). `signoff/pending` is empty. `signoff run --release` at the release commit 1ed8552 gave SIGNOFF PASS on both levels, the record compared, and CI passed there in a fresh clone.
 - Antennas across the hierarchy: the project's own check (`tests/antenna/run.sh`) runs the kit's antenna deck, read strictly, on each level's final GDS with the tiles and SRAMs inside, and found no marker on either level in run record 15. On the top of release 1.2, rebuilt from its commit with its release figures, it found 43 markers at four places, the worst 460.2 against 200 on Metal3 (`runs/excerpts/antenna_15.txt`).
 - The targets of release 1.1 against release 1.0: cells, cell area and power at both levels, held as goals in each level's sign-off configuration (see "Release 1.1"), and still met in run record 15.
 - The frozen outlines and die-area goals, held by the floorplan scripts, the floorplan check and sign-off's goals.
@@ -148,7 +148,7 @@ Against release 1.1 the top has 228 more cells (38,805), 2,745 um2 more cell are
 
 ## Release 1.3
 
-Release 1.3 (tag `v1.3`) adds run record 15. It keeps the RTL, the tile and the top's layout up to its clock tree from release 1.2, byte for byte, and changes the top's layout from global routing on. The kit's antenna rules, read strictly, count a driver or diode only from the metal layer that joins it to the gate. Neither sign-off, which judges a net into a tile through the tile's abstract, nor the kit's deck, which asks about a diode only once the net is formed through every metal, saw four such faults in the top of release 1.2: two buffers driven by a tile output at 460.2 and 329.7 on Metal3, a tile input buffer at 200.9, and a top flop at 200.1, against 200.
+Release 1.3 is commit 1ed8552 (tag `v1.3`), which adds run record 15. It keeps the RTL, the tile and the top's layout up to its clock tree from release 1.2, byte for byte, and changes the top's layout from global routing on. The kit's antenna rules, read strictly, count a driver or diode only from the metal layer that joins it to the gate. Neither sign-off, which judges a net into a tile through the tile's abstract, nor the kit's deck, which asks about a diode only once the net is formed through every metal, saw four such faults in the top of release 1.2: two buffers driven by a tile output at 460.2 and 329.7 on Metal3, a tile input buffer at 200.9, and a top flop at 200.1, against 200.
 
 What changed against release 1.2:
 - The top's grt stage puts a `sg13g2_antennanp` beside each cell input that a tile output drives (152), beside each SRAM input on a net without a tie cell (248) and beside each tile input pin with a free row within 30 um (200), before the first global route, and again for new pins after the repairs and after the ECO edits (`flow/lib/diodes.tcl`, the Hakone-CORR flow, section Routing).
@@ -158,6 +158,10 @@ What changed against release 1.2:
 |---|---|---|
 | `corr_tile`, `make signoff` with `--record` | SIGNOFF PASS, 28 checks passed | `runs/excerpts/signoff_corr_tile_8.txt` |
 | `hakone_corr`, `make signoff` with `--record` | SIGNOFF PASS, 30 checks passed | `runs/excerpts/signoff_hakone_corr_9.txt` |
+| `corr_tile`, `signoff run --release` at 1ed8552 | SIGNOFF PASS, 29 checks passed, the record compared | `runs/excerpts/release_corr_tile_1_3.txt` |
+| `hakone_corr`, `signoff run --release` at 1ed8552 | SIGNOFF PASS, 31 checks passed, the record compared | `runs/excerpts/release_hakone_corr_1_3.txt` |
+
+`signoff run --release` ran at 1ed8552 on the build of run record 15, each level with its own `--out`. At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `--record` run of the top passed. The commits after 1ed8552 change only records and documents.
 
 The top's sign-off timing and clock in run record 15:
 
@@ -194,7 +198,7 @@ You need these tools on `PATH`: `signoff` (the sign-off command of this machine,
 tests/ci.sh
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the register-port reset placement check (`tests/reset_edges/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (9 passed, 0 failed) at commit 684089c in a fresh clone with an empty `HOME`, in 554 s, the time of its longest step (`top_function`), while the `--release` runs of release 1.2 used the same machine.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `hakone_corr` and `lock,design,bench,mutants` on `corr_tile`, the four-state Icarus check of the outputs after reset (`tests/xprop/run.sh`), the register-port reset placement check (`tests/reset_edges/run.sh`), the tile's flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan check on the placed tile, and `signoff run --early` on the placed tile and on the top's netlist. The steps run side by side in lanes of 4 threads each. The script prints one line per step and ends with `N passed, N failed`. It passed (9 passed, 0 failed) at commit 1ed8552 (release 1.3) in a fresh clone with an empty `HOME`, in 483 s, the time of its longest step (`top_function`), while the `--release` run of the top used the same machine.
 
 CI does not judge the top's layout. Its early run on the top's netlist has no tile views yet, so paths through the tiles are left out, and the floorplan check sees only the tile. The top's floorplan, keep-outs and macro orientation are judged by the floorplan check in `make signoff`.
 
