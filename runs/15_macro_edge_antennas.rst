@@ -96,7 +96,7 @@ Layout of the top
      - 39,384 (38,805)
      - 784,739 (781,834)
 
-``tests/cells/run.sh`` classified both final databases. Against release 1.2 the top has 579 more cells: the 600 pin diodes, 22 fewer hold buffers (514), 5 more design repair buffers (98) and 4 fewer antenna repair diodes (177). The scan flip-flop class fell by 4 (6,581) and synthesis logic rose by 4 (24,554), with 28 resized cells in both: in the new layout the repairs sized up four scan flip-flops (``reg_rdata[15]_reg``, ``[17]``, ``[27]`` and ``[29]``, to ``sg13g2_sdfrbpq_2``), which the script counts as resized, and four logic cells that were resized in release 1.2 kept their synthesis masters. The flip-flops were listed by master from both final databases. Every other class is the same. The ECO did not lift setup this time, because its worst path is no longer one that sizing reaches. In sign-off it runs from ``rf_address[1]_reg`` through the register file's read decode to ``core_rdata[5]_reg`` (+0.093 ns), with ``sg13g2_buf_1`` and ``sg13g2_inv_1`` cells driving 97 to 146 fF. That path lies in the register core, away from the macro edges; the diodes moved it by changing the global route that the repairs saw.
+``tests/cells/run.sh`` classified both final databases. Against release 1.2 the top has 579 more cells: the 600 pin diodes, 22 fewer hold buffers (514), 5 more design repair buffers (98) and 4 fewer antenna repair diodes (177). The scan flip-flop class fell by 4 (6,581) and synthesis logic rose by 4 (24,554), with 28 resized cells in both: in the new layout the repairs sized up four scan flip-flops (``reg_rdata[15]_reg``, ``[17]``, ``[27]`` and ``[29]``, to ``sg13g2_sdfrbpq_2``), which the script counts as resized, so by the class counts four logic cells that were resized in release 1.2 kept their synthesis masters. The flip-flops were listed by master from both final databases; the logic cells were not listed. Every other class is the same. The ECO did not lift setup this time, because its worst path is no longer one that sizing reaches. In sign-off it runs from ``rf_address[1]_reg`` through the register file's read decode to ``core_rdata[5]_reg`` (+0.093 ns), with ``sg13g2_buf_1`` and ``sg13g2_inv_1`` cells driving 97 to 146 fF. That path lies in the register core, away from the macro edges; the diodes moved it by changing the global route that the repairs saw.
 
 The flow's one fanout pin is ``fanout12427``, which drives 16 pins with its diodes. Sign-off counts the diodes as load capacitance and not as fanout, and its electrical check passed.
 
