@@ -160,7 +160,7 @@ Sign-off's antenna check of the top judges each net that ends on a tile pin thro
 
 It reads the deck where the kit keeps it and writes a changed copy under its output folder (``build/antenna/LEVEL`` by default) at run time. In the copy each layer's ratio counts only while no diffusion of more than 0.16 um2, a diode's or a driver's, is joined to the gate through that layer and the ones below it, and the deck's diode flag for the whole net is cleared. Every gate is thus held to the ratios without a diode, cumulative from Metal1 (200 for metal, 20 for vias), on each layer as the net stands when that layer is made. The script fails on any marker of any of the deck's rules and names the cell under each marker from the level's final database, with the cumulative ratio. It also fails when the kit's deck no longer holds the lines that it changes, when KLayout stops or runs for more than two hours, and when the report is missing or holds a marker that it cannot read. ``make signoff`` runs it on both levels.
 
-The case ``antenna_driver_above`` of ``tests/cases/run.sh`` shows it failing on a bad input that the kit's own deck passes (see "Bad-input cases"). ``runs/excerpts/antenna_15.txt`` shows it failing on the top of release 1.2, rebuilt from its commit, and passing on the top after the flow's diodes at the macro edges (see the Hakone-CORR flow, section Routing). In ``make signoff`` of run record 15 it passed on both levels (``runs/excerpts/floorplan_scan_15.txt``).
+The case ``antenna_driver_above`` of ``tests/cases/run.sh`` shows it failing on a bad input that the kit's own deck passes (see "Bad-input cases"). In ``make signoff`` of run record 15 it passed on both levels (``runs/excerpts/floorplan_scan_15.txt``), with the flow's diodes at the macro edges (see the Hakone-CORR flow, section Routing); ``runs/excerpts/antenna_15.txt`` holds its markers on a layout without them.
 
 Cell accounting
 ---------------
