@@ -168,6 +168,11 @@ Release
 
 The records above were committed as 1ed8552, the release commit of release 1.3, which is tagged ``v1.3``. ``signoff run --release`` ran there on both levels, on this run's build, each with its own ``--out``. Both gave SIGNOFF PASS with the lock and the record compared: ``corr_tile`` 29 checks passed (``excerpts/release_corr_tile_1_3.txt``) and ``hakone_corr`` 31 (``excerpts/release_hakone_corr_1_3.txt``). At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the ``--record`` run above passed. CI passed at 1ed8552 in a fresh clone with an empty ``HOME`` (9 of 9 steps, 483 s for the longest).
 
+Clean run
+---------
+
+``make -j2 THREADS=4 signoff`` then ran in a fresh clone of commit c048517 beside the locked limits, with an empty build folder. It ended with exit status 0 after 2 hours 6 minutes, gave SIGNOFF PASS with ``--record`` on both levels, wrote ``runs/signoff.csv`` back unchanged, and every own check passed, the strict antenna check on both levels among them. Every database of both levels is byte for byte that of the build above (``cmp``), except the top's global route database; its routed, ECO and final databases are again the same.
+
 Not checked or not met
 ----------------------
 

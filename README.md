@@ -161,7 +161,7 @@ What changed against release 1.2:
 | `corr_tile`, `signoff run --release` at 1ed8552 | SIGNOFF PASS, 29 checks passed, the record compared | `runs/excerpts/release_corr_tile_1_3.txt` |
 | `hakone_corr`, `signoff run --release` at 1ed8552 | SIGNOFF PASS, 31 checks passed, the record compared | `runs/excerpts/release_hakone_corr_1_3.txt` |
 
-`signoff run --release` ran at 1ed8552 on the build of run record 15, each level with its own `--out`. At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `--record` run of the top passed. The commits after 1ed8552 change only records and documents.
+A `make -j2 THREADS=4 signoff` in a fresh clone of commit c048517 with an empty build folder ended with exit status 0 after 2 hours 6 minutes, with SIGNOFF PASS on both levels, `runs/signoff.csv` unchanged, every own check passed, and every database byte for byte the same as in run record 15 but the top's global route database (run record 15, "Clean run"). `signoff run --release` ran at 1ed8552 on the build of run record 15, each level with its own `--out`. At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `--record` run of the top passed. The commits after 1ed8552 change only records and documents.
 
 The top's sign-off timing and clock in run record 15:
 
